@@ -84,6 +84,7 @@ INPUTS_cts       = flow/cts.tcl flow/common.tcl $(SDC_$(1)) $(if $(filter wta_to
 INPUTS_shift     = flow/shift_hold.tcl flow/common.tcl $(SHIFT_SDC_$(1))
 INPUTS_grt       = flow/global_route.tcl flow/common.tcl $(SDC_$(1))
 INPUTS_route     = flow/route.tcl flow/common.tcl
+INPUTS_eco       = flow/eco.tcl flow/common.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1))
 INPUTS_final     = flow/final.tcl flow/common.tcl $(SDC_$(1))
 INPUTS_gds       = flow/gds.py
 INPUTS_views     = flow/views.tcl flow/common.tcl $(SDC_$(1))
@@ -101,12 +102,13 @@ SETTINGS_cts       := Routing
 SETTINGS_shift     := Routing
 SETTINGS_grt       := Fill
 SETTINGS_route     := Fill
+SETTINGS_eco       := Floorplan check
 SETTINGS_final     := Floorplan check
 SETTINGS_gds       := Floorplan check
 SETTINGS_views     := Floorplan check
 SETTINGS_abstract  := Floorplan check
 
-STAMPED := synth scan floorplan pdn global stitch place gates cts shift grt route final gds views abstract
+STAMPED := synth scan floorplan pdn global stitch place gates cts shift grt route eco final gds views abstract
 stamp    = $(BUILD)/$(1)/stamps/$(2).sha
 
 .PHONY: FORCE
@@ -245,7 +247,15 @@ $(BUILD)/%/6_2_grt.odb: $(BUILD)/%/6_1_shift.odb $$(call stamp,$$*,grt)
 $(BUILD)/%/6_3_route.odb: $(BUILD)/%/6_2_grt.odb $$(call stamp,$$*,route)
 	$(call stage,$*,6_3_route,$(OPENROAD_ROUTE) flow/route.tcl)
 
-$(BUILD)/%/6_final.odb: $(BUILD)/%/6_3_route.odb $$(call stamp,$$*,final)
+# Timing ECO on the routed database: hold in shift mode, then slew, setup
+# and hold in functional mode, and the changed nets routed again
+$(BUILD)/%/6_3_eco_shift.odb: $(BUILD)/%/6_3_route.odb $$(call stamp,$$*,eco)
+	$(call stage,$*,6_3_eco_shift,env ECO_MODE=shift $(OPENROAD_ROUTE) flow/eco.tcl)
+
+$(BUILD)/%/6_3_eco.odb: $(BUILD)/%/6_3_eco_shift.odb $$(call stamp,$$*,eco)
+	$(call stage,$*,6_3_eco,env ECO_MODE=func $(OPENROAD_ROUTE) flow/eco.tcl)
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/6_3_eco.odb $$(call stamp,$$*,final)
 	$(call stage,$*,6_4_final,$(OPENROAD_RUN) flow/final.tcl)
 
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb $$(call stamp,$$*,gds)
@@ -294,7 +304,7 @@ $(PLACED_DIR)/wta_port.lef: $(PLACED_DIR)/wta_port_ss.lib
 
 define level_targets
 .PHONY: $(1)-synth $(1)-scan $(1)-floorplan $(1)-pdn $(1)-global $(1)-stitch $(1)-place \
-        $(1)-cts $(1)-shift $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-image clean-$(1)
+        $(1)-cts $(1)-shift $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-image clean-$(1)
 $(1)-synth:     $(BUILD)/$(1)/1_synth.v
 $(1)-scan:      $(BUILD)/$(1)/2_scan.odb
 $(1)-floorplan: $(BUILD)/$(1)/3_floorplan.odb
@@ -306,6 +316,7 @@ $(1)-cts:       $(BUILD)/$(1)/6_1_cts.odb
 $(1)-shift:     $(BUILD)/$(1)/6_1_shift.odb
 $(1)-grt:       $(BUILD)/$(1)/6_2_grt.odb
 $(1)-route:     $(BUILD)/$(1)/6_3_route.odb
+$(1)-eco:       $(BUILD)/$(1)/6_3_eco.odb
 $(1)-final:     $(BUILD)/$(1)/6_final.odb
 $(1)-gds:       $(BUILD)/$(1)/6_final.gds
 $(1)-image:     $(BUILD)/$(1)/5_place.png $(BUILD)/$(1)/6_final.png

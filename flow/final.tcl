@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-read_db $build_dir/6_3_route.odb
+read_db $build_dir/6_3_eco.odb
 set block [ord::get_db_block]
 
 # Verilog keeps nets and instances in one namespace, and the top's tree

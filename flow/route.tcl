@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 
 set_routing_layers -signal $min_layer-$max_layer($level) -clock $clock_layers($level)
 detailed_route \
-  -droute_end_iter      $route_end_iteration \
+  -droute_end_iter      $route_end_iteration($level) \
   -output_drc           $report_dir/route_drc.rpt \
   -verbose 1
 

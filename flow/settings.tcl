@@ -230,8 +230,10 @@ set route_adjustment(wta_port) {M2 0.50 M3 0.40 M4 0.20 M5 0.15 M6 0.15}
 # back on M6 and M7 it converged in three.
 set route_adjustment(wta_top)  {M2 0.50 M3 0.40 M4 0.20 M5 0.15 M6 0.0 M7 0.0}
 
-set route_end_iteration 64
-
+# The top's router had 8 markers left after its sixth pass and the same 8
+# after its 64th, which took another 25 minutes
+set route_end_iteration(wta_port) 64
+set route_end_iteration(wta_top)  12
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -243,6 +245,23 @@ set filler_cells {}
 foreach tag $vt_tags {
   lappend filler_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# The routed database is timed with its own extraction, which gave
+# sign-off's functional slacks to 0.1 ps, so the margins are small. Hold
+# keeps 8 ps for flat timing, which reads a partition's hold a few
+# picoseconds worse than alone. In shift mode a session of both corners
+# takes another register as the scan clock's mean arrival than sign-off
+# does, one corner a session, and read the scan ports' hold up to 8 ps
+# better, so that round keeps 15 ps.
+set eco_setup_margin        5
+set eco_hold_margin(func)   8
+set eco_hold_margin(shift)  15
+set eco_slew_margin         10
+set eco_cap_margin          10
 
 # ----------------------------------------------------------------------------
 # Floorplan check
