@@ -109,6 +109,13 @@ to     = ["u_clock_reset.u_sync_*"]
 modes  = ["func"]
 reason = "raw reset pins, each taken by a two-stage wta_sync in wta_clock_reset, the core reset also in the tod domain for the epoch register"
 
+[[crossing]]
+scheme = "other"
+from   = ["scan_in*"]
+to     = ["u_port*.scan_in*"]
+modes  = ["func"]
+reason = "chain inputs of the partitions, read only while scan_en is high in shift mode; in this mode scan_en holds every scan flop on its D input, as the partition's own crossing check sees inside it"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
