@@ -9,7 +9,7 @@ file mkdir $report_dir
 
 # The shift round repairs hold in shift mode and routes its nets globally.
 # The functional round repairs slew, setup and hold in functional mode and
-# routes every changed net in detail.
+# routes the block again in detail.
 set mode $::env(ECO_MODE)
 if {$mode eq "shift"} {
   read_db $build_dir/6_3_route.odb
@@ -156,8 +156,16 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_${mode}_co
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# The router, given a routed database, drew every net again over its old
+# wires (625,000 markers in its first pass on the partition). Every signal
+# wire therefore goes, and the nets are routed again from their guides.
 set markers 0
 if {$mode eq "func"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   detailed_route \
     -droute_end_iter $route_end_iteration($level) \
     -output_drc      $report_dir/eco_drc.rpt \
