@@ -46,8 +46,9 @@ export FLOW_HOME THREADS KIT_LIB_DIR PARTITION_LEF PARTITION_LIB PARTITION_CHAIN
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
 # Routing runs repeat exactly only at a fixed thread count
-ROUTE_THREADS ?= 8
-OPENROAD_ROUTE = env THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+ROUTE_THREADS_wta_port ?= 8
+ROUTE_THREADS_wta_top  ?= 12
+OPENROAD_ROUTE = env THREADS=$(ROUTE_THREADS_$*) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS_$*) -exit
 
 # ----------------------------------------------------------------------------
 # Stage runner
