@@ -289,6 +289,68 @@ detailed_placement
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $branch_wire_um
 detailed_placement
+
+# Leaf nets of the small trees
+# The tree builder gave the tod tree no leaf buffers. One repeater drove
+# eleven sinks over 70 by 56 um, and the routed clock slew reached 159 ps
+# at TT at the lockup latch and the tod reset synchronizers, against 60.
+# A leaf net whose registers lie beyond the reach below therefore gets a
+# small planned subtree like the trunk's, with leaves of three sinks.
+set leaf_reach_um 40.0
+proc register_clock_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {![$master isBlock] && ![string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+set pending [lmap name $other_roots {$block findNet $name}]
+set split_nets {}
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set driver ""
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [iterm_location $driver] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pending [[[$iterm getInst] findITerm Y] getNet]
+    } elseif {[register_clock_pin $iterm]} {
+      lassign [iterm_location $iterm] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach_um} {
+        set far 1
+      }
+    }
+  }
+  if {$far} {
+    lappend split_nets $net
+  }
+}
+set trunk_leaf_size 3
+set index 0
+foreach net $split_nets {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [iterm_location $iterm] x y
+      lappend sinks [list $iterm $x $y]
+      $iterm disconnect
+    }
+  }
+  puts "Leaf net [$net getName]: [llength $sinks] sinks behind a subtree"
+  trunk_node $net $sinks clock_split_$index
+  incr index
+}
+set trunk_leaf_size 6
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -537,7 +599,12 @@ if {[dict size $groups] > 0} {
     dict set branch_stages $group $stage
   }
 
-  # Pins trimmed in passes, as the gates were
+  # Pins trimmed in passes, as the gates were. The first stage at a pin
+  # also takes the pin's load off the leaf's long wire, so it measured as
+  # little as 8 ps where each later stage adds about 28 ps at SS. A pin
+  # 62 um from its leaf then got six stages at once and ended 108 ps late.
+  # The measured step is therefore never taken below one gate stage, and
+  # the count is rounded down.
   set trims [dict create]
   dict for {group members} $groups {
     foreach member $members {
@@ -554,7 +621,7 @@ if {[dict size $groups] > 0} {
       if {$shortfall < $offset_tolerance_ps} {
         continue
       }
-      set count [expr {$pass == 0 ? 1 : max(1, int($shortfall / [dict get $entry step] + 0.5))}]
+      set count [expr {$pass == 0 ? 1 : max(1, int($shortfall / [dict get $entry step]))}]
       set name clock_trim_[regsub -all {[^A-Za-z0-9]} [[$iterm getInst] getName] _]
       for {set stage 0} {$stage < $count} {incr stage} {
         set index [dict get $entry stages]
@@ -572,7 +639,7 @@ if {[dict size $groups] > 0} {
     dict for {iterm entry} $trims {
       set value [arrival [get_pins [pin_name $iterm]]]
       if {[dict get $entry added] > 0 && $value > [dict get $entry arrival]} {
-        dict set entry step [expr {($value - [dict get $entry arrival]) / [dict get $entry added]}]
+        dict set entry step [expr {max($gate_stage_ps, ($value - [dict get $entry arrival]) / [dict get $entry added])}]
       }
       dict set entry arrival $value
       dict set entry added 0
