@@ -254,6 +254,23 @@ foreach {check path_delay} {setup max hold min} {
 }
 
 # ----------------------------------------------------------------------------
+# Worst hold paths
+# ----------------------------------------------------------------------------
+
+# Only when FLAT_HOLD_PATHS names a folder. A folder rather than a file,
+# so that every session of one flat_timing run writes its own report.
+set hold_folder [env_or FLAT_HOLD_PATHS ""]
+if {$hold_folder ne ""} {
+  file mkdir $hold_folder
+  set hold_paths [file join $hold_folder $mode.$corner.hold.txt]
+  sta::redirect_file_begin $hold_paths
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 1
+  sta::redirect_file_end
+  record hold_paths $hold_paths
+}
+
+# ----------------------------------------------------------------------------
 # core_clk insertion and skew
 # ----------------------------------------------------------------------------
 
