@@ -305,7 +305,7 @@ $(PLACED_DIR)/wta_port.lef: $(PLACED_DIR)/wta_port_ss.lib
 
 define level_targets
 .PHONY: $(1)-synth $(1)-scan $(1)-floorplan $(1)-pdn $(1)-global $(1)-stitch $(1)-place \
-        $(1)-cts $(1)-shift $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-image clean-$(1)
+        $(1)-cts $(1)-shift $(1)-grt $(1)-route $(1)-eco-shift $(1)-eco $(1)-final $(1)-gds $(1)-image clean-$(1)
 $(1)-synth:     $(BUILD)/$(1)/1_synth.v
 $(1)-scan:      $(BUILD)/$(1)/2_scan.odb
 $(1)-floorplan: $(BUILD)/$(1)/3_floorplan.odb
@@ -317,6 +317,7 @@ $(1)-cts:       $(BUILD)/$(1)/6_1_cts.odb
 $(1)-shift:     $(BUILD)/$(1)/6_1_shift.odb
 $(1)-grt:       $(BUILD)/$(1)/6_2_grt.odb
 $(1)-route:     $(BUILD)/$(1)/6_3_route.odb
+$(1)-eco-shift: $(BUILD)/$(1)/6_3_eco_shift.odb
 $(1)-eco:       $(BUILD)/$(1)/6_3_eco.odb
 $(1)-final:     $(BUILD)/$(1)/6_final.odb
 $(1)-gds:       $(BUILD)/$(1)/6_final.gds
