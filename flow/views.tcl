@@ -6,13 +6,15 @@ source [file join [file dirname [info script]] common.tcl]
 
 # One corner a session: with several loaded, every model would take the
 # slow corner's clock-to-output
-set corner [string toupper $::env(VIEWS_CORNER)]
-set suffix [string tolower $corner]
+# The SDC is sourced at global level and may loop over a variable named
+# corner, so this session's corner goes by another name
+set view_corner [string toupper $::env(VIEWS_CORNER)]
+set suffix [string tolower $view_corner]
 set folder $::env(VIEWS_DIR)
 file mkdir $folder
 
 read_db $::env(VIEWS_DB)
-read_timing_views $corner
+read_timing_views $view_corner
 set block [ord::get_db_block]
 set released [release_tied_gates $block]
 
@@ -77,11 +79,11 @@ if {$routed} {
                   ${name}_flops   [llength $arrivals]
   }
 }
-write_metrics $folder/clock_insertion_$suffix.metrics [concat [list corner $corner routed $routed] $pairs]
+write_metrics $folder/clock_insertion_$suffix.metrics [concat [list corner $view_corner routed $routed] $pairs]
 
 # Every used layer is obstructed whole apart from the pins, so the top
 # routes over the partition on M7 alone and the band stays an obstruction
-if {$corner eq "SS"} {
+if {$view_corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $folder/$level.lef
   if {$routed} {
     restore_tied_gates $released
