@@ -28,11 +28,17 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.0
-# Each M9 strap lies under one column of its rail's bumps (VDD from
-# x = 42.627 um, VSS from 67.627 um, every 50 um). M9 is thin, and a bump
-# beside its strap would feed it through the M8 mesh.
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50.0 -offset 41.547 -starts_with POWER
+# M8 and M9 are thin and may be at most 2 um wide. With one M9 strap under
+# each bump column and M8 pairs every 25 um, run top_routed dropped 3.7% on
+# VDD and 3.0% on VSS in the engine band and bank row, against 2%. The M8
+# pairs therefore come every 12.5 um, and each rail has a second M9 strap
+# halfway between its bump column and the other rail's.
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 12.5 -offset 5.0
+# The first M9 straps lie under the bump columns (VDD from x = 42.627 um,
+# VSS from 67.627 um, every 50 um)
+foreach offset {41.547 54.047} {
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset $offset -starts_with POWER
+}
 
 # Cut pitches keep the generated via arrays within the V6 and V8 spacing
 add_pdn_connect -grid core -layers {M1 M2}
