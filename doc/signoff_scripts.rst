@@ -213,7 +213,9 @@ Setup and hold are reported by capturing clock as the worst slack, the total
 negative slack and the number of failing endpoints. Failing endpoints of a
 bound that has no capturing clock (a set_max_delay to a pin or to an
 unclocked port) are reported under the name unclocked. Setup is judged at SS
-and hold at SS and FF. Setup at FF is printed as a note.
+and hold at SS and FF. Setup at FF is printed as a note. When FLAT_HOLD_PATHS
+names a folder, each session also writes its ten worst hold paths there, as
+MODE.CORNER.hold.txt, with full clock paths.
 
 In the func mode the latest rising arrival of core_clk is read at the clock
 pin of every flop of both levels and at every SRAM clock pin. Only paths that
