@@ -735,7 +735,10 @@ wta_top    M1 to M7, M6 outside the        M5 straps across the SRAMs' M4 supply
 The partition's M6 straps lie in its south and north thirds and are its VDD and
 VSS pins. The top reaches them with via stacks from its M8 and M9 mesh through
 M7, and reaches each SRAM's M4 supply pins through M5 straps. The top is fed at
-bump sites on a 50 um pitch for each rail. The SRAMs draw 4 mW per 256x256, 2.5
+bump sites on a 50 um pitch for each rail. M8 and M9 straps are 1.6 um wide,
+since the kit allows at most 2 um on those layers. M8 carries a VDD and VSS
+pair every 12.5 um, and each rail has two M9 straps in every 50 um, one under
+its bump column and one halfway to the other rail's. The SRAMs draw 4 mW per 256x256, 2.5
 mW per 256x128 and 1.5 mW per 256x64 at 1 GHz, 64 mW for the 24 macros.
 
 8.3 IR drop
@@ -904,7 +907,11 @@ N (N = 0 to 7, k = 0 or 1) and then through a sixteenth of the top's flops
 before scan_out.
 
 A chain stays on one clock tree where it can, and a lockup latch (DLLx1) is
-placed wherever it passes from one tree to another. No chain ends on the first
+placed wherever it passes from one tree to another. Each top chain also
+enters its first partition chain through a lockup latch on the top's core
+tree. The partition's Liberty view has no hold check at scan_in, and the
+partitions' first flops are clocked up to 160 ps after the top's mean
+arrival, so the latch holds the data for half a shift cycle there. No chain ends on the first
 stage of a synchronizer. The chains are stitched by the flow. The RTL declares
 the scan ports and ties scan_out low. The project's scan shift simulation
 shifts a pattern through each chain of both levels.
