@@ -84,47 +84,67 @@ Not done
 Sign-off
 --------
 
-The whole run ``signoff run signoff/wta_top.toml`` at commit 2107935 on
-this layout, with the partition of run port_rx_budget, was started after
-the final stage and had run for 70 minutes when the session had to end. It
-gave no verdict. The checks that had reported are below (notes left out)::
+A first whole run at commit 2107935 was stopped after 70 minutes with no
+verdict. A second whole run, ``signoff run signoff/wta_top.toml`` at commit
+3f9bae1 on the same layout with the partition of run port_rx_budget, ended
+after 95 minutes on 6 cores. Its checks are below (notes left out). OPEN
+marks a failing check whose misses all stand in signoff/pending::
 
    PASS  lock         2 of 2 items passed, 0 s
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   frozen       the configuration freezes nothing
-   PASS  size         2 of 2 items passed, 53 s
-   PASS  design       14 of 14 items passed, 69 s
-   PASS  structure    7 of 7 items passed, 75 s
-   PASS  bench        24 of 24 items passed, 101 s
-   PASS  equiv        6 of 6 items passed, 105 s
+   PASS  size         2 of 2 items passed, 52 s
+   PASS  design       14 of 14 items passed, 57 s
+   PASS  structure    7 of 7 items passed, 74 s
    N/A   antenna      the kit has no antenna rules
-   PASS  coverage     30 of 30 items passed, 124 s
-   PASS  placement    4 of 4 items passed, 163 s
-   PASS  gatesim      22 of 22 items passed, 255 s
-   PASS  rtl          7 of 7 items passed, 366 s
-   PASS  mutants      2 of 2 items passed, 477 s
-   FAIL  crossings    3 of 4 items passed, 1548 s
-   PASS  drc          3 of 3 items passed, 1672 s
-   PASS  grid         7 of 7 items passed, 1775 s
-   PASS  parasitics   3 of 3 items passed, 2016 s
-   FAIL  electrical   5 of 13 items passed, 2016 s
-   FAIL  slack        32 of 36 items passed, 2016 s
-   PASS  corners      11 of 11 items passed, 2017 s
-   PASS  power        13 of 13 items passed, 2289 s
-   PASS  constrained  19 of 19 items passed, 3365 s
-   FAIL  clocks       11 of 13 items passed, 3365 s
-   PASS  exceptions   3 of 3 items passed, 3365 s
-   PASS  sdc          30 of 30 items passed, 3366 s
-   PASS  lvs          7 of 7 items passed, 3547 s
-   PASS  macros       19 of 19 items passed, 3646 s
-   (routing, ir, levels, goals and record had not reported
-   when the session stopped the run)
+   PASS  bench        24 of 24 items passed, 135 s
+   PASS  equiv        6 of 6 items passed, 136 s
+   PASS  coverage     30 of 30 items passed, 180 s
+   PASS  gatesim      22 of 22 items passed, 438 s
+   PASS  rtl          7 of 7 items passed, 898 s
+   PASS  grid         7 of 7 items passed, 1365 s
+   OPEN  crossings    3 of 4 items passed, 2074 s
+   PASS  placement    4 of 4 items passed, 2284 s
+   PASS  mutants      2 of 2 items passed, 2285 s
+   OPEN  electrical   5 of 13 items passed, 2590 s
+   OPEN  slack        32 of 36 items passed, 2595 s
+   PASS  parasitics   3 of 3 items passed, 2593 s
+   PASS  corners      11 of 11 items passed, 2595 s
+   PASS  lvs          7 of 7 items passed, 2793 s
+   PASS  power        13 of 13 items passed, 3753 s
+   PASS  drc          3 of 3 items passed, 3865 s
+   PASS  constrained  19 of 19 items passed, 4651 s
+   PASS  exceptions   3 of 3 items passed, 4651 s
+   PASS  sdc          30 of 30 items passed, 4652 s
+   OPEN  clocks       11 of 13 items passed, 4651 s
+   FAIL  ir           0 of 2 items passed, 4992 s
+   PASS  macros       19 of 19 items passed, 5229 s
+   FAIL  routing      5 of 6 items passed, 5712 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL wta_top (not signed off): 22 passed; failed: routing, ir,
+   levels, record; open: crossings, slack, clocks, electrical
+
+The failures that were new in this run are listed below.
+
+- ir: static drop of 3.71% on VDD and 3.03% on VSS against 2%, worst at the
+  north-east corner and over the engine band and bank row (26 mV at
+  u_bank7's clock trims, 21.2 mV at u_bank0/u_hist.u_mem). The partitions'
+  row dropped about 1 mV. The top's M8 and M9 mesh was doubled for the next
+  build (commit 3820a03).
+- routing: 8 M4 spacing violations, one in each bank, between the wire to
+  the state SRAM's lowest pin (state_data[0]) and the peak SRAM, whose top
+  edge the state SRAM abuts. They are the 8 markers that the router could
+  not clear. The stacked SRAMs need a gap of a few M4 tracks.
+- levels: the partition's report that the check reads was that of run
+  port_rx_budget, which failed.
+- record: runs/signoff.csv had no row for the top yet.
 
 The slack misses are those of the flow's own reports above, and in shift
 mode a few picoseconds from host_out_tready into the report unit (-7.5 ps at
 FF, 8 endpoints). The electrical misses are 77 pins over the slew limit and
 11 over the capacitance limit, the worst at buffers that placement inserted
-(place23546/Y, 0.449 ns against 0.32 ns and 102.1 fF against 92.16 fF);
-their nets were not examined in this run. The crossings miss is 16 paths from the top's scan_in ports into
-the partitions' scan_in pins, which have no [[crossing]] entry.
-
+(place23546/Y, 0.449 ns against 0.32 ns and 102.1 fF against 92.16 fF). The
+crossings miss was 16 paths from the top's scan_in ports into the
+partitions' scan_in pins, which now have a [[crossing]] entry (commit
+8f0c362), and the clock-pin slew miss was at the tod tree's lockup latch
+and reset synchronizers behind one unbuffered leaf (commit b4d0682).
