@@ -192,6 +192,11 @@ netlist as its module, reads the top's constraints of the mode, and reads the
 top's parasitics and the partition's under each u_portN (read_spef -path).
 Clocks are propagated once the databases have a tree.
 
+A clock gate whose ENA is driven by a tie-high cell passes no rising edge in
+sta, which would leave its flops without a clock arrival. Each session
+therefore disconnects such enables at both levels after linking, as the flow
+does while it times, and records the number released.
+
 The partition's own exceptions (the crossing, reset and scan bounds) are read
 again under each instance. Their pins and cells take the instance's path, and
 their clocks the top clock on the same pin (rx_clk becomes rxN_clk). Clocks,
@@ -299,10 +304,12 @@ scan_shift_test.tcl    a stand-in partition with four chains,    the clock gate 
 fourstate_test.tcl     a partition whose desc_valid is reset     desc_valid holds itself and is never reset
                        through a synchronizer
 flat_timing_test.tcl   two stand-in partitions behind a top      the partition's clock passes eight delay cells,
-                       with two buffers of partition tree        so insertion, skew and hold fail. A
-                                                                 set_max_delay of 20 ps to a pin without a
-                                                                 clock fails as unclocked setup, and one to a
-                                                                 partition pin is named in a note.
+                       with two buffers of partition tree, and   so insertion, skew and hold fail. A
+                       the same with the second buffer replaced  set_max_delay of 20 ps to a pin without a
+                       by a clock gate whose ENA is tied high    clock fails as unclocked setup, and one to a
+                       (both gates are released)                 partition pin is named in a note. A clock gate
+                                                                 whose SE is tied high is not released, so its
+                                                                 flops fail as having no arrival.
 targets_test.tcl       clean copies of both levels' latest       unplaced buffers named like hold buffers (12%),
                        databases, an offset table within the     40% SLVT, u_port7 6 um further east, an offset
                        limit and a loose clock-path limit        of 180 ps and a clock-path limit of 5 ps

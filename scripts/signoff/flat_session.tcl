@@ -36,6 +36,41 @@ link_design $top
 set partitions [get_cells -quiet -filter "ref_name == $partition_master" *]
 record partitions [llength $partitions]
 
+# ----------------------------------------------------------------------------
+# Clock gates with a tied enable
+# ----------------------------------------------------------------------------
+
+# OpenSTA passes no rising edge through a clock gate whose ENA is held high
+# by a tie cell, so its flops would have no clock arrival. Such enables are
+# disconnected, which passes the clock as sign-off times it. Gates inside
+# each partition instance are found by the hierarchical search. read_spef
+# warns that those enables are not on their nets (1651), as expected.
+set released 0
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+  set enable ""
+  foreach pin [get_pins -quiet -of_objects $gate] {
+    if {[get_property $pin lib_pin_name] eq "ENA"} {
+      set enable $pin
+    }
+  }
+  if {$enable eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $enable]
+  if {[llength $net] == 0} {
+    continue
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "output"
+        && [string match TIEHI* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      disconnect_pin $net $enable
+      incr released
+      break
+    }
+  }
+}
+record released $released
+
 # Before the tree the constraints keep clocks ideal, as the flow does
 if {$::env(FLAT_TREE)} {
   set ::clock_tree_built 1

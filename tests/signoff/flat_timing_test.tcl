@@ -84,4 +84,48 @@ if {!$noted} {
   lappend test_failures "unclocked: the bound to u_port1/data_in was not named as left out"
 }
 
+# The partition's flops behind a clock gate whose ENA is tied high keep
+# their arrival, since each session releases that enable. A test enable
+# tied high is not released, so those flops fail as unclocked.
+proc gated_partition {name enable test_enable} {
+  global cases work
+  set channel [open $cases/flat_port_good.v r]
+  set text [read $channel]
+  close $channel
+  set gated [string map [list \
+    "wire scan_tie;" "wire scan_tie, gate_tie;" \
+    "BUFx4_ASAP7_75t_R  clock_buffer_1 (.Y(clock_leaf), .A(clock_a));" \
+    "TIEHIx1_ASAP7_75t_R tie_gate (.H(gate_tie));\n  ICGx1_ASAP7_75t_R  clock_gate (.GCLK(clock_leaf), .CLK(clock_a), .ENA($enable), .SE($test_enable));"] $text]
+  if {$gated eq $text} {
+    error "flat_port_good.v has no second clock buffer to replace"
+  }
+  set channel [open $work/$name.v w]
+  puts -nonewline $channel $gated
+  close $channel
+  return $work/$name.v
+}
+
+set tied [run_script flat_timing $work/tied.log {} \
+  [dict replace [stand_in flat_port_good.v] SIGNOFF_WORK $work/tied \
+    SIGNOFF_NETLIST_wta_port [gated_partition tied_enable gate_tie scan_tie]]]
+expect_items tied $tied PASS $items
+expect_exit tied $tied 0
+set session_record ""
+if {[file exists $work/tied/flat_timing/func.SS.txt]} {
+  set channel [open $work/tied/flat_timing/func.SS.txt r]
+  set session_record [read $channel]
+  close $channel
+}
+if {[regexp -line {^released 2$} $session_record]} {
+  puts "  tied: released 2"
+} else {
+  lappend test_failures "tied: the func SS session did not record the two partitions' gates as released"
+}
+
+set test_tied [run_script flat_timing $work/test_tied.log {} \
+  [dict replace [stand_in flat_port_good.v] SIGNOFF_WORK $work/test_tied \
+    SIGNOFF_NETLIST_wta_port [gated_partition test_tied scan_tie gate_tie]]]
+expect_items test_tied $test_tied FAIL {flat/func/SS/clocked flat/func/FF/clocked}
+expect_exit test_tied $test_tied 1
+
 test_result flat_timing_test
