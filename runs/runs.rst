@@ -22,6 +22,8 @@ port_signoff                45ee4ca  wta_port  sign-off PASS   +90.3       0    
 top_clock_tree              6ccddf9  wta_top   clock tree      -6.1        -6.1         -108.6                       610.254 x 298.890
 port_rx_budget              8556f3f  wta_port  sign-off FAIL   +110.5      0            -0.25   0         0      53.082 x 106.380
 top_routed                  8556f3f  wta_top   GDS             -47.0       -127.2       -2.4    0         8      610.254 x 298.890
+port_eco                    52e0910  wta_port  sign-off PASS   +108.6      0            +11.9   0         0      53.082 x 106.380
+top_rebuilt                 1898cc2  wta_top   sign-off FAIL   -16.6       -78.6        -16.7   0         8      610.254 x 298.890
 ==========================  =======  ========  ==============  ==========  ===========  ======  ========  =====  =================
 
 The records of the runs that decided something are placement_first.rst (the
@@ -34,10 +36,12 @@ shift-mode hold and hold margin), port_signoff.rst (the partition's whole
 sign-off run, SIGNOFF PASS) and top_clock_tree_first.rst (the top's clock
 tree, which did not converge then), top_clock_tree.rst (the top's planned
 trunk and its first repair), port_rx_budget.rst (the partition with its
-MAC-stream hold counted from its rx_clk pin, and its sign-off run) and
-top_routed.rst (the top to GDS and its sign-off run).
+MAC-stream hold counted from its rx_clk pin, and its sign-off run),
+top_routed.rst (the top to GDS and its sign-off run), port_eco.rst (the
+partition rebuilt with the ECO stage, which signs off) and top_rebuilt.rst
+(the top rebuilt on it, with the doubled mesh, and its sign-off run).
 
 The pictures wta_port_place.png and wta_top_place.png are the placed layouts
 of run placed_f8f7d06, wta_port_final.png the routed partition of run
-port_rx_budget and wta_top_final.png the routed top of run top_routed, all
-drawn by flow/image.py.
+port_eco and wta_top_final.png the routed top of run top_rebuilt, all drawn
+by flow/image.py.

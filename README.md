@@ -9,31 +9,30 @@ the host's output stream once per interval. It is built in ASAP7 for a 1.0 GHz
 core clock, as eight hardened port partitions (`wta_port`) and a top level
 (`wta_top`) with 24 SRAMs in eight banks.
 
-![Routed top level, run top_routed](runs/wta_top_final.png)
+![Routed top level, run top_rebuilt](runs/wta_top_final.png)
 
-The design is not signed off. Both levels are routed to GDS in both modes.
-The whole sign-off run of the partition fails one item, hold in shift at FF
-by 0.25 ps. The top's whole run was started on its final layout and had not
-ended when this pass stopped: 28 of its checks had reported (21 passing, 3
-not applicable, 4 failing: crossings, electrical, slack and clocks), and
-routing, IR drop and the checks after them had not. The RTL is frozen at
-commit 510d877 (Ektara-WTA Specification, section 12.6). The figures below
-are from commit 2107935 and the runs that it names.
+The partition is signed off: its whole sign-off run on the layout of run
+port_eco ends in SIGNOFF PASS. The top is not. Its whole run on the layout
+of run top_rebuilt ends in SIGNOFF FAIL, with 21 checks passing, equiv, rtl,
+crossings, routing and IR drop failing, and slack, clocks and electrical
+open. Both levels were rebuilt from synthesis in a clean build folder, and
+their flow inputs are those of commit 1898cc2 and of the current commit.
+The partition was judged at commit 08072ff and the top at 1898cc2. The RTL
+is frozen at commit 510d877 (Ektara-WTA Specification, section 12.6).
 
 ## Targets and results
 
-The figures below come from the runs named in the table. Their records are in
-runs/, and runs/runs.rst gives the commit of each. The partition's layout is
-that of run port_rx_budget (commit 8556f3f), judged by sign-off at commit
-c25c660; the top's is that of run top_routed (commit 8556f3f, final stage again at d16e8a6). The bench
-figures come from commit 3f94670.
+The records of the runs are in runs/, and runs/runs.rst gives the commit of
+each. Slack figures are sign-off's, one corner a session. The bench figures
+come from commit 3f94670.
 
 | Target | Limit | wta_port | wta_top | Run |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | FAIL on one item (hold in shift, -0.25 ps) | no verdict: stopped with 28 checks reported, 4 failing (crossings, electrical, slack, clocks) | port_rx_budget, top_routed |
-| core_clk setup at SS, OCV and uncertainty in | >= 0 at 1.0 GHz | +110.5 ps | -47.0 ps (11 endpoints) | port_rx_budget, top_routed |
-| Hold at SS and FF, func | >= 0 | +15.4 ps (FF) | -2.4 ps (FF, 4 endpoints) | port_rx_budget, top_routed |
-| Hold at SS and FF, shift | >= 0 | -0.25 ps (FF, one path) | -7.5 ps (FF, 8 endpoints) | port_rx_budget, top_routed |
+| Sign-off command | SIGNOFF PASS | PASS | FAIL (equiv, rtl, crossings, routing, ir; slack, clocks and electrical open) | port_eco, top_rebuilt |
+| Setup at SS, func, OCV and uncertainty in | >= 0 at 1.0 GHz | +108.6 ps | -16.6 ps (8 endpoints) | port_eco, top_rebuilt |
+| Hold, func, SS / FF | >= 0 | +47.1 / +15.1 ps | -11.0 ps (14) / -16.6 ps (222) | port_eco, top_rebuilt |
+| Setup at SS, shift | >= 0 | +4,465.2 ps | +197.4 ps | port_eco, top_rebuilt |
+| Hold, shift, SS / FF | >= 0 | +28.3 / +11.9 ps | -11.0 ps (17) / -16.7 ps (228) | port_eco, top_rebuilt |
 | Engine rate, saturation run | >= 894 Mpps | | 999 | top bench, saturation |
 | Dropped descriptors, workload run | 0 | | 0 | top bench, workload |
 | Coverage, lines and branches | >= 90% | 100% / 98.6% | 99.7% / 98.1% | CI |
@@ -41,13 +40,13 @@ figures come from commit 3f94670.
 | Starting utilization | 57% | 56.88% | | Ektara-WTA Specification, section 7 |
 | Outline (um) | partition 1:2 | 53.082 x 106.380 | 610.254 x 298.890 | Ektara-WTA Specification, section 7 |
 | Channels between partitions | <= 12 um | | 8.214 um | targets script |
-| SLVT share | <= 35% | 2.9% | 11.5% | port_rx_budget, top_routed |
-| Hold buffers, share of cell area | < 8% / < 10% | 7.27% | 9.17% | port_rx_budget, top_routed |
-| core_clk insertion at every flop | <= 600 ps | 195 to 220 ps (partition alone) | 462 to 588 ps, both levels flat | flat timing |
-| core_clk skew, both levels flat | <= 100 ps | | 125.7 ps | flat timing |
-| SRAM offsets against the tree | <= 150 ps | | 100 ps planned | offset table |
-| SRAM routed arrivals against the plan | <= 20 ps | | +131.4 ps (SS), +138.2 ps (FF) at one SRAM | targets script |
-| Static IR drop | 1.0% / 2.0% | passes | not reported | port_rx_budget, top_routed |
+| SLVT share | <= 35% | 2.9% | 11.5% | port_eco, top_rebuilt |
+| Hold buffers, share of cell area | < 8% / < 10% | 7.39% | 9.06% | port_eco, top_rebuilt |
+| core_clk insertion at every flop, both levels flat | <= 600 ps | 195 to 221 ps (partition alone) | 624.5 ps at SS, 424.0 ps at FF | flat timing |
+| core_clk skew, both levels flat | <= 100 ps | | 142.5 ps at SS, 115.7 ps at FF | flat timing |
+| SRAM offsets against the tree | <= 150 ps | | -75.6 ps at most | targets script |
+| SRAM routed arrivals against the offset table | <= 20 ps | | +86.4 ps (SS), +109.3 ps (FF) | targets script |
+| Static IR drop | 1.0% / 2.0% | 0.32% | VDD 2.64%, VSS within 2% | port_eco, top_rebuilt |
 
 ## Closed
 
@@ -61,52 +60,68 @@ figures come from commit 3f94670.
   stitched by location (4 in each partition, 16 at the top, with lockup
   latches), clock trees with the SRAM offsets and the partitions' own
   insertion planned in constraints/wta_top_offsets.csv.
-- Both levels routed to GDS with no global-route overflow, the partition's
-  hand-off views written one corner a session, and the top's M9 straps under
-  its bump columns.
-- The partition's whole sign-off run passes every check but one hold path in
-  shift at FF, 0.25 ps short (run port_rx_budget).
-- `make signoff` rebuilds both levels and runs the sign-off command and the
-  project's scripts on each; its parts were run one by one in this pass, and
-  it has not run whole from a clean checkout.
+- Both levels routed to GDS with no global-route overflow, and the
+  partition's hand-off views written one corner a session.
+- The partition signs off (run port_eco): SIGNOFF PASS on every check, with
+  its ECO stage on the routed database.
+- The project's scan shift and four-state simulations pass on both final
+  netlists, and the hold-buffer, SLVT, channel and offset-plan targets pass.
 
 ## Open
 
-- The top's timing after routing (run top_routed): core_clk setup at SS
-  -47.0 ps on 11 endpoints, the worst on clock-gate enables whose clocks come
-  early by their subtrees, and hold at FF -2.4 ps on 4 endpoints in the link
-  buffers. The flow has no ECO stage yet.
-- The partition's hold in shift at FF, -0.25 ps on one scan path, which the
-  flow's two-corner sessions read as met (signoff/pending).
-- Flat timing across both levels (make signoff-scripts): skew 125.7 ps
-  against 100 ps, 34 core_clk register pins without an arrival, and
-  shift-mode hold misses of -442.7 ps at SS and -369.3 ps at FF on 8
-  endpoints that were not examined. Insertion is within 600 ps at every flop
-  (587.9 ps at most).
-- The routed arrival of one SRAM clock pin (bank7's peak SRAM) is 131 ps after
-  the offset table at SS and 138 ps at FF, against 20 ps; the other 23 were
-  within 30 ps before routing.
-- 8 router markers remain in the top after 64 passes.
+- The top's sign-off run (run top_rebuilt, runs/top_rebuilt.rst):
+  SIGNOFF FAIL with 21 checks passing, among them LVS, DRC, the power grid,
+  power, sdc, constrained, exceptions, macros and levels. The crossings
+  failure was mended in the top's configuration after the run (commit
+  a5d431e), and a run of that check alone then passed. IR drop on VDD is
+  2.64% against 2% at the north-east corner, 62 um beyond the last VDD bump
+  row, after the mesh was doubled (3.71% before), and VSS passes. Clock-pin
+  slew now passes, and the clocks check fails on the port skew of the scan_in lockup
+  latches below (98 ps against 50 ps at SS). The remaining failures follow.
+- The top's ECO stage stopped in its shift round. The round times shift mode
+  with scan_en free and found 824 hold misses that sign-off's shift mode does
+  not see. It inserted 2,458 hold buffers, and the incremental global route
+  then ended congested (GRT-0116). The Makefile passes the top's routed
+  database through the stage until the round times shift mode as sign-off
+  does. The top's setup and hold misses above therefore stand unrepaired.
+- The lockup latch that now takes each top chain into its partition (added
+  for a flat shift-hold miss of -119 ps at partitions 4 to 7) makes the
+  partitions' scan_in pins differ from the synthesised netlist and the RTL,
+  so the equiv and rtl checks fail on them. The partition should meet that
+  hold itself instead, for example with a scan_in hold budget in its shift
+  constraints, and the latch then go.
+- 8 M4 spacing violations, one in each bank, between the wire to the state
+  SRAM's lowest pin and the peak SRAM below it, which it abuts. The router
+  cannot clear them, and the stacked SRAMs need a gap of a few M4 tracks.
+- The time bus's buffers (one BUFx3 for each bit across the die to all eight
+  partitions) exceed the slew and capacitance limits on 50 pins. The
+  global-route stage repairs slew only when timing fails.
+- Flat timing of both levels (make signoff-scripts): core_clk setup at SS
+  -43.8 ps on 120 endpoints, hold -11.0 ps at SS and -16.6 ps at FF,
+  insertion 624.5 ps at SS against 600, skew 142.5 ps at SS and 115.7 ps at
+  FF against 100. The top's tree target rose to 563.6 ps, the mean arrival
+  at its own flops, against the 520 ps planned.
+- Flat timing in shift mode fails on 8 endpoints (-519.1 ps at SS, -420.4 ps
+  at FF): the rx to core crossing into each partition's FIFO reset
+  synchronizer, whose D pin keeps an unconditional hold check while scan_en
+  selects SI. It is no miss in shift, and the partition's shift constraints
+  need a hold exception with its proof. The flat shift sessions also hold
+  scan_en high at every clock gate's SE, so that OpenSTA passes no clock
+  edge through the gates and most gated flops go untimed there.
+- The SRAM clock pins arrive 86 ps (SS) and 109 ps (FF) after the offset
+  table, because the tree stage aimed them at 100 ps before its own target
+  of 563.6 ps rather than at the table's 420 ps. Against the tree they are
+  within 76 ps.
 - The top's own cell count, 40,123, is more than twice the 18,000 estimate and
   above the locked ceiling of 36,000. The sign-off size check allows up to 1.5
   times the ceiling. The reasons and the corrected planned size are in
   Ektara-WTA Specification, section 13.
-- The partition's database was built at commit 8556f3f, whose SDC counted the
-  MAC stream's whole budget from the rx_clk pin. The committed SDC keeps the
-  maximum at the tree's mean arrival, and a build at the current commit has
-  not been run; it may differ from the recorded layouts in detail.
 - Mutant survivors that no short test reaches: counter and histogram
   saturation (65,536 events), the partition's tod-side snapshot phase after a
   tod reset, which the specification leaves free, one arbiter fairness
   register and one report guard that no output shows.
-- The top's whole sign-off run did not end within this pass (runs/top_routed.rst):
-  crossings (16 top scan_in ports into partition scan_in pins without a
-  [[crossing]] entry), electrical (77 slew and 11 capacitance misses at
-  placement buffers), slack (above, and -7.5 ps of hold in shift at FF from
-  host_out_tready) and clocks (clock-pin slew up to 159 ps at lockup latches,
-  against 60 ps at TT) failed; routing, IR drop, levels and record did not
-  report, and LVS, DRC and the power grid passed.
-- `make signoff` has not run whole from a clean checkout.
+- `make signoff` has not run whole from a clean checkout. Its parts were run
+  one by one on a clean build folder in this pass.
 
 ## Use
 
