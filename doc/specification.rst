@@ -758,7 +758,10 @@ Each partition data pin is launched from or captured by a register on the
 partition side. The exceptions are the clocks, the resets, scan_en and
 desc_ready. The budgets below share each period between the top's part (its
 launching register, wire and buffers) and the partition's own path. They count
-from the mean clock arrival at the registers, and all minimum delays are 0. The
+from the mean clock arrival at the registers, and all minimum delays are 0,
+except that of the MAC stream, which counts from the clock at the rx_clk pin.
+The top has no rx register of its own and passes data that changes with its
+rx clock port, so the partition meets that hold itself. The
 MAC stream is rx_tdata, rx_tkeep, rx_tvalid, rx_tlast and rx_tuser, and the
 time bus is time_ns, time_ticks, time_residue, time_epoch and time_valid.
 
