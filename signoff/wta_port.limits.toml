@@ -1,7 +1,7 @@
 # wta_port: port partition, hardened once and placed eight times
 kind = "block"
 kit = "asap7"
-cells = 48000                  # ceiling: twice the 24,000-cell estimate
+cells = 42400                  # ceiling: twice the planned 21,200 cells (QUEUE_DEPTH 16)
 
 [limits]
 ir_drop_pct = 1.0              # the partition's share of 3% per rail
@@ -33,3 +33,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Outline from 57% starting utilization, 53.082 x 106.380 um, at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 5647

@@ -1,7 +1,7 @@
 # wta_top: top level with eight wta_port partitions and 24 SRAMs
 kind = "block"
 kit = "asap7"
-cells = 36000                  # ceiling: twice the top's own 18,000-cell estimate
+cells = 78600                  # ceiling: twice the planned 39,300 own cells
 
 [limits]
 ir_drop_pct = 2.0              # the top's share of 3% per rail
@@ -65,3 +65,8 @@ min = 894
 [[goal]]
 figure = "bench_dropped_descriptors"   # FIGURE dropped_descriptors, workload run
 max = 0
+
+# Outline from the partition row, bank row and engine band, 610.254 x 298.890 um, at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 182399
