@@ -256,12 +256,6 @@ $(BUILD)/%/6_3_eco_shift.odb: $(BUILD)/%/6_3_route.odb $$(call stamp,$$*,eco)
 $(BUILD)/%/6_3_eco.odb: $(BUILD)/%/6_3_eco_shift.odb $$(call stamp,$$*,eco)
 	$(call stage,$*,6_3_eco,env ECO_MODE=func $(OPENROAD_ROUTE) flow/eco.tcl)
 
-# The top's ECO stopped in its shift round, where the incremental global
-# route ended congested (GRT-0116) after 28 hold buffers. Until it is
-# mended, the top's routed database passes through unchanged.
-$(BUILD)/wta_top/6_3_eco.odb: $(BUILD)/wta_top/6_3_route.odb
-	cp $< $@
-
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_3_eco.odb $$(call stamp,$$*,final)
 	$(call stage,$*,6_4_final,$(OPENROAD_RUN) flow/final.tcl)
 

@@ -36,7 +36,11 @@ set_timing_derate -late  1.05 -net_delay
 
 # Scan enable is held low in this mode, so the scan flops take D and every
 # clock gate follows its enable
-set_case_analysis 0 [get_ports scan_en]
+# The session that writes the timing view leaves scan_en free, so that the
+# view carries the chain ends' checks to the top.
+if {![info exists ::timing_model] || !$::timing_model} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -109,12 +113,22 @@ set_input_delay  {*}$outside -min 0    [get_ports {time_ns[*] time_ticks[*] time
 # The chain ends carry no data while scan_en is low, and are timed against
 # scan_clk in the shift mode. Here they may meet flops of any domain, so
 # they are bounded like asynchronous pins, by one core_clk period.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
+# The timing view instead times them against core_clk, on whose tree
+# every chain starts and ends, as the shift mode does.
+if {![info exists ::timing_model] || !$::timing_model} {
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  set_false_path -hold -from [get_ports {scan_in[*]}]
 
-# Chain outputs, bounded like the inputs
-set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
+  # Chain outputs, bounded like the inputs
+  set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+  set_false_path -hold -to [get_ports {scan_out[*]}]
+} else {
+  set outside [at_mean_arrival core_clk]
+  set_input_delay  {*}$outside -max 0 [get_ports {scan_in[*]}]
+  set_input_delay  {*}$outside -min 0 [get_ports {scan_in[*]}]
+  set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
+  set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+}
 
 # ----------------------------------------------------------------------------
 # Reset inputs

@@ -58,9 +58,12 @@ source /opt/signoff/sdc.tcl
 
 set outside [at_mean_arrival scan_clk]
 
-# Scan chains
+# Scan chains. The top drives scan_in from its own port timing, which
+# counts from the top's mean arrival, up to 160 ps ahead of this
+# partition's flops once flat, so each chain input carries that much hold
+# here and in the timing view.
 set_input_delay  {*}$outside -max 4000 [get_ports {scan_in[*]}]
-set_input_delay  {*}$outside -min 0    [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min -160 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0    [get_ports {scan_out[*]}]
 
@@ -85,3 +88,14 @@ set_input_delay  {*}$outside -min 0    [get_ports {time_ns[*] time_ticks[*] time
 # launching clock, so it is bounded by one period of the shift clock.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n tod_rst_n}] -to [get_pins {u_core_reset_sync.first_stage*/D u_rx_reset_sync.first_stage*/D u_tod_reset_sync.first_stage*/D}]
 set_false_path -hold -from [get_ports {core_rst_n rx_rst_n tod_rst_n}] -to [get_pins {u_core_reset_sync.first_stage*/D u_rx_reset_sync.first_stage*/D u_tod_reset_sync.first_stage*/D}]
+
+# ----------------------------------------------------------------------------
+# Synchronizer data inputs
+# ----------------------------------------------------------------------------
+
+# scan_en is high in this mode, so the FIFO's reset synchronizer takes SI
+# and never D. Its D comes from the rx tree, which reaches the partition
+# hundreds of ps before the core tree at the top, so its hold check is
+# false here. The shift_select check proves on the netlist that D is not
+# selected while scan_en is high.
+set_false_path -hold -to [get_pins {u_async_fifo.u_write_reset_sync.first_stage*/D}]

@@ -63,6 +63,34 @@ proc release_tied_gates {block} {
   return $released
 }
 
+# In shift mode scan_en holds every clock gate's SE high, and OpenSTA then
+# passes no clock edge either. A shift session leaves those SE pins open
+# as well, and joins them again before the database is written.
+proc release_gate_test_enables {block} {
+  set released {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set enable [$inst findITerm SE]
+    set net [$enable getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set tied 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      lappend released [list $enable $net]
+      $enable disconnect
+    }
+  }
+  return $released
+}
+
 proc restore_tied_gates {released} {
   foreach entry $released {
     lassign $entry enable net

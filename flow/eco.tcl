@@ -26,37 +26,14 @@ read_sdc $sdc_file
 source $kit_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer($level) -clock $clock_layers($level)
-foreach port $test_ports {
-  if {[$block findBTerm $port] ne "NULL"} {
-    unset_case_analysis [get_ports $port]
-  }
-}
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-# Nets that the shift round changed have no wires yet and are extracted
-# as their pins alone
-set released [release_tied_gates $block]
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/6_3_eco_$mode.spef
-foreach corner $cts_corners {
-  read_spef -corner $corner $build_dir/6_3_eco_$mode.spef
-}
-
-foreach corner $cts_corners {
-  report_timing_by_clock $report_dir/eco_${mode}_raw_setup_[string tolower $corner].txt max $corner
-  report_timing_by_clock $report_dir/eco_${mode}_raw_hold_[string tolower $corner].txt min $corner
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_${mode}_raw_electrical.txt
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
-# Each instance's master and place, and each net's pins, before the repair
+# Each instance's master and place, and each net's pins, before the
+# repair and before any gate pin is released
 set before_insts [dict create]
 foreach inst [$block getInsts] {
   dict set before_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -77,6 +54,29 @@ foreach net [$block getNets] {
     dict set before_nets [$net getName] [net_pins $net]
   }
 }
+
+# The mode's case analysis stays as its SDC and sign-off set it. Nets that
+# the shift round changed have no wires yet and are extracted as their
+# pins alone.
+set released [release_tied_gates $block]
+if {$mode eq "shift"} {
+  lappend released {*}[release_gate_test_enables $block]
+}
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/6_3_eco_$mode.spef
+foreach corner $cts_corners {
+  read_spef -corner $corner $build_dir/6_3_eco_$mode.spef
+}
+
+foreach corner $cts_corners {
+  report_timing_by_clock $report_dir/eco_${mode}_raw_setup_[string tolower $corner].txt max $corner
+  report_timing_by_clock $report_dir/eco_${mode}_raw_hold_[string tolower $corner].txt min $corner
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_${mode}_raw_electrical.txt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
 
 foreach {layer adjustment} $route_adjustment($level) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -150,7 +150,9 @@ foreach name [dict keys $changed] {
 }
 puts "eco $mode: [dict size $changed] changed nets, $rerouted unrouted, $added new cells"
 
-global_route -end_incremental -congestion_report_file $report_dir/eco_${mode}_congestion.rpt
+# Overflow left here is counted in the report and cleared by the
+# detailed router, rather than ending the round
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_${mode}_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Detailed route

@@ -47,11 +47,12 @@ estimate_parasitics -global_routing
 report_timing_by_clock $report_dir/grt_raw_setup.txt max
 report_timing_by_clock $report_dir/grt_raw_hold.txt min
 
+# Slew and capacitance are repaired with the routed wires in every run.
 # Setup and hold are repaired again only where global routing lost them.
 # Moved and new cells are rerouted incrementally.
+global_route -start_incremental
+repair_design
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-  global_route -start_incremental
-  repair_design
   repair_timing -setup -skip_gate_cloning -setup_margin 0
   set existing [dict create]
   foreach inst [$block getInsts] {
@@ -70,13 +71,13 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
       $inst rename $hold_buffer_prefix$hold_index
     }
   }
-  detailed_placement
-  connect_supplies $block
-  restore_tied_gates $released
-  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_incremental.rpt
-  set released [release_tied_gates $block]
-  estimate_parasitics -global_routing
 }
+detailed_placement
+connect_supplies $block
+restore_tied_gates $released
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_incremental.rpt
+set released [release_tied_gates $block]
+estimate_parasitics -global_routing
 
 check_placement -verbose
 

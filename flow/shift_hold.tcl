@@ -9,7 +9,7 @@ file mkdir $report_dir
 
 read_db $build_dir/6_1_cts.odb
 set block [ord::get_db_block]
-set released [release_tied_gates $block]
+set released [concat [release_tied_gates $block] [release_gate_test_enables $block]]
 
 # In shift one clock reaches every tree, so the functional paths between
 # the clock domains, false for hold in the functional mode, are timed with
@@ -18,14 +18,8 @@ read_corner_views $cts_corners
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC_FILE)
 
-# The shift SDC holds scan_en high, and OpenSTA then drops the flops' D
-# checks, which are conditional on it. Sign-off times them, so the enable
-# is left free here.
-foreach port $test_ports {
-  if {[$block findBTerm $port] ne "NULL"} {
-    unset_case_analysis [get_ports $port]
-  }
-}
+# scan_en and scan_mode stay held as the shift SDC and sign-off hold them.
+# The flops keep their unconditional D hold checks.
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
@@ -62,7 +56,7 @@ estimate_parasitics -placement
 
 restore_tied_gates $released
 write_db $build_dir/6_1_shift.odb
-set released [release_tied_gates $block]
+set released [concat [release_tied_gates $block] [release_gate_test_enables $block]]
 
 foreach corner $cts_corners {
   report_timing_by_clock $report_dir/shift_hold_[string tolower $corner].txt min $corner

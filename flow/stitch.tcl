@@ -281,7 +281,6 @@ proc port_buffer {bterm name} {
 # Head: the net that feeds a chain's first element. Tail: the input pin
 # that its last element must drive.
 set latch_master [$db findMaster $scan_lockup_cell]
-set entry_latches [dict create]
 set heads {}
 set tails {}
 set tie_nets {}
@@ -343,24 +342,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $tail disconnect
     lappend heads $head
     lappend tails $tail
-
-    # Lockup latch ahead of the partition's scan_in pin. The partition's
-    # view has no hold check there, and its first flops are clocked up to
-    # 160 ps after the top's mean arrival, so the data is held half a
-    # cycle instead.
-    set pin [$partition findITerm "scan_in\[[expr {2 * $k}]\]"]
-    set net [$pin getNet]
-    $pin disconnect
-    set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_in]
-    set box [$pin getBBox]
-    place_near $latch {*}[inside_core [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                                      [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    [$latch findITerm D] connect $net
-    [$latch findITerm CLK] connect [dict get $roots $scan_main_clock]
-    set net [new_net scan_lockup_${chain}_in_q]
-    [$latch findITerm Q] connect $net
-    $pin connect $net
-    dict set entry_latches $chain 1
   }
 }
 
@@ -478,9 +459,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   [lindex $tails $chain] connect $net
 
-  if {[dict exists $entry_latches $chain]} {
-    incr latches
-  }
   incr latch_total $latches
   lappend metrics chain_${chain}_length [llength $elements] chain_${chain}_latches $latches
   puts $report [format "%-6d %7d %8d %10.0f  %s" $chain [llength $elements] $latches $wire [join $sequence " > "]]

@@ -112,9 +112,9 @@ reason = "raw reset pins, each taken by a two-stage wta_sync in wta_clock_reset,
 [[crossing]]
 scheme = "other"
 from   = ["scan_in*"]
-to     = ["scan_lockup_*_in"]
+to     = ["u_port*.scan_in*"]
 modes  = ["func"]
-reason = "chain inputs, which pass a lockup latch on the core tree into the partitions' first chains; the partitions read them only while scan_en is high in shift mode, and in this mode scan_en holds every scan flop on its D input, as the partition's own crossing check sees inside it"
+reason = "chain inputs of the partitions, read only while scan_en is high in shift mode; in this mode scan_en holds every scan flop on its D input, as the partition's own crossing check sees inside it"
 
 # ----------------------------------------------------------------------------
 # Scan
