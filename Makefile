@@ -76,7 +76,7 @@ endef
 INPUTS_synth     = $(RTL_$(1)) flow/synth.tcl
 INPUTS_scan      = flow/scan.tcl flow/common.tcl
 INPUTS_floorplan = flow/floorplan_$(subst wta_,,$(1)).tcl flow/common.tcl
-INPUTS_pdn       = flow/pdn_$(subst wta_,,$(1)).tcl flow/common.tcl
+INPUTS_pdn       = flow/pdn_$(subst wta_,,$(1)).tcl flow/common.tcl $(if $(filter wta_top,$(1)),flow/bumps_top.tcl)
 INPUTS_global    = flow/global_place.tcl flow/common.tcl $(SDC_$(1))
 INPUTS_stitch    = flow/stitch.tcl flow/common.tcl
 INPUTS_place     = flow/place.tcl flow/common.tcl $(SDC_$(1))

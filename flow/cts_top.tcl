@@ -203,7 +203,8 @@ set other_roots [lsearch -all -inline -exact -not $roots [$core_root getName]]
 set trunk_buffer      BUFx16f_ASAP7_75t_$primary_tag
 set trunk_leaf_buffer BUFx12f_ASAP7_75t_$primary_tag
 set trunk_leaf_size   6
-set gate_stage_ps     20.0
+# One delay stage (BUFx12) in a chain at SS, as measured in run top_rebuilt
+set gate_stage_ps     23.0
 
 proc trunk_node {parent sinks name} {
   global block db trunk_leaf_size trunk_buffer trunk_leaf_buffer
@@ -409,6 +410,11 @@ proc gate_root {inst} {
 # took minutes at this size. Every sink short of the target therefore
 # gets one stage first, which measures the stage delay there, and then in
 # each pass the stages that its remaining shortfall needs at that delay.
+# The first stage also takes the gate's load off the trunk's wire and can
+# measure as little as 8 ps. With that step, run top_rebuilt put up to 40
+# ps too many stages on a gate and lifted the tree 47 ps over its plan, so
+# the step is never taken below one chain stage, the count is rounded
+# down, and later passes add what is still missing.
 foreach iterm [$core_root getITerms] {
   if {[$iterm isOutputSignal]} {
     set core_mux [[$iterm getInst] getName]
@@ -457,7 +463,11 @@ for {set pass 0} {$pass < 4} {incr pass} {
     if {$shortfall < $offset_tolerance_ps} {
       continue
     }
-    set count [expr {$pass == 0 ? 1 : max(1, int($shortfall / [dict get $entry step] + 0.5))}]
+    set step [expr {max($gate_stage_ps, [dict get $entry step])}]
+    set count [expr {$pass == 0 ? 1 : int($shortfall / $step + 0.25)}]
+    if {$count == 0} {
+      continue
+    }
     set name clock_delay_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]
     for {set stage 0} {$stage < $count} {incr stage} {
       set index [dict get $entry stages]

@@ -139,7 +139,13 @@ dict for {port inst} $partitions {
 
 # Bank tile: the histogram SRAM mirrored on the west with its pins facing
 # east into the pin channel, and the state SRAM above the peak SRAM on the
-# east with their pins facing west
+# east with their pins facing west. The state SRAM's lowest pin lies 0.048
+# um above its edge, and a wire to it that abutted the peak SRAM's M4
+# obstruction broke the M4 spacing in every bank. The peak SRAM therefore
+# sits six M4 tracks lower, which leaves a free track and its spacing on
+# both sides of the pin's via.
+set m4_pitch  [microns [[$tech findLayer M4] getPitch]]
+set stack_gap [expr {6 * $m4_pitch}]
 dict for {bank kinds} $srams {
   set tile_x [expr {$margin + $bank * $bank_width + ($bank >= 4 ? $spine_width : 0)}]
   set stack_x [expr {$tile_x + $bank_width - $stack_width}]
@@ -148,7 +154,7 @@ dict for {bank kinds} $srams {
   place_macro -macro_name [[dict get $kinds hist] getName] -orientation $sram_orient(hist) \
     -location [list $hist_x [expr {$bank_y + $bank_height - $hist_height}]]
   place_macro -macro_name [[dict get $kinds peak] getName] -orientation $sram_orient(peak) \
-    -location [list $stack_x $bank_y]
+    -location [list $stack_x [expr {$bank_y - $stack_gap}]]
   place_macro -macro_name [[dict get $kinds state] getName] -orientation $sram_orient(state) \
     -location [list $stack_x [expr {$bank_y + $peak_height}]]
   foreach kind {hist state peak} {
@@ -209,5 +215,122 @@ tapcell \
   -endcap_master  $tap_cell \
   -halo_width_x   2 \
   -halo_width_y   2
+
+# ----------------------------------------------------------------------------
+# Time bus repeaters
+# ----------------------------------------------------------------------------
+
+# The time bus runs east from the ToD unit along the south edge of the
+# engine band, over the partitions' north pins. Each bit is a chain of one
+# repeater per partition, placed above that partition's pin, which drives
+# the pin and the next repeater, so no wire is longer than a port pitch.
+# The repeaters are fixed and kept from buffer removal.
+set repeater_master [$db findMaster [lindex $buffer_cell 0]]
+set repeater_width  [$repeater_master getWidth]
+set site_dbu        [dbu $site_width]
+set row_top         [dbu [expr {$port_y + $port_height}]]
+set band_rows {}
+foreach row [$block getRows] {
+  set row_y [lindex [$row getOrigin] 1]
+  if {$row_y >= $row_top && $row_y < $row_top + [dbu 5.0]} {
+    lappend band_rows [list $row_y $row]
+  }
+}
+set band_rows [lsort -integer -index 0 $band_rows]
+
+# Occupied x ranges of each of those rows
+set occupied [dict create]
+foreach entry $band_rows {
+  dict set occupied [lindex $entry 0] {}
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[dict exists $occupied [$box yMin]]} {
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc free_place {x_wanted} {
+  set steps {0}
+  for {set step 1} {$step <= 40} {incr step} {
+    lappend steps $step -$step
+  }
+  foreach step $steps {
+    foreach entry $::band_rows {
+      lassign $entry row_y row
+      set origin [lindex [$row getOrigin] 0]
+      set x [expr {$origin + (($x_wanted - $origin) / $::site_dbu + $step) * $::site_dbu}]
+      set x_end [expr {$x + $::repeater_width}]
+      set span [$row getBBox]
+      if {$x < [$span xMin] || $x_end > [$span xMax]} {
+        continue
+      }
+      set clear 1
+      foreach range [dict get $::occupied $row_y] {
+        if {$x < [lindex $range 1] && $x_end > [lindex $range 0]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        dict lappend ::occupied $row_y [list $x $x_end]
+        return [list $x $row_y [$row getOrient]]
+      }
+    }
+  }
+  return {}
+}
+
+set repeaters 0
+set repeater_insts {}
+foreach mterm [$port_master getMTerms] {
+  set pin [$mterm getName]
+  if {![string match time_* $pin]} {
+    continue
+  }
+  set box    [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  set pin_x  [expr {([$box xMin] + [$box xMax]) / 2}]
+  set bus    [[[dict get $partitions 0] findITerm $pin] getNet]
+  set net    $bus
+  set suffix [string map {[ _ ] {}} $pin]
+  foreach port [lsort -integer [dict keys $partitions]] {
+    set inst  [dict get $partitions $port]
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne $bus} {
+      puts "Error: $pin of u_port$port is not on the time bus net [$bus getName]"
+      exit 1
+    }
+    set repeater [odb::dbInst_create $block $repeater_master time_repeater_${port}_$suffix]
+    set place [free_place [expr {[[$inst getBBox] xMin] + $pin_x - $repeater_width / 2}]]
+    if {$place eq {}} {
+      puts "Error: no room for the time bus repeater of $pin over u_port$port"
+      exit 1
+    }
+    lassign $place x y orient
+    $repeater setOrient $orient
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus FIRM
+    set tap [odb::dbNet_create $block time_tap_${port}_$suffix]
+    [$repeater findITerm [lindex $buffer_cell 1]] connect $net
+    [$repeater findITerm [lindex $buffer_cell 2]] connect $tap
+    $iterm disconnect
+    $iterm connect $tap
+    lappend repeater_insts $repeater
+    set net $tap
+    incr repeaters
+  }
+}
+
+# Their supply pins are joined before they are kept from changes
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+foreach repeater $repeater_insts {
+  $repeater setDoNotTouch 1
+}
+puts "Time bus: $repeaters repeaters"
 
 write_db $build_dir/3_floorplan.odb

@@ -34,10 +34,20 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -off
 # pairs therefore come every 12.5 um, and each rail has a second M9 strap
 # halfway between its bump column and the other rail's.
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 12.5 -offset 5.0
-# The first M9 straps lie under the bump columns (VDD from x = 42.627 um,
-# VSS from 67.627 um, every 50 um)
-foreach offset {41.547 54.047} {
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset $offset -starts_with POWER
+# The first M9 strap of each rail lies under its bump column, the second a
+# quarter pitch east of it. The columns come from the bump grid, so the
+# straps start with whichever rail has the westmost column.
+source [file join [file dirname [info script]] bumps_top.tcl]
+set die        [[ord::get_db_block] getDieArea]
+set die_width  [microns [$die dx]]
+set die_height [microns [$die dy]]
+set vdd_column [lindex [bump_sites VDD x $die_width $die_height] 0]
+set vss_column [lindex [bump_sites VSS x $die_width $die_height] 0]
+set first_rail [expr {$vss_column < $vdd_column ? "GROUND" : "POWER"}]
+set first_column [expr {min($vdd_column, $vss_column) - $top_core_margin}]
+foreach shift {0.0 12.5} {
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2.0 - 1.6}] \
+    -pitch $bump_pitch -offset [expr {$first_column + $shift}] -starts_with $first_rail
 }
 
 # Cut pitches keep the generated via arrays within the V6 and V8 spacing
