@@ -603,7 +603,12 @@ A bank tile is 70 by 126 um. The fakeram pins all lie on one vertical edge on
 M4. wta_sram_hist (33.25 by 84 um) is therefore mirrored about the vertical
 axis (MY) to face a 20 um pin channel, and wta_sram_state (16.72 by 84 um)
 stands across the channel above wta_sram_peak (16.72 by 42 um). The tile is
-33.25 + 20.03 + 16.72 = 70 um wide and 84 + 42 = 126 um tall. The channel
+33.25 + 20.03 + 16.72 = 70 um wide and 84 + 42 = 126 um tall. The state
+SRAM's lowest pin lies 0.048 um above its south edge, and in run top_rebuilt
+the wire to it broke the M4 spacing to the peak SRAM's obstruction in every
+bank where the two abutted. The peak SRAM is therefore placed six M4 tracks
+(0.288 um) lower, which leaves a free track and its spacing on both sides of
+the pin's via, and reaches that far into the engine band. The channel
 holds the bank's stage of the read chain and its write-data buffers. Its 20 um
 give about 970 vertical tracks on M3 and M5 for the 926 signal pins of the
 three macros. Tiles abut, since the pinless edges face each other.
@@ -640,6 +645,18 @@ wires of horizontal room beside the engine for the read and write buses where
 they turn from the bank row into the engine. The band and the pin channels are
 checked on the global-route congestion map, and the overflow is recorded in the
 run table.
+
+The time bus leaves the ToD unit at the west end of the band and runs east
+along the band's south edge, over the partitions' north pins. Each of its
+124 bits is a chain of eight repeaters (BUFx2), one over each partition's
+pin, which drives that pin and the next repeater. No stage drives more than
+one port pitch of wire (61.3 um, about 12 fF with the two pin loads), where
+one BUFx3 for each bit across the die had left 50 pins over the slew limit
+and 8 over the capacitance limit in run top_rebuilt. The chain adds about 30
+ps a partition, and the last partition's bit arrives about 0.25 ns after the
+first's, well inside the 2.0 ns input budget of section 9. The 992 repeaters
+are placed in the floorplan in the first band rows over the partitions, fixed,
+and kept from buffer removal.
 
 The spine between B3 and B4 takes the 264 north-edge pins (both host streams,
 core_clk and core_rst_n) on M5 at a pitch of 0.144 um (three tracks), which
@@ -735,10 +752,16 @@ wta_top    M1 to M7, M6 outside the        M5 straps across the SRAMs' M4 supply
 The partition's M6 straps lie in its south and north thirds and are its VDD and
 VSS pins. The top reaches them with via stacks from its M8 and M9 mesh through
 M7, and reaches each SRAM's M4 supply pins through M5 straps. The top is fed at
-bump sites on a 50 um pitch for each rail. M8 and M9 straps are 1.6 um wide,
+bump sites on a 50 um pitch for each rail, the VSS array offset by half a
+pitch in both directions and both centred on the die, as the chip's bump grid
+places them. Every site whose 16 um pad lies within 2 um of the die's edge is
+used, so the arrays cover the whole die: 72 VDD bumps in 12 columns from x =
+42.627 um and 6 rows from y = 36.945 um, and 72 VSS bumps from x = 17.627 um
+and y = 11.945 um. The M9 straps are placed from the same grid. M8 and M9 straps are 1.6 um wide,
 since the kit allows at most 2 um on those layers. M8 carries a VDD and VSS
-pair every 12.5 um, and each rail has two M9 straps in every 50 um, one under
-its bump column and one halfway to the other rail's. The SRAMs draw 4 mW per 256x256, 2.5
+pair every 12.5 um, and each rail has two M9 straps in every 50 um, one
+centred under its bump column and one a quarter pitch east of it. The SRAMs
+draw 4 mW per 256x256, 2.5
 mW per 256x128 and 1.5 mW per 256x64 at 1 GHz, 64 mW for the 24 macros.
 
 8.3 IR drop
@@ -803,7 +826,8 @@ uncertainty. The budgets are derived as follows.
   buffer's entry select ahead of its setup.
 - scan_in and scan_out. Shift runs at 10 ns. 4.0 ns is allowed on either side
   for the top's wire, which joins two chains of one partition at its north edge
-  or leads on to the top's flops, and for a lockup latch.
+  or leads on to the top's flops, and for a lockup latch. The minimum input
+  delay of scan_in is -160 ps, for the reason given in section 11.
 
 10 Clocking and timing
 ======================
@@ -829,7 +853,12 @@ flat timing script therefore measures both targets across the hierarchy, in
 both modes at SS and FF. The partitions' pins set the top's tree target. They
 are reached no earlier than about 305 ps at SS, and 206 ps of each partition's
 own tree lie behind them, so the core tree is planned at 520 ps at SS and 280
-ps at FF in the offset table. The rx and tod trees have no insertion target. Their
+ps at FF in the offset table. The top's clock gates are balanced to the
+latest gate of their tree with chains of delay buffers at their clock inputs.
+A stage is counted at no less than 23 ps, the mean of a chain stage at SS in
+run top_rebuilt, and the stage count is rounded down, so that a gate ends
+below its target rather than above. In run top_rebuilt the first stage,
+measured alone at 8 ps, set too many stages, and the tree ended at 563.6 ps. The rx and tod trees have no insertion target. Their
 registers on port paths are held within the port-skew limit of the sign-off
 command.
 
@@ -896,8 +925,9 @@ period.
 A scan input is not selected while scan_en is low. In the func mode a chain
 link from one clock tree to another, which starts at its lockup latch, is
 therefore bounded like a crossing, by one core_clk period, and so are
-scan_in and scan_out. No other exception is planned. A multicycle or false path
-inside one clock would need a proof or a testbench assertion.
+scan_in and scan_out. The only false path inside one clock is the shift-mode
+hold check at the FIFO reset synchronizer's D pin of section 11, which the
+shift_select check proves. No other exception is planned.
 
 11 Scan
 =======
@@ -910,12 +940,23 @@ N (N = 0 to 7, k = 0 or 1) and then through a sixteenth of the top's flops
 before scan_out.
 
 A chain stays on one clock tree where it can, and a lockup latch (DLLx1) is
-placed wherever it passes from one tree to another. Each top chain also
-enters its first partition chain through a lockup latch on the top's core
-tree. The partition's Liberty view has no hold check at scan_in, and the
-partitions' first flops are clocked up to 160 ps after the top's mean
-arrival, so the latch holds the data for half a shift cycle there. No chain ends on the first
-stage of a synchronizer. The chains are stitched by the flow. The RTL declares
+placed wherever it passes from one tree to another. A top chain enters its
+first partition chain straight from its scan_in port. The partition meets
+that hold itself: its shift constraints give scan_in a minimum input delay
+of -160 ps, because the partitions' first flops are clocked up to 160 ps
+after the top's mean arrival once flat (119 ps in the flat timing of the
+layout before run top_rebuilt), and its timing view is written with scan_en
+free, so that it carries the scan_in setup and hold checks against core_clk
+to the top. No chain ends on the first stage of a synchronizer.
+
+In the shift mode scan_en holds every scan flop on SI. The D pin of the
+crossing FIFO's reset synchronizer (u_async_fifo.u_write_reset_sync), which
+the rx tree drives and the core tree captures, therefore has its hold check
+removed in the partition's shift constraints. At the top the rx trees reach
+the partitions several hundred ps before the core tree, so that check would
+otherwise read a miss on a D input that is not selected. The project's
+shift_select check proves on the netlist that the flop takes SI whenever
+scan_en is high. The chains are stitched by the flow. The RTL declares
 the scan ports and ties scan_out low. The project's scan shift simulation
 shifts a pattern through each chain of both levels.
 
