@@ -372,15 +372,19 @@ test-signoff-scripts: $(KIT_LIB_STAMP)
 	echo "test-signoff-scripts: PASS"
 
 # Both levels are built in order, since the top links the partition's views
-# and merges its GDS, and a failed build stops here. The command then judges
-# the partition before the top, whose levels check reads the partition's run.
+# and merges its GDS, and a failed build stops here. The partition is judged
+# while the top is built, and the top after it, since the top's levels check
+# reads the partition's run.
 signoff:
 	$(MAKE) --no-print-directory wta_port
-	$(MAKE) --no-print-directory wta_top
-	@failed=; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml || failed="$$failed $$level"; \
-	done; \
+	@mkdir -p $(BUILD)/signoff
+	@signoff run signoff/wta_port.toml > $(BUILD)/signoff/wta_port.log 2>&1 & port_pid=$$!; \
+	$(MAKE) --no-print-directory wta_top; top_status=$$?; \
+	failed=; \
+	wait $$port_pid || failed="$$failed wta_port"; \
+	cat $(BUILD)/signoff/wta_port.log; \
+	if [ $$top_status -ne 0 ]; then echo "signoff: FAIL, the top did not build"; exit 1; fi; \
+	signoff run signoff/wta_top.toml || failed="$$failed wta_top"; \
 	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed signoff-scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL,$$failed"; exit 1; fi; \
 	echo "signoff: PASS"
