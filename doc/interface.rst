@@ -43,7 +43,9 @@ scan_out          out   16      east    scan_clk    chain outputs
 ================  ====  ======  ======  ==========  ==================================================
 
 The MAC streams have no tready, because a 25 GbE MAC cannot be held. scan_mode
-and scan_en are 0 in the func mode and 1 in the shift mode.
+and scan_en are 0 in the func mode and 1 in the shift mode. The RTL does not
+use scan_in and drives scan_out with 0, because the chains are stitched into
+the netlist by the flow (Ektara-WTA Integration Notes, section 9).
 
 1.2 Partition pins
 ------------------
@@ -82,7 +84,8 @@ scan_out        out   4       north   scan_clk    chain outputs
 ==============  ====  ======  ======  ==========  ==================================================
 
 wta_port has one parameter, QUEUE_DEPTH, the number of packet descriptors that
-it can queue. The top does not override it.
+it can queue, which is 16. The top does not override it. The partition uses
+bits 39:0 of time_ns only.
 
 2 MAC stream and frames
 =======================
@@ -121,9 +124,10 @@ produce a packet descriptor.
 Class     Rule
 ========  ============================================================================
 error     the MAC flags the frame (rx_tuser high on its last beat), or a cycle with
-          rx_tvalid low ends the frame early, or an IPv4 frame has an IHL below 5 or
-          ends before its protocol field, or an IPv4 UDP frame ends before the last
-          byte of its RTP header
+          rx_tvalid low ends the frame early, or rx_tkeep is not 0xFF on a beat other
+          than the last or not a run of ones from bit 0 on the last beat, or an IPv4
+          frame has an IHL below 5 or ends before its protocol field, or an IPv4 UDP
+          frame ends before the last byte of its RTP header
 non-RTP   not an error, and the frame ends before its EtherType, or the EtherType is
           not 0x0800, or the protocol is not 17, or the frame is an IPv4 fragment
           (more-fragments flag set or a nonzero fragment offset), or the RTP version
@@ -216,9 +220,10 @@ desc_valid, at every edge at which desc_ready is high or desc_valid is low.
 desc_ready comes from a register at the top, is low during core reset and the
 init pass, and may fall and rise in any cycle.
 
-A partition sends its counter report ahead of its queued packet descriptors, as
-soon as the output register is free after interval_mark. The order of the
-report against the packet descriptor already in the output register is free.
+A partition sends its counter report ahead of its queued packet descriptors.
+The report follows the descriptor in the output register and any loaded at
+the edge that samples interval_mark or at the next edge, and it precedes every
+other queued descriptor.
 
 4.2 Descriptor format
 ---------------------
@@ -257,12 +262,17 @@ Bits      Field                   Meaning
 4.3 Counters
 ------------
 
-A frame is counted when its FIFO word reaches the descriptor queue. At
-interval_mark the queue copies the five counters into its report register and
-clears them, and a frame counted in the same cycle as the mark counts in the
-new interval. The top issues a mark only after the previous interval's port
-records have left host_out, and the report register is always free at a mark.
-Should a report still be pending, the new counts are added to it.
+A frame is counted in the core cycle in which its FIFO word reaches the
+descriptor queue, and a dropped descriptor two cycles later, after the hash.
+In the cycle after interval_mark is high the queue copies the five counters
+into its report register and clears them. A count made up to and including
+the cycle in which interval_mark is high therefore belongs to the closing
+interval, and a later one to the new interval. A good frame counted in that
+cycle or the one before has its drop, if any, in the new interval. The top
+issues a mark only after the previous interval's port records have left, so
+the report register is free at every mark that the top issues. When a
+partition sees a mark while its report is still pending, the new counts are
+added to the pending report, each saturating at 65,535.
 
 5 Host input
 ============
@@ -289,7 +299,8 @@ opcode, is discarded up to and including its tlast beat, and the host error
 count is incremented. A REGISTER packet builds the flow key of section 2.4 from
 its fields, hashes it into an index and a tag, and queues a registration
 (enable 1) or a removal (enable 0). host_in_tready is low during core reset and
-the init pass, and while the registration queue is full.
+the init pass, and while two registrations wait in the registration queue or
+its hash.
 
 5.2 Registers
 -------------
@@ -389,8 +400,9 @@ The interval counter counts core cycles from the end of the init pass and from
 each interval_mark. The interval has expired when the count reaches
 interval_cycles. The next mark is issued when the interval has expired, the
 previous sweep has finished, and every port record and the interval record of
-the previous interval have left host_out. A mark issued later than the expiry
-sets the extended bit of its interval record. A sweep takes at least about
+the previous interval have been loaded into the host_out output register. A
+mark issued later than the expiry sets the extended bit of its interval
+record. A sweep takes at least about
 9,200 cycles (Ektara-WTA Specification, section 6.7), and a shorter interval is
 always extended. With interval_cycles at 0 no mark is issued. A new value of
 interval_cycles applies to the interval in progress, and a value below the
@@ -517,53 +529,132 @@ need not be in order.
 =====================
 
 The outcome wherever two requests meet on one address or resource is listed
-below. Where the order is free, either outcome is correct and a bench must
-accept both.
+below, with the bench runs that make them meet. Where the order is free,
+either outcome is correct and a bench must accept both. Runs are named as the
+benches name them (+test=NAME), those of the partition's testbench as port
+runs and those of the top's as top runs. A case that no run makes happen is
+marked as not covered.
 
-============================  ==========================================================
-Requests                      Outcome
-============================  ==========================================================
-Two operations, one index     Applied in grant order, each to the row as left by the one
-                              before, whatever their distance. The result is that of the
-                              model applied in grant order.
-Packets of one port           Granted in the order of their frames.
-Different requesters          The order among the ports, the registration queue and the
-                              sweeper is free.
-Two indices, one bank         No effect on the result. The later one may wait for a bank
-                              slot.
-One flow on two ports         Applied in grant order, which may differ from arrival
-                              order. A negative gap reads as 2^40 less its size, which
-                              drains the levels fully and puts the gap into bin 7.
-REG and packets               The packets granted before the REG act on the old row, and
-                              those granted after act on the new flow, the first of them
-                              as a first packet. Which is granted first, when both wait,
-                              is free.
-REG and sweep                 A REG granted first is swept as a fresh flow with zero
-                              peaks and bins. A sweep granted first reports the old
-                              flow, which the REG then replaces. The order is free.
-Two REGs, one index           The later one replaces the earlier one, including a REG of
-                              the same key.
-Packet and sweep              A packet granted before the sweep counts in the closing
-                              interval, and one granted after it in the next. The order
-                              is free.
-Sweep and host_out stall      At most two flow records are outstanding, then the sweeper
-                              waits. Packets go on and count in the closing interval
-                              until their flow's sweep. No record is dropped, and the
-                              next mark waits.
-Port and flow records         Their order on host_out is free. The interval record
-                              follows the last flow record of its sweep and the port
-                              records of its interval.
-Mark and pending report       Cannot occur, since a mark waits until every port record
-                              of the previous interval has left. A pending report would
-                              add the counts.
-Frame and mark                A frame counted in the cycle of the mark counts in the new
-                              interval.
-Configuration write           An operation granted 8 or more cycles after the write's
-                              acceptance uses the new value. Earlier ones may use
-                              either.
-Full registration queue       host_in_tready is low until the queue has room.
-Reset and traffic             See section 10.
-============================  ==========================================================
+9.1 Partition
+-------------
+
+The cases at the pins of wta_port are listed below.
+
+==============================  ====================================================  ==========================
+Requests                        Outcome                                               Runs
+==============================  ====================================================  ==========================
+Descriptor, desc_ready low      desc_valid and desc_data hold until an edge at which  port backpressure and
+                                desc_ready is high. Every descriptor is transferred   stall, top saturation
+                                exactly once.
+Counter report and packets      The report follows the descriptors loaded up to the   port backpressure, stall
+                                edge after interval_mark and precedes the others
+                                (section 4.1).
+Frame and mark                  A count made up to the cycle in which interval_mark   port backpressure
+                                is high belongs to the closing interval (section
+                                4.3). Which interval a frame near the mark falls
+                                into is free, because its time through the FIFO
+                                is not seen at the pins.
+Drop and mark                   A drop is counted two cycles after its good frame     not covered
+                                and can fall in the next interval.
+Mark, report pending            The new counts are added to the pending report, each  port stall
+                                saturating at 65,535. The top never issues such a
+                                mark.
+Good frame, full queue          The descriptor is dropped and counted as dropped,     port stall, top saturation
+                                and the frame is still counted as good.
+Snapshot load, start of packet  The stamp is the running time of the packet's first   port time_copy
+                                rx cycle, taken before or after the load, within the
+                                window of section 2.4.
+rx reset, frame in progress     The frame and every frame still in the port's FIFO    port rx_reset,
+                                are lost and not counted (section 10).                reset_sweep, top rx_reset
+core reset, descriptor on link  desc_valid falls with the partition's synchronized    port core_reset,
+                                core reset and the descriptor is lost with the        reset_sweep
+                                queue, and desc_ready falls with the top's. The two
+                                synchronizers may resolve a cycle apart, and no
+                                transfer takes place in either order.
+core reset, frame in the FIFO   A frame that ends while the FIFO's write side is      port core_reset,
+                                held in reset is lost and not counted.                reset_sweep, top core_reset
+tod reset, time copy            Stamps are invalid from the reset until the first     port tod_reset,
+                                snapshot with valid time after it (section 10).       reset_sweep, top tod
+Resets at random phases         Each reset acts as section 10 states, whatever the    port reset_all,
+                                others do.                                            reset_sweep, top resets
+Access after a reset            interval_mark is ignored until the partition's        port core_reset and
+                                synchronized core reset ends, two or three core_clk   rx_reset, top rx_reset
+                                cycles after core_rst_n rises. A frame that starts
+                                in the first rx cycle after rx_rst_n rises is lost
+                                (section 10).
+==============================  ====================================================  ==========================
+
+9.2 Top level
+-------------
+
+The cases at the ports of wta_top and inside its update engine are listed
+below. The Murphi cases M1 to M7 are those of Ektara-WTA Model Checking,
+section 5.
+
+==============================  ====================================================  ==========================
+Requests                        Outcome                                               Runs
+==============================  ====================================================  ==========================
+Two operations, one index       Applied in grant order, each to the row as left by    top hazards, ordering (M1
+                                the one before, whatever their distance. The result   to M4, M6, M7)
+                                is that of the model applied in grant order.
+Packets of one port             Granted in the order of their frames.                 every top run
+Two indices, one bank           No effect on the result. An operation whose read      top bank_stall,
+                                would meet the write of the operation granted six     saturation, ordering (M5)
+                                cycles earlier in its bank waits, and another
+                                requester may be granted in that cycle.
+Different requesters            Round robin among the eight links, the registration   top saturation, ordering
+                                queue and the sweeper. The order is free, and every
+                                waiting requester is granted within 80 cycles.
+One flow on several ports       Applied in grant order, which may differ from         top hazards, saturation,
+                                arrival order. A negative gap reads as 2^40 less its  ordering
+                                size, which drains the levels fully and puts the gap
+                                into bin 7.
+REG and packets of its flow     The packets granted before the REG act on the old     top hazards, ordering (M1,
+                                row, and those granted after act on the new flow,     M7)
+                                the first with valid time as a first packet. Which
+                                is granted first, when both wait, is free.
+REG and sweep, one index        A REG granted first is swept as a fresh flow with     not covered
+                                zero peaks and bins. A sweep granted first reports
+                                the old flow, which the REG then replaces. The order
+                                is free.
+Two REGs, one index             The later one replaces the earlier one, including a   top hazards
+                                REG of the same key.
+Packet and sweep                A packet granted before the sweep counts in the       top ordering (M2),
+                                closing interval, and one granted after it in the     saturation, hazards
+                                next. The order is free.
+Time step, flow on two ports    A packet whose epoch differs from its row's is a      top ordering
+                                first packet, so packets of one flow that straddle a
+                                step on two ports restart the gap at each change of
+                                epoch. The order is free.
+Sweep, host_out stall           At most two flow records are outstanding, then the    top host_stall
+                                sweeper waits. Packets go on and count in the
+                                closing interval until their flow's sweep. No record
+                                is dropped, and the next mark waits.
+Counter report, host_out stall  The report leaves its link buffer for its port's      top core_reset,
+                                slot in wta_report at once, so the descriptors        host_stall
+                                behind it go on and none is dropped. The port record
+                                waits for host_out, and the next mark waits for it.
+Port and flow records           Their order on host_out is free. The interval record  every top run
+                                follows the last flow record of its sweep and the
+                                port records of its interval.
+Mark, report pending            Cannot occur, since a mark waits until every port     none needed
+                                record of the previous interval has left.
+Configuration write             An operation granted 8 or more cycles after the       top saturation and
+                                write's acceptance uses the new value. Earlier ones   ordering for
+                                may use either.                                       interval_cycles, not
+                                                                                      covered for the profiles
+                                                                                      and bin edges
+Full registration queue         host_in_tready is low while two registrations wait    top hazards, tod
+                                in the registration queue or its hash.
+core reset, host_in packet      The packet is lost, and the first beat accepted       not covered
+                                after the init pass is taken as a header beat.
+core reset, host_out record     The record is cut off without tlast.                  not covered
+Access after a reset            A beat waiting on host_in is taken in the first       top core_reset, tod
+                                cycle in which host_in_tready is high. A time step
+                                in the first tod_clk cycle after tod_rst_n rises
+                                is taken into the re-derivation that the release
+                                starts (section 3).
+==============================  ====================================================  ==========================
 
 10 Resets at the ports
 ======================
@@ -587,12 +678,15 @@ tod_rst_n     tod_ns is ignored during the reset, and the first cycle after rele
               again, with the next epoch, at the first snapshot with valid time after the
               ToD unit has re-derived the ticks.
 core_rst_n    host_in_tready, host_out_tvalid, every desc_valid and every desc_ready are
-              low during the reset. host_in_tready and desc_ready stay low for the 256
-              cycles of the init pass after release. Every flow row is invalid, the
-              registers take their reset values, and the epoch restarts at 1. A record in
-              progress on host_out is cut off without tlast, and the first beat accepted
-              on host_in is taken as a header beat.
+              low during the reset. host_in_tready and every desc_ready rise after the
+              260th core_clk edge that samples core_rst_n high (the 261st when the
+              synchronizer's first stage resolves late), once the init pass has written
+              all 256 rows. Every flow row is invalid, the registers take their reset
+              values, and the epoch restarts at 1. A record in progress on host_out is cut
+              off without tlast, and the first beat accepted on host_in is taken as a
+              header beat.
 ============  ============================================================================
 
 Each reset must be held low for at least 64 ns, and any reset may be asserted
-in any cycle, alone or with the others.
+in any cycle, alone or with the others. The runs that apply each reset alone,
+in mid-traffic, at the minimum length and together are named in section 9.
