@@ -343,7 +343,7 @@ handoff: wta_port wta_top
 # The project's own scripts measure what the sign-off command does not
 # judge. Each runs once on both levels, each runs whatever an earlier one
 # gave, and the target fails at the end if any failed.
-SIGNOFF_SCRIPTS := scan_shift fourstate flat_timing targets
+SIGNOFF_SCRIPTS := scan_shift fourstate flat_timing shift_select targets
 SIGNOFF_TESTS   := $(sort $(wildcard tests/signoff/*_test.tcl))
 SIGNOFF_THREADS ?= 2
 

@@ -5,21 +5,25 @@ Ektara-WTA Sign-off Scripts
 1 Design
 ========
 
-The sign-off command judges each level on its own. Four scripts of the
+The sign-off command judges each level on its own. Five scripts of the
 project measure the targets that it does not: a scan shift through every
 chain, a four-state simulation after reset, flat timing across both levels,
-and the remaining targets of the requirements (SRAM clock offsets, hold
-buffers, SLVT share, channels and clock-tree slew). They live in
-scripts/signoff/ and run with tclsh from the project's root. The scripts are
-listed below.
+a proof that the hold exceptions of the shift constraints cover only data
+that a flop never takes in shift, and the remaining targets of the
+requirements (SRAM clock offsets, hold buffers, SLVT share, channels and
+clock-tree slew). They live in scripts/signoff/ and run with tclsh from the
+project's root. The scripts are listed below.
 
 ================  =============================================  ===========================
 Script            Targets                                        Tools
 ================  =============================================  ===========================
 scan_shift.tcl    every chain of both levels shifts a pattern    openroad (trace), Icarus
 fourstate.tcl     no control output unknown after reset          Icarus
-flat_timing.tcl   setup and hold by clock, core_clk insertion    sta
-                  and skew, both modes, SS and FF
+flat_timing.tcl   setup and hold by clock, a clock at every      sta
+                  register, core_clk insertion and skew, both
+                  modes, SS and FF
+shift_select.tcl  each flop whose D pin has a hold exception     sta
+                  in shift takes SI while scan_en is high
 targets.tcl       offset plan, routed SRAM arrivals, hold        openroad
                   buffers, SLVT, channels, clock-tree slew
 ================  =============================================  ===========================
@@ -43,9 +47,9 @@ if any did.
 ====================  ==========================================================
 Target                Runs
 ====================  ==========================================================
-signoff-scripts       scan_shift, fourstate, flat_timing and targets, once each
-                      on both levels
-test-signoff-scripts  every test in tests/signoff/ (section 8)
+signoff-scripts       scan_shift, fourstate, flat_timing, shift_select and
+                      targets, once each on both levels
+test-signoff-scripts  every test in tests/signoff/ (section 9)
 signoff               the partition to GDS with its views, then the top to GDS,
                       then the sign-off command on signoff/wta_port.toml and on
                       signoff/wta_top.toml, then signoff-scripts
@@ -98,6 +102,8 @@ SIGNOFF_OFFSETS                      constraints/wta_top_offsets.csv
 SIGNOFF_PARTITION_LIB_<corner>       build/wta_port/wta_port_<corner>.lib
 SIGNOFF_RTL_DIR                      rtl/
 SIGNOFF_WORK                         build/signoff_scripts/
+KIT_LIB_DIR                          build/kit/lib/, the run-time copies of the kit's
+                                     Liberty views
 ===================================  ===================================================
 
 4 Scan shift
@@ -195,7 +201,13 @@ Clocks are propagated once the databases have a tree.
 A clock gate whose ENA is driven by a tie-high cell passes no rising edge in
 sta, which would leave its flops without a clock arrival. Each session
 therefore disconnects such enables at both levels after linking, as the flow
-does while it times, and records the number released.
+does while it times, and records the number released. In the shift mode the
+top's constraints hold scan_en high, and sta then passes only the falling
+clock edge through any gate whose SE pin scan_en drives, so the rising-edge
+flops behind it have no clock. Shift sessions therefore also disconnect the
+SE pin of every clock gate, as the flow's shift hold repair does, and record
+that number too. An SE pin driven by a tie cell is kept, so that a gate tied
+open in the netlist shows as flops without a clock.
 
 The partition's own exceptions (the crossing, reset and scan bounds) are read
 again under each instance. Their pins and cells take the instance's path, and
@@ -218,21 +230,81 @@ Setup and hold are reported by capturing clock as the worst slack, the total
 negative slack and the number of failing endpoints. Failing endpoints of a
 bound that has no capturing clock (a set_max_delay to a pin or to an
 unclocked port) are reported under the name unclocked. Setup is judged at SS
-and hold at SS and FF. Setup at FF is printed as a note. When FLAT_HOLD_PATHS
-names a folder, each session also writes its ten worst hold paths there, as
-MODE.CORNER.hold.txt, with full clock paths.
+and hold at SS and FF. Setup at FF is printed as a note. When
+FLAT_SETUP_PATHS or FLAT_HOLD_PATHS names a folder, each session also writes
+the ten worst setup or hold paths of each clock there, as
+MODE.CORNER.setup.txt or MODE.CORNER.hold.txt, with full clock paths.
+
+A register without a clock arrival has no setup or hold check, so its paths
+would pass unseen. In every session the clock pin of every flop and latch of
+both levels must see both edges of a clock, counted from the clock's
+source. The item MODE/CORNER/clocked fails otherwise and names up to five
+such pins. The released ENA and SE pins of each session are given in a
+note.
 
 In the func mode the latest rising arrival of core_clk is read at the clock
 pin of every flop of both levels and at every SRAM clock pin. Only paths that
 start at the clock's source count, so that an enable arriving at a gated
 clock is left out. Insertion is the largest of these arrivals, within 600 ps.
 Skew is the spread of the arrivals of every flop and pin that has no row in
-the offset table, within 100 ps.
+the offset table, within 100 ps. A flop or SRAM clock pin that core_clk does
+not reach fails the item func/CORNER/clocked as well.
 
-7 Targets
+7 Shift select
+==============
+
+7.1 Claim
+---------
+
+In the shift mode every scan flop takes SI, so its D pin cannot corrupt the
+shift, and a hold exception to that pin removes no check that matters. The
+script proves this claim for each flop whose D pin has a hold exception in
+the level's shift constraints. It fails when any of the following is not
+met.
+
+* The flop's cell is a scan flop. The next_state of its one ff group in the
+  Liberty view follows D for some inputs while SE is low, and for no inputs
+  while SE is high. Every assignment of the other inputs of the function is
+  evaluated.
+* The flop's SE pin is driven from the port scan_en through buffers and
+  inverters only, and the number of inverters is even. A cell counts as a
+  buffer or an inverter when it has one input and its output function is
+  that input or its inverse.
+* Each pin pattern of the exceptions matches at least one pin of the
+  netlist.
+
+7.2 Exceptions read
+-------------------
+
+The shift constraints of the level (constraints/LEVEL_shift.sdc, or
+SIGNOFF_SDC_LEVEL_shift) are the only source of the flops. They are run in a
+safe interpreter in which the object queries return their patterns and every
+other command does nothing. A set_false_path with -hold, or with neither
+-setup nor -hold, and a set_multicycle_path with -hold are hold exceptions.
+The pin patterns of their -to, -rise_to and -fall_to options that end in /D
+give the flops. This covers the exceptions from the reset ports to the first
+stage of each reset synchronizer, as well as one without -from, such as the
+one below::
+
+    set_false_path -hold -to [get_pins {u_async_fifo.u_write_reset_sync.first_stage*/D}]
+
+A hold exception that ends on no D pin is counted in a note and not judged.
+A level whose constraints have no hold exception to a D pin is named in a
+note, since it has nothing to prove.
+
+7.3 Netlist
+-----------
+
+The netlist is the one written from the level's latest database (section
+3.1), with the partition's netlist linked as a module at the top. The
+Liberty views are those of the kit at SS, and the file that holds each
+flop's cell is read for its next_state. The script prints one line per flop,
+naming its cell, its next_state and the buffers and inverters from scan_en.
+
+8 Targets
 =========
 
-7.1 Offset table
+8.1 Offset table
 ----------------
 
 The offset table, constraints/wta_top_offsets.csv, is read by the clock-tree
@@ -257,7 +329,7 @@ The tree row gives the target arrival of every flop without an offset. The
 targets script writes the table again with routed_ss_ps and routed_ff_ps
 columns into build/signoff_scripts/targets/wta_top/offsets_routed.csv.
 
-7.2 Checks
+8.2 Checks
 ----------
 
 The checks are listed below. Each is made at each level where it applies,
@@ -287,7 +359,7 @@ clock-slew limit is taken from the constraints as they are read, and a mode
 whose constraints set none is named in a note. The targets can be run one at a
 time by naming them as arguments.
 
-8 Tests
+9 Tests
 =======
 
 Each script is tested in tests/signoff/ on an input that meets its targets and
@@ -304,12 +376,20 @@ scan_shift_test.tcl    a stand-in partition with four chains,    the clock gate 
 fourstate_test.tcl     a partition whose desc_valid is reset     desc_valid holds itself and is never reset
                        through a synchronizer
 flat_timing_test.tcl   two stand-in partitions behind a top      the partition's clock passes eight delay cells,
-                       with two buffers of partition tree, and   so insertion, skew and hold fail. A
-                       the same with the second buffer replaced  set_max_delay of 20 ps to a pin without a
-                       by a clock gate whose ENA is tied high    clock fails as unclocked setup, and one to a
-                       (both gates are released)                 partition pin is named in a note. A clock gate
-                                                                 whose SE is tied high is not released, so its
-                                                                 flops fail as having no arrival.
+                       with two buffers of partition tree, the   so insertion, skew and hold fail. A
+                       same with the second buffer replaced by   set_max_delay of 20 ps to a pin without a
+                       a clock gate whose ENA is tied high       clock fails as unclocked setup, and one to a
+                       (both gates are released), and that gate  partition pin is named in a note. A clock gate
+                       with its SE on scan_en (released in       whose SE is tied high is not released, so its
+                       shift); every register has a clock, and   four flops fail as having no arrival in every
+                       each session writes its worst paths       session and are named. With ENA free and SE
+                                                                 tied high, sta passes only the falling edge,
+                                                                 and the flops fail alike.
+shift_select_test.tcl  a stand-in partition whose two            the first stage's SE tied low, or taken
+                       synchronizer stages have hold             through one inverter; a pattern that matches no
+                       exceptions in shift, SE taken through a   pin; the kit's Liberty views with D and SI
+                       buffer and two inverters and straight     swapped in the RVT scan flop's next_state, so
+                       from scan_en                              that both flops follow D while SE is high
 targets_test.tcl       clean copies of both levels' latest       unplaced buffers named like hold buffers (12%),
                        databases, an offset table within the     40% SLVT, u_port7 6 um further east, an offset
                        limit and a loose clock-path limit        of 180 ps and a clock-path limit of 5 ps

@@ -15,6 +15,15 @@ set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 set released [release_tied_gates $block]
 
+# The time bus repeaters were kept fixed and from the placer's buffer
+# removal. Repair may now insert ahead of them or resize them.
+foreach inst [$block getInsts] {
+  if {[string match time_repeater_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Built in one pass with the root trees, the gates' latencies were
 # balanced while the root trees' long wires were still unbuffered, and
 # every branch was padded to 0.8 ns. The gates' subtrees are therefore

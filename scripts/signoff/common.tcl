@@ -47,6 +47,9 @@ set partition_master  wta_port
 set partition_pattern {u_port[0-9]*}
 set partition_clocks  {core_clk core_clk rx_clk rx%d_clk tod_clk tod_clk scan_clk scan_clk}
 
+# The kit's scan flops name their scan enable pin SE
+set scan_enable_pin SE
+
 # ----------------------------------------------------------------------------
 # Result lines
 # ----------------------------------------------------------------------------
@@ -465,4 +468,27 @@ proc clock_arrival {pin clock} {
     return ""
   }
   return [sta::time_sta_ui $latest]
+}
+
+# True when both edges of a clock reach a pin from a clock's source. A
+# clock gate whose SE is held high in sta passes the falling edge alone,
+# so one edge is not enough. Sources are a dict keyed by their full names.
+proc has_clock_arrival {pin sources} {
+  foreach transition {rise fall} {
+    set found 0
+    foreach vertex [$pin vertices] {
+      set paths [$vertex path_iterator $transition max]
+      while {!$found && [$paths has_next]} {
+        set start [[$paths next] start_path]
+        if {$start ne "NULL" && $start ne "" && [dict exists $sources [get_full_name [$start pin]]]} {
+          set found 1
+        }
+      }
+      $paths finish
+    }
+    if {!$found} {
+      return 0
+    }
+  }
+  return 1
 }

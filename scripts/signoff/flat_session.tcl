@@ -37,7 +37,7 @@ set partitions [get_cells -quiet -filter "ref_name == $partition_master" *]
 record partitions [llength $partitions]
 
 # ----------------------------------------------------------------------------
-# Clock gates with a tied enable
+# Clock gate enables
 # ----------------------------------------------------------------------------
 
 # OpenSTA passes no rising edge through a clock gate whose ENA is held high
@@ -70,6 +70,42 @@ foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
   }
 }
 record released $released
+
+# In shift mode scan_en holds every clock gate's SE high, and OpenSTA then
+# passes only the falling edge, which leaves rising-edge flops unclocked.
+# Shift sessions leave those SE pins open too, as the flow's shift hold
+# repair does. A test enable driven by a tie cell is kept, so that a gate
+# tied open shows as unclocked flops.
+set test_released 0
+if {$mode eq "shift"} {
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    set test_enable ""
+    foreach pin [get_pins -quiet -of_objects $gate] {
+      if {[get_property $pin lib_pin_name] eq "SE"} {
+        set test_enable $pin
+      }
+    }
+    if {$test_enable eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $test_enable]
+    if {[llength $net] == 0} {
+      continue
+    }
+    set tied 0
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] eq "output"
+          && [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      disconnect_pin $net $test_enable
+      incr test_released
+    }
+  }
+}
+record test_enables_released $test_released
 
 # Before the tree the constraints keep clocks ideal, as the flow does
 if {$::env(FLAT_TREE)} {
@@ -289,21 +325,50 @@ foreach {check path_delay} {setup max hold min} {
 }
 
 # ----------------------------------------------------------------------------
-# Worst hold paths
+# Worst paths
 # ----------------------------------------------------------------------------
 
-# Only when FLAT_HOLD_PATHS names a folder. A folder rather than a file,
-# so that every session of one flat_timing run writes its own report.
-set hold_folder [env_or FLAT_HOLD_PATHS ""]
-if {$hold_folder ne ""} {
-  file mkdir $hold_folder
-  set hold_paths [file join $hold_folder $mode.$corner.hold.txt]
-  sta::redirect_file_begin $hold_paths
-  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+# Only when FLAT_SETUP_PATHS or FLAT_HOLD_PATHS names a folder. A folder
+# rather than a file, so that every session of one flat_timing run writes
+# its own report.
+foreach {check path_delay variable} {setup max FLAT_SETUP_PATHS hold min FLAT_HOLD_PATHS} {
+  set path_folder [env_or $variable ""]
+  if {$path_folder eq ""} {
+    continue
+  }
+  file mkdir $path_folder
+  set path_report [file join $path_folder $mode.$corner.$check.txt]
+  sta::redirect_file_begin $path_report
+  report_checks -path_delay $path_delay -group_path_count 10 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 1
   sta::redirect_file_end
-  record hold_paths $hold_paths
+  record ${check}_paths $path_report
 }
+
+# ----------------------------------------------------------------------------
+# Register clock arrivals
+# ----------------------------------------------------------------------------
+
+# Every register clock pin, flops and latches, must see both edges of a
+# clock. A register without them has no setup or hold check at all.
+set clock_sources [dict create]
+foreach clock [all_clocks] {
+  foreach source [$clock sources] {
+    dict set clock_sources [get_full_name $source] 1
+  }
+}
+set registers 0
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  incr registers
+  if {![has_clock_arrival $pin $clock_sources]} {
+    if {$unclocked < 5} {
+      record unclocked_pin [get_full_name $pin]
+    }
+    incr unclocked
+  }
+}
+record registers $registers $unclocked
 
 # ----------------------------------------------------------------------------
 # core_clk insertion and skew
@@ -330,17 +395,17 @@ if {$mode eq "func" && [llength [get_clocks -quiet core_clk]] > 0} {
 
   set counted 0
   set offset_pins 0
-  set unclocked 0
+  set unreached 0
   set insertion_pin ""
   set early_pin ""
   set late_pin ""
   dict for {name pin} $sinks {
     set arrival [clock_arrival $pin [get_clocks core_clk]]
     if {$arrival eq ""} {
-      if {$unclocked < 5} {
-        record unclocked_pin $name
+      if {$unreached < 5} {
+        record unclocked_sink $name
       }
-      incr unclocked
+      incr unreached
       continue
     }
     if {$insertion_pin eq "" || $arrival > $insertion} {
@@ -361,7 +426,7 @@ if {$mode eq "func" && [llength [get_clocks -quiet core_clk]] > 0} {
       set late_pin $name
     }
   }
-  record sinks $counted $offset_pins $unclocked
+  record sinks $counted $offset_pins $unreached
   if {$counted > 0} {
     record insertion [format %.1f $insertion] $insertion_pin
     record skew [format %.1f [expr {$late - $early}]] $early_pin [format %.1f $early] $late_pin [format %.1f $late]

@@ -142,9 +142,24 @@ foreach session $sessions {
     note "flat/$mode/$corner: [llength $dropped] exception pins of the top's constraints are partition pins, which no path starts or ends on once flat, so those exceptions were not applied ([join [lrange $dropped 0 2] {, }][expr {[llength $dropped] > 3 ? ", ..." : ""}])"
   }
 
+  set released [lindex [dict get $pairs released] 0]
+  set test_released [expr {[dict exists $pairs test_enables_released] ? [lindex [dict get $pairs test_enables_released] 0] : 0}]
+  if {$mode eq "shift"} {
+    note "flat/$mode/$corner: released $released clock gate enables (ENA) tied high and $test_released test enables (SE)"
+  } else {
+    note "flat/$mode/$corner: released $released clock gate enables (ENA) tied high"
+  }
+
   # Setup is signed off at SS, hold at SS and FF
+  set unclocked_pins {}
+  set unclocked_sinks {}
   set channel [open $folder/$name.txt r]
   while {[gets $channel line] >= 0} {
+    if {[lindex $line 0] eq "unclocked_pin"} {
+      lappend unclocked_pins [lindex $line 1]
+    } elseif {[lindex $line 0] eq "unclocked_sink"} {
+      lappend unclocked_sinks [lindex $line 1]
+    }
     if {![regexp {^(setup|hold) (\S+) (\S+) (\S+) (\d+)$} $line -> check clock worst total count]} {
       continue
     }
@@ -164,6 +179,39 @@ foreach session $sessions {
   }
   close $channel
 
+  # Every register clock pin needs a clock edge, in every mode. In func,
+  # every core_clk flop and SRAM clock pin needs a core_clk edge as well.
+  if {![dict exists $pairs registers]} {
+    result FAIL flat/$mode/$corner/clocked "register clock pins were not counted, see $folder/$name.log"
+  } else {
+    lassign [dict get $pairs registers] registers unclocked
+    set unreached [expr {[dict exists $pairs sinks] ? [lindex [dict get $pairs sinks] 2] : 0}]
+    set problems {}
+    if {$unclocked > 0} {
+      lappend problems "$unclocked of $registers register clock pins have no clock arrival ([join $unclocked_pins {, }][expr {$unclocked > [llength $unclocked_pins] ? ", ..." : ""}])"
+    }
+    if {$unreached > 0} {
+      set named {}
+      foreach pin $unclocked_sinks {
+        if {$pin ni $unclocked_pins} {
+          lappend named $pin
+        }
+      }
+      set text "$unreached core_clk flop and SRAM clock pins have no core_clk arrival"
+      if {[llength $named] > 0} {
+        append text " ([join $named {, }][expr {$unreached > [llength $unclocked_sinks] ? ", ..." : ""}])"
+      }
+      lappend problems $text
+    }
+    if {[llength $problems] > 0} {
+      result FAIL flat/$mode/$corner/clocked [join $problems "; "]
+    } elseif {$registers == 0} {
+      result FAIL flat/$mode/$corner/clocked "no register clock pin found"
+    } else {
+      result PASS flat/$mode/$corner/clocked "$registers register clock pins, each with a clock arrival"
+    }
+  }
+
   if {$mode ne "func"} {
     continue
   }
@@ -176,13 +224,10 @@ foreach session $sessions {
     result FAIL flat/$mode/$corner/insertion "no core_clk flop found"
     continue
   }
-  lassign [dict get $pairs sinks] counted offset_pins unclocked
+  lassign [dict get $pairs sinks] counted offset_pins
   lassign [dict get $pairs insertion] insertion insertion_pin
   lassign [dict get $pairs skew] skew early_pin early late_pin late
   set sink_text "$counted flops and pins, $offset_pins with planned offsets left out of skew"
-  if {$unclocked > 0} {
-    result FAIL flat/$mode/$corner/clocked "$unclocked core_clk register pins have no arrival"
-  }
   result [expr {$insertion <= $limit(insertion_ps) ? "PASS" : "FAIL"}] flat/$mode/$corner/insertion \
     "$insertion ps at $insertion_pin (limit $limit(insertion_ps))$basis"
   result [expr {$skew <= $limit(skew_ps) ? "PASS" : "FAIL"}] flat/$mode/$corner/skew \

@@ -52,13 +52,37 @@ proc stand_in {port_netlist {top_sdc flat_top_func.sdc}} {
 }
 
 set items {}
+set clocked {}
 foreach corner {SS FF} {
   lappend items flat/func/$corner/hold/core_clk flat/func/$corner/insertion flat/func/$corner/skew
+  foreach mode {func shift} {
+    lappend clocked flat/$mode/$corner/clocked
+  }
 }
 
-set good [run_script flat_timing $work/good.log {} [concat [list SIGNOFF_WORK $work/good] [stand_in flat_port_good.v]]]
-expect_items good $good PASS [concat flat/func/SS/setup/core_clk $items]
+set good [run_script flat_timing $work/good.log {} [concat \
+  [list SIGNOFF_WORK $work/good FLAT_SETUP_PATHS $work/good/paths FLAT_HOLD_PATHS $work/good/paths] \
+  [stand_in flat_port_good.v]]]
+expect_items good $good PASS [concat flat/func/SS/setup/core_clk flat/shift/SS/setup/scan_clk $items $clocked]
 expect_exit good $good 0
+
+# Each session writes its worst setup and hold paths when asked
+foreach mode {func shift} {
+  foreach corner {SS FF} {
+    foreach check {setup hold} {
+      set report $work/good/paths/$mode.$corner.$check.txt
+      set text ""
+      if {[file exists $report]} {
+        set channel [open $report r]
+        set text [read $channel]
+        close $channel
+      }
+      if {![regexp {slack \((MET|VIOLATED)\)} $text]} {
+        lappend test_failures "good: $report holds no path"
+      }
+    }
+  }
+}
 
 # The partition's flops are clocked about 650 ps after the top's at SS
 set bad [run_script flat_timing $work/bad.log {} [concat [list SIGNOFF_WORK $work/bad] [stand_in flat_port_bad.v]]]
@@ -86,7 +110,9 @@ if {!$noted} {
 
 # The partition's flops behind a clock gate whose ENA is tied high keep
 # their arrival, since each session releases that enable. A test enable
-# tied high is not released, so those flops fail as unclocked.
+# driven by scan_en is released in shift sessions, so the flops keep their
+# arrival there too. A test enable tied high is not released, so those
+# flops fail as unclocked in every session, whether ENA is tied or free.
 proc gated_partition {name enable test_enable} {
   global cases work
   set channel [open $cases/flat_port_good.v r]
@@ -105,27 +131,60 @@ proc gated_partition {name enable test_enable} {
   return $work/$name.v
 }
 
+proc session_record {folder name} {
+  if {![file exists $folder/flat_timing/$name.txt]} {
+    return ""
+  }
+  set channel [open $folder/flat_timing/$name.txt r]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
 set tied [run_script flat_timing $work/tied.log {} \
   [dict replace [stand_in flat_port_good.v] SIGNOFF_WORK $work/tied \
     SIGNOFF_NETLIST_wta_port [gated_partition tied_enable gate_tie scan_tie]]]
-expect_items tied $tied PASS $items
+expect_items tied $tied PASS [concat $items $clocked]
 expect_exit tied $tied 0
-set session_record ""
-if {[file exists $work/tied/flat_timing/func.SS.txt]} {
-  set channel [open $work/tied/flat_timing/func.SS.txt r]
-  set session_record [read $channel]
-  close $channel
-}
-if {[regexp -line {^released 2$} $session_record]} {
+if {[regexp -line {^released 2$} [session_record $work/tied func.SS]]} {
   puts "  tied: released 2"
 } else {
   lappend test_failures "tied: the func SS session did not record the two partitions' gates as released"
 }
 
+set scan_enabled [run_script flat_timing $work/scan_enabled.log {} \
+  [dict replace [stand_in flat_port_good.v] SIGNOFF_WORK $work/scan_enabled \
+    SIGNOFF_NETLIST_wta_port [gated_partition scan_enabled gate_tie scan_en]]]
+expect_items scan_enabled $scan_enabled PASS [concat $items $clocked flat/shift/SS/hold/scan_clk]
+expect_exit scan_enabled $scan_enabled 0
+foreach corner {SS FF} {
+  if {[regexp -line {^test_enables_released 2$} [session_record $work/scan_enabled shift.$corner]]} {
+    puts "  scan_enabled: shift $corner released 2 test enables"
+  } else {
+    lappend test_failures "scan_enabled: the shift $corner session did not record the two partitions' test enables as released"
+  }
+}
+
+# Two flops behind each of the two gates, all four named
 set test_tied [run_script flat_timing $work/test_tied.log {} \
   [dict replace [stand_in flat_port_good.v] SIGNOFF_WORK $work/test_tied \
     SIGNOFF_NETLIST_wta_port [gated_partition test_tied scan_tie gate_tie]]]
-expect_items test_tied $test_tied FAIL {flat/func/SS/clocked flat/func/FF/clocked}
+expect_items test_tied $test_tied FAIL $clocked
 expect_exit test_tied $test_tied 1
+foreach line [lindex $test_tied 1] {
+  if {[lindex $line 1] eq "flat/shift/SS/clocked"
+      && !([string match "* 4 of * register clock pins have no clock arrival (*" $line]
+           && [string match "*u_port0/first_flop/CLK*" $line] && [string match "*u_port1/second_flop/CLK*" $line])} {
+    lappend test_failures "test_tied: flat/shift/SS/clocked does not name the four flops: $line"
+  }
+}
+
+# With ENA free and SE tied high, sta passes only the falling edge through
+# the gate, which must not count as a clock at the flops
+set falling_only [run_script flat_timing $work/falling_only.log {} \
+  [dict replace [stand_in flat_port_good.v] SIGNOFF_WORK $work/falling_only \
+    SIGNOFF_NETLIST_wta_port [gated_partition falling_only data_in gate_tie]]]
+expect_items falling_only $falling_only FAIL $clocked
+expect_exit falling_only $falling_only 1
 
 test_result flat_timing_test
