@@ -144,6 +144,7 @@ help:
 	@echo "CI:          ci (ci-signoff ci-flow ci-early test-check-floorplan)"
 	@echo "Sign-off:    signoff (both levels to GDS, the command, the scripts)"
 	@echo "             signoff-scripts test-signoff-scripts"
+	@echo "Hand-off:    handoff (views of both levels, manifest, read-back) test-handoff"
 	@echo "Other:       model kit clean clean-LEVEL"
 
 model:
@@ -509,3 +510,9 @@ ci-early: $(BUILD)/wta_port/5_place.odb $(PLACED_VIEWS) $(BUILD)/wta_top/1_synth
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) tests)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+include flow/handoff.mk
