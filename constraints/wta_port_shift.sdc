@@ -93,9 +93,16 @@ set_false_path -hold -from [get_ports {core_rst_n rx_rst_n tod_rst_n}] -to [get_
 # Synchronizer data inputs
 # ----------------------------------------------------------------------------
 
-# scan_en is high in this mode, so the FIFO's reset synchronizer takes SI
-# and never D. Its D comes from the rx tree, which reaches the partition
-# hundreds of ps before the core tree at the top, so its hold check is
-# false here. The shift_select check proves on the netlist that D is not
-# selected while scan_en is high.
+# scan_en is high in this mode, so every scan flop takes SI and never D.
+# The crossing FIFO's core-side flops take their D from rx-tree flops, and
+# at the top the rx trees reach the partitions about 500 ps before the core
+# tree, so those D hold checks read misses on inputs that are not selected
+# (-523 ps in the flat timing of runs port_eco and top_rebuilt once every
+# gated flop was clocked). They are false here: the FIFO's output register
+# (named for the frame fields it feeds), its write pointer synchronizer and
+# its write reset synchronizer. The shift_select check proves on the
+# netlist that each of these flops takes SI whenever scan_en is high.
 set_false_path -hold -to [get_pins {u_async_fifo.u_write_reset_sync.first_stage*/D}]
+set_false_path -hold -to [get_pins {u_async_fifo.u_write_pointer_sync.first_stage*/D}]
+set_false_path -hold -to [get_pins {frame_key*_DFFE_PP_/D frame_arrival*_DFFE_PP_/D frame_offset*_DFFE_PP_/D}]
+set_false_path -hold -to [get_pins {frame_epoch*_DFFE_PP_/D frame_time_valid*_DFFE_PP_/D frame_marker*_DFFE_PP_/D frame_class*_DFFE_PP_/D}]

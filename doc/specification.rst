@@ -925,9 +925,9 @@ period.
 A scan input is not selected while scan_en is low. In the func mode a chain
 link from one clock tree to another, which starts at its lockup latch, is
 therefore bounded like a crossing, by one core_clk period, and so are
-scan_in and scan_out. The only false path inside one clock is the shift-mode
-hold check at the FIFO reset synchronizer's D pin of section 11, which the
-shift_select check proves. No other exception is planned.
+scan_in and scan_out. The only false paths inside one clock are the shift-mode
+hold checks at the D pins of the crossing FIFO's core-side flops of section
+11, which the shift_select check proves. No other exception is planned.
 
 11 Scan
 =======
@@ -949,14 +949,16 @@ layout before run top_rebuilt), and its timing view is written with scan_en
 free, so that it carries the scan_in setup and hold checks against core_clk
 to the top. No chain ends on the first stage of a synchronizer.
 
-In the shift mode scan_en holds every scan flop on SI. The D pin of the
-crossing FIFO's reset synchronizer (u_async_fifo.u_write_reset_sync), which
-the rx tree drives and the core tree captures, therefore has its hold check
-removed in the partition's shift constraints. At the top the rx trees reach
-the partitions several hundred ps before the core tree, so that check would
-otherwise read a miss on a D input that is not selected. The project's
-shift_select check proves on the netlist that the flop takes SI whenever
-scan_en is high. The chains are stitched by the flow. The RTL declares
+In the shift mode scan_en holds every scan flop on SI. The crossing FIFO's
+core-side flops take their D from flops of the rx tree: its output register
+(219 flops, named for the frame fields that it feeds), its write pointer
+synchronizer and its write reset synchronizer. At the top the rx trees reach
+the partitions about 500 ps before the core tree, so their D hold checks would
+read misses on inputs that are not selected (-523 ps flat at SS on 1,805
+endpoints with the layouts of runs port_eco and top_rebuilt). These checks
+are therefore removed in the partition's shift constraints. The project's
+shift_select check proves on the netlist that each of these flops takes SI
+whenever scan_en is high. The chains are stitched by the flow. The RTL declares
 the scan ports and ties scan_out low. The project's scan shift simulation
 shifts a pattern through each chain of both levels.
 
