@@ -59,7 +59,7 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
     dict set existing [$inst getName] 1
   }
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin [expr {$cts_hold_margin / 2.0}] \
+  repair_timing -hold -hold_margin [expr {$cts_hold_margin($level) / 2.0}] \
     -max_buffer_percent $hold_buffer_percent
   set_dont_use $hold_cells
   set hold_index 0

@@ -202,10 +202,14 @@ set offset_buffer         BUFx12_ASAP7_75t_$primary_tag
 set offset_tolerance_ps   10.0
 set branch_wire_um        150
 
-# Setup margin kept for routing, hold margin for flat timing against the
-# partition alone
-set cts_setup_margin     10
-set cts_hold_margin      20
+# Setup margin kept for routing. The partition's hold margin covers flat
+# timing against the partition alone (4 to 6 ps worse inside a block).
+# The top's own paths time alike in both, so its margin covers routing
+# only. At 20 ps its tree stage placed 10,847 hold buffers in run
+# top_closure, for 9,994 endpoints under the margin.
+set cts_setup_margin          10
+set cts_hold_margin(wta_port) 20
+set cts_hold_margin(wta_top)  10
 set hold_buffer_percent  20
 
 # Hold repair may use the kit's smallest hold buffer, which the bar on

@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $cts_hold_margin($level) -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
 set hold_index 0
 set added 0
