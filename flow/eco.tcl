@@ -110,6 +110,14 @@ foreach inst [$block getInsts] {
 detailed_placement
 check_placement -verbose
 connect_supplies $block
+
+# Overflow left here is counted in the report and cleared by the
+# detailed router, rather than ending the round
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_${mode}_congestion.rpt
+
+# The released gate pins are joined again only now, outside the
+# incremental route, which would otherwise take their nets for changed
+# and strip their wires
 restore_tied_gates $released
 
 # ----------------------------------------------------------------------------
@@ -150,10 +158,6 @@ foreach name [dict keys $changed] {
 }
 puts "eco $mode: [dict size $changed] changed nets, $rerouted unrouted, $added new cells"
 
-# Overflow left here is counted in the report and cleared by the
-# detailed router, rather than ending the round
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_${mode}_congestion.rpt
-
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
@@ -161,8 +165,20 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 # The router, given a routed database, drew every net again over its old
 # wires (625,000 markers in its first pass on the partition). Every signal
 # wire therefore goes, and the nets are routed again from their guides.
+# Nets without wires: this round's changes and the shift round's
+set unwired 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" \
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unwired
+  }
+}
+
 set markers 0
-if {$mode eq "func"} {
+if {$mode eq "func" && $unwired == 0} {
+  # Neither round changed a net, so the routed wires stand as they are
+  write_db $build_dir/6_3_eco.odb
+} elseif {$mode eq "func"} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -190,5 +206,6 @@ if {$mode eq "func"} {
 write_metrics $report_dir/eco_$mode.metrics [list \
   changed_nets   [dict size $changed] \
   unrouted_nets  $rerouted \
+  unwired_nets   $unwired \
   new_cells      $added \
   router_markers $markers]
