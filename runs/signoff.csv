@@ -1,18 +1,18 @@
 name,figure,value
 wta_port,bench_cycles,21467
-wta_port,cell_area_um2,3333.99
+wta_port,cell_area_um2,3336.56
 wta_port,core_area_um2,5307.09
 wta_port,die_area_um2,5646.86
-wta_port,excepted_endpoints,702
-wta_port,exceptions,30
-wta_port,hold_slack_ns,0.011866
+wta_port,excepted_endpoints,703
+wta_port,exceptions,31
+wta_port,hold_slack_ns,0.016506
 wta_port,max_delays_ns,21.56
 wta_port,period_ns,1
-wta_port,power_mw,1.31997
-wta_port,setup_slack_ns,0.108579
+wta_port,power_mw,1.31894
+wta_port,setup_slack_ns,0.101532
 wta_port,synth_cells,21184
 wta_port,timed_endpoints,15406
-wta_port,wire_length_um,106377
+wta_port,wire_length_um,106424
 wta_top,bench_dropped_descriptors,0
 wta_top,bench_engine_mpps,999
 wta_top,cell_area_um2,8039.86
