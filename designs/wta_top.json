@@ -161,7 +161,8 @@
       "+test=core_reset +seed=1",
       "+test=resets +seed=1",
       "+test=drift +seed=1",
-      "+test=ordering +seed=1"
+      "+test=ordering +seed=1",
+      "+test=init +seed=3 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -687,6 +687,12 @@ core_rst_n    host_in_tready, host_out_tvalid, every desc_valid and every desc_r
               header beat.
 ============  ============================================================================
 
+A tod reset also restarts each partition's snapshot count. The first snapshot
+after it is taken at the fourth tod_clk edge after the partition's synchronized
+tod reset ends, which is the sixth edge after tod_rst_n rises, or the seventh
+when the synchronizer's first stage resolves late. No packet whose first beat
+comes before the third rx_clk edge after that snapshot carries time_valid 1.
+
 Each reset must be held low for at least 64 ns, and any reset may be asserted
 in any cycle, alone or with the others. The runs that apply each reset alone,
 in mid-traffic, at the minimum length and together are named in section 9.

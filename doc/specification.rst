@@ -281,6 +281,10 @@ A snapshot with time_valid 0 makes the rx time invalid, and the next snapshot
 with time_valid 1 makes it valid again with that snapshot's epoch. Each
 descriptor carries the time-valid flag and the epoch.
 
+A tod reset restarts the count of tod_clk cycles between snapshots. The first
+snapshot after it is taken at the fourth tod_clk edge after the partition's
+synchronized tod reset ends, and one at every fourth edge after that.
+
 5.4 Crossing FIFO
 -----------------
 

@@ -53,6 +53,7 @@ module wta_port_tb;
   localparam int  ABSENT    = 2;
 
   real   core_period;
+  real   watchdog_ns = 200000.0;
   int    seed;
   string test_name;
   bit    clocks_go;
@@ -200,10 +201,20 @@ module wta_port_tb;
   real core_phase;
   real tod_first_edge;
 
+  bit core_on_rx = 1'b0;
+
   initial begin
     wait (clocks_go);
     #(core_phase);
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      if (core_on_rx) begin
+        @(rx_clk);
+        core_clk = rx_clk;
+      end else begin
+        #(core_period / 2.0);
+        core_clk = ~core_clk;
+      end
+    end
   end
 
   initial begin
@@ -212,10 +223,17 @@ module wta_port_tb;
     forever #(RX_PERIOD / 2.0) rx_clk = ~rx_clk;
   end
 
+  bit tod_stopped = 1'b0;
+
   initial begin
     wait (clocks_go);
     #(tod_phase);
-    forever #(TOD_PERIOD / 2.0) tod_clk = ~tod_clk;
+    forever begin
+      #(TOD_PERIOD / 2.0);
+      if (tod_stopped && !tod_clk)
+        wait (!tod_stopped);
+      tod_clk = ~tod_clk;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -487,6 +505,8 @@ module wta_port_tb;
     interval_mark = 1'b0;
     forever begin
       @(posedge core_clk);
+      if (ready_mode == 2 && !desc_ready)
+        continue;
       #(core_period * 0.1);
       case (ready_mode)
         0:       desc_ready = 1'b1;
@@ -659,6 +679,22 @@ module wta_port_tb;
     return latest;
   endfunction
 
+  // Earliest start of packet that may carry valid time after the last tod
+  // reset. The first snapshot comes at the fourth tod_clk edge after the
+  // synchronized release, at the earliest the sixth edge after the pin rises,
+  // and the rx side loads it at the third rx_clk edge after that.
+  function automatic real first_valid_after_tod(real t);
+    real released;
+    real snapshot;
+    real rx_first_edge;
+    released = last_tod_release(t);
+    if (released < tod_first_edge)
+      return -1.0e9;
+    snapshot = tod_first_edge + ($ceil((released - tod_first_edge) / TOD_PERIOD - 1.0e-6) + 5.0) * TOD_PERIOD;
+    rx_first_edge = rx_phase + RX_PERIOD / 2.0;
+    return rx_first_edge + ($floor((snapshot - rx_first_edge) / RX_PERIOD + 1.0e-6) + 3.0) * RX_PERIOD;
+  endfunction
+
   // 1 when the bus held one valid epoch, 2 when it held no valid time, over the window
   function automatic int bus_state(real t, output bit [2:0] epoch);
     int  first;
@@ -729,6 +765,9 @@ module wta_port_tb;
       fail($sformatf("frame %0d: time valid with no valid time on the bus (SOP %0.2f)", n, sop));
     if (tod_reset_holds(sop) && d[0])
       fail($sformatf("frame %0d: time valid during the tod reset (SOP %0.2f)", n, sop));
+    if (d[0] && sop < first_valid_after_tod(sop) - 0.01)
+      fail($sformatf("frame %0d: time valid %0.2f ns after the tod reset ended, before the first snapshot can load (SOP %0.2f)",
+                     n, sop - last_tod_release(sop), sop));
     if (!d[0]) begin
       if (verbose)
         $display("STAMP frame %0d SOP %0.3f invalid", n, sop);
@@ -1011,6 +1050,114 @@ module wta_port_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Counter saturation
+  // --------------------------------------------------------------------------
+
+  localparam int  SATURATION_EVENTS = 65536;
+
+  bit saturate_counts = 1'b0;
+
+  // Shortest frame of the mixed group with a class and marker
+  function automatic int short_frame(int wanted, bit marker);
+    int best;
+    best = -1;
+    for (int n = 0; n < group_count[0]; n++) begin
+      int f;
+      f = group_first[0] + n;
+      if (frame_class(f) == wanted && frame_marker(f) == marker && frame_beats(f) >= 7 &&
+          (best < 0 || frame_beats(f) < frame_beats(best)))
+        best = f;
+    end
+    return best;
+  endfunction
+
+  // One frame at line rate, kept out of the frame log
+  task automatic send_unlogged(int f);
+    int first;
+    first = frame_first(f);
+    for (int b = 0; b < frame_beats(f) + 2; b++) begin
+      @(negedge rx_clk);
+      rx_tvalid = b < frame_beats(f);
+      {rx_tuser, rx_tlast, rx_tkeep, rx_tdata} = rx_tvalid ? beat_mem[first + b] : '0;
+      @(posedge rx_clk);
+    end
+  endtask
+
+  // Every counter is driven past 65,535 in one interval with desc_ready low,
+  // so the report is still pending at the next mark and the next counts are
+  // added to it. Both sums must stop at 65,535. For the 4.7 ms of frames the
+  // core clock follows rx_clk and tod_clk stops, to halve the simulator's
+  // time steps. Neither changes a count.
+  task automatic run_counter_saturation();
+    real         run_period;
+    int          good_frame;
+    int          error_frame;
+    int          other_frame;
+    int          first_record;
+    int          packets;
+    int          reports;
+    logic [99:0] d;
+
+    good_frame  = short_frame(GOOD, 1'b1);
+    error_frame = short_frame(ERROR, 1'b0);
+    other_frame = short_frame(NON_RTP, 1'b0);
+    if (good_frame < 0 || error_frame < 0 || other_frame < 0) begin
+      fail("saturation: the mixed group lacks a frame of some class");
+      return;
+    end
+
+    first_record = rx_count;
+    run_period   = core_period;
+    ready_mode   = 2;
+    core_period  = RX_PERIOD;
+    core_on_rx   = 1'b1;
+    tod_stopped  = 1'b1;
+    repeat (SATURATION_EVENTS + 32)
+      send_unlogged(good_frame);
+    repeat (SATURATION_EVENTS) begin
+      send_unlogged(error_frame);
+      send_unlogged(other_frame);
+    end
+    rx_idle(40);
+    issue_mark(0);
+
+    send_unlogged(good_frame);
+    send_unlogged(error_frame);
+    send_unlogged(other_frame);
+    rx_idle(40);
+    issue_mark(0);
+    rx_idle(8);
+    core_on_rx  = 1'b0;
+    core_period = run_period;
+    tod_stopped = 1'b0;
+    ready_mode  = 0;
+    rx_idle(200);
+
+    // The descriptors that the queue held, and one report of every count at 65,535
+    packets = 0;
+    reports = 0;
+    for (int r = first_record; r < rx_count; r++) begin
+      d = rx_data[r];
+      if (d[99]) begin
+        reports++;
+        if (d !== {1'b1, 19'd0, {80{1'b1}}})
+          fail($sformatf("saturation: report {good %0d error %0d non_rtp %0d dropped %0d markers %0d}, every count should stop at 65535",
+                         d[79:64], d[63:48], d[47:32], d[31:16], d[15:0]));
+      end else begin
+        packets++;
+        if (d[98:88] != frame_index(good_frame) || d[87:76] != frame_tag(good_frame))
+          fail($sformatf("saturation: descriptor index %h tag %h is not of the frame sent", d[98:88], d[87:76]));
+      end
+    end
+    if (reports != 1)
+      fail($sformatf("saturation: %0d reports for two marks with the first one pending, expected one", reports));
+    if (packets < 5 || packets > 17)
+      fail($sformatf("saturation: %0d descriptors left the queue, expected the queue's depth and one", packets));
+    $display("RESULT saturation: %0d frames, %0d descriptors, %0d report", 3 * SATURATION_EVENTS + 35,
+             packets, reports);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run frame
   // --------------------------------------------------------------------------
 
@@ -1096,6 +1243,8 @@ module wta_port_tb;
       fail($sformatf("reports count %0d drops, %0d descriptors are missing", report_total[3], skipped_good));
     if (tx_count >= TX_MAX || rx_count >= RX_MAX || mark_count >= MARK_MAX)
       fail("bench log full");
+    if (saturate_counts && errors == 0)
+      run_counter_saturation();
     $display("RESULT %s seed %0d: %0d frames, %0d descriptors, %0d reports, %0d marks, resets rx %0d core %0d tod %0d",
              test_name, seed, tx_count, packets_seen, reports_seen, mark_count,
              reset_count[RX] - 1, reset_count[CORE] - 1, reset_count[TOD] - 1);
@@ -1158,8 +1307,10 @@ module wta_port_tb;
 
   // desc_ready held low long enough to drop descriptors
   task automatic run_stall();
-    drops_allowed = 1'b1;
-    merge_allowed = 1'b1;
+    drops_allowed   = 1'b1;
+    merge_allowed   = 1'b1;
+    saturate_counts = 1'b1;
+    watchdog_ns     = 6000000.0;
     for (int i = 0; i < 12; i++) begin
       ready_mode = 2;
       mark_later(100.0 + real'($urandom % 200), 0);
@@ -1453,7 +1604,9 @@ module wta_port_tb;
 
   // Watchdog
   initial begin
-    #(200000.0);
+    #1.0;
+    while ($realtime < watchdog_ns)
+      #(watchdog_ns - $realtime);
     $display("ERROR watchdog: the run did not end");
     $display("BENCH FAIL watchdog");
     $finish;

@@ -14,6 +14,7 @@ module wta_top_tb;
   localparam int     MODE_SEQUENCE = 2;
   localparam int     MODE_MISS     = 3;
   localparam int     MODE_ORDER    = 4;
+  localparam int     MODE_FULL     = 5;
   localparam int     TIME_INVALID  = 0;
   localparam int     TIME_VALID    = 1;
   localparam int     TIME_EITHER   = 2;
@@ -569,7 +570,7 @@ module wta_top_tb;
 
     if (frame_class != CLASS_GOOD || job.flow < 0)
       return;
-    if (fl_mode[job.flow] == MODE_MISS || fl_mode[job.flow] == MODE_ORDER)
+    if (fl_mode[job.flow] == MODE_MISS || fl_mode[job.flow] == MODE_ORDER || fl_mode[job.flow] == MODE_FULL)
       return;
 
     // offset bins that a stamp anywhere in the accuracy window can give
@@ -1244,6 +1245,8 @@ module wta_top_tb;
       message = sequence_record(f);
     else if (fl_mode[f] == MODE_ORDER)
       message = order_record(f);
+    else if (fl_mode[f] == MODE_FULL)
+      message = full_record(f);
     else
       message = "record of a flow that is never registered";
     if (message == "" && drift_check)
@@ -1797,6 +1800,105 @@ module wta_top_tb;
   endtask
 
   // ==========================================================================
+  // Flows made by the bench
+  // ==========================================================================
+  // Index (bits 10:0) and tag (bits 22:11) of a key, by the CRC of
+  // Ektara-WTA Interface, section 2.4
+  function automatic logic [22:0] key_hash(input logic [139:0] key);
+    logic [31:0] crc;
+    bit          feedback;
+    crc = 32'hFFFF_FFFF;
+    for (int i = 139; i >= 0; i--) begin
+      feedback = crc[31] ^ key[i];
+      crc = {crc[30:0], 1'b0} ^ (feedback ? 32'h04C1_1DB7 : 32'h0);
+    end
+    return crc[22:0];
+  endfunction
+
+  // The bench's hash against the flows that the reference model wrote
+  function automatic void check_key_hash();
+    for (int f = 0; f < flow_count; f++)
+      if (fl_mode[f] != 0 && key_hash(fl_key[f]) != {12'(fl_tag[f]), 11'(fl_index[f])})
+        fail($sformatf("bench: key hash of flow %0d gives %06x, the model's index %0d tag %03x", f,
+                       key_hash(fl_key[f]), fl_index[f], fl_tag[f]));
+  endfunction
+
+  // A new flow on the ports of a mask, in one bank (or any bank for -1), on an
+  // index that no other flow uses. Its rates are zero.
+  function automatic int add_flow(input int mode, input logic [7:0] ports, input int bank,
+                                  input int bin, input int profile);
+    int           f, index;
+    bit           taken;
+    logic [22:0]  hash;
+    logic [139:0] key;
+    f = flow_count;
+    if (f >= FLOWS_MAX) begin
+      fail("bench: flow table full");
+      return 0;
+    end
+    for (int n = 0; n < 100000; n++) begin
+      key = {32'h0A0B_0000 | 32'(n), 32'hEF00_0002, 16'd7000, 16'(5000 + f), 12'd0, 32'(32'h5100_0000 + n)};
+      hash = key_hash(key);
+      index = int'(hash[10:0]);
+      taken = (bank >= 0 && index % 8 != bank);
+      for (int g = 0; g < flow_count; g++)
+        if (fl_mode[g] != 0 && fl_index[g] == index)
+          taken = 1;
+      if (!taken)
+        break;
+    end
+    fl_mode[f]     = mode;
+    fl_group[f]    = 0;
+    fl_profile[f]  = profile;
+    fl_cb_rate[f]  = 0;
+    fl_vrx_rate[f] = 0;
+    fl_index[f]    = index;
+    fl_tag[f]      = int'(hash[22:11]);
+    fl_ports[f]    = ports;
+    for (int p = 0; p < PORTS; p++)
+      fl_bin[f][p] = bin;
+    fl_late[f]     = 1;
+    fl_key[f]      = key;
+    fl_active[f]   = 1;
+    fl_sequence[f] = f * 1000;
+    flow_count     = f + 1;
+    return f;
+  endfunction
+
+  // ---- a flow past 65,535 packets in one interval ------------------------------
+  // Its offset and gap bins stop at 65,535. Both rates are zero and its profile's
+  // limits are 0 and 1, so the levels reach their clamp and both violation counts
+  // stop at 4,095.
+  localparam int FULL_OFFSET_BIN = 3;
+  localparam int FULL_GAP_BIN    = 1;
+
+  bit full_sent     = 0;
+  bit full_reported = 0;
+
+  function automatic string full_record(input int f);
+    if (!full_sent) begin
+      if (rec_peak_word != {4'd0, 2'(fl_profile[f]), 58'd0} || rec_hist_word != '0)
+        return $sformatf("peaks %h and bins %h before any packet", rec_peak_word, rec_hist_word);
+      return "";
+    end
+    if (full_reported)
+      return (rec_hist_word == '0 && rec_peak_word[57:0] == '0) ? "" :
+             $sformatf("peaks %h and bins %h after the interval of the burst", rec_peak_word, rec_hist_word);
+    full_reported = 1;
+    for (int b = 0; b < 8; b++) begin
+      if (rec_offset[b] != ((b == FULL_OFFSET_BIN) ? 65535 : 0))
+        return $sformatf("offset bins %p, expected bin %0d at 65535 and the rest 0", rec_offset, FULL_OFFSET_BIN);
+      if (rec_gap[b] != ((b == FULL_GAP_BIN) ? 65535 : 0))
+        return $sformatf("gap bins %p, expected bin %0d at 65535 and the rest 0", rec_gap, FULL_GAP_BIN);
+    end
+    if (rec_cb_peak != 4095 || rec_vrx_peak != 4095 || rec_cb_over != 4095 || rec_vrx_over != 4095 ||
+        rec_no_time != 0)
+      return $sformatf("peaks cb %0d vrx %0d, over cb %0d vrx %0d, no_time %0d; expected 4095 for all four and 0",
+                       rec_cb_peak, rec_vrx_peak, rec_cb_over, rec_vrx_over, rec_no_time);
+    return "";
+  endfunction
+
+  // ==========================================================================
   // Scenario steps
   // ==========================================================================
   logic [39:0] config_words [0:63];
@@ -2168,6 +2270,99 @@ module wta_top_tb;
                interval_lengths[1]);
       $display("FIGURE engine_mpps %0d", int'($floor(rate)));
     end
+
+    one_bank_service();
+    full_bins();
+  endtask
+
+  // rx clocks in phase with the core clock, at its period or a fraction of
+  // it, and tod_clk faster by the same ratio, so that every port's time copy
+  // keeps its nominal ratio to the time of day. The clocks start 40 rx cycles
+  // ahead of the traffic, which gives each time copy three loads.
+  task automatic fast_clocks(input longint half_ps);
+    for (int p = 0; p < PORTS; p++)
+      rx_half_ps[p] = half_ps;
+    tod_half_ps = (4000 * 2 * half_ps) / 2560;
+    @(posedge core_clk);
+    rx_clocks(1);
+    #(real'(80 * half_ps) / 1000.0);
+  endtask
+
+  // Every port backlogged with one flow, all in bank 6, each at its own row.
+  // While the requester at the round-robin pointer waits on the bank's write
+  // slot, no other request to that bank may be granted. Six flows could
+  // otherwise take the slot in turn, each on the row of the write that it
+  // meets, and the other ports would never be served. A frame every 5 ns
+  // keeps each such flow backlogged at one grant in six cycles. The traffic
+  // starts at a mark, which closes the interval of the sweep just ended, and
+  // fills the interval after it. The write of interval 0 comes while that
+  // interval's sweep runs, so its interval record is the last.
+  task automatic one_bank_service();
+    int     first, flows [PORTS];
+    longint limit;
+    watchdog_ns += 60000;
+    check_key_hash();
+    for (int f = 0; f < flow_count; f++)
+      fl_active[f] = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      flows[p] = add_flow(MODE_STREAM, 8'(1 << p), 6, p, 2);
+      register_flow(flows[p], 1);
+    end
+    wait_host_idle();
+    first = interval_times.size();
+    limit = now_ps() + 30000000;
+    while (interval_times.size() == first && now_ps() < limit)
+      #20;
+    first = interval_times.size();
+    fast_clocks(core_half_ps / 2);
+    start_traffic(PORT_BACK);
+    wait_intervals(first + 1, 40000);
+    #100;
+    config_write(0, 0);
+    all_ports(PORT_OFF);
+    wait_ports_idle();
+    rx_clocks(0);
+    wait_intervals(first + 2, 40000);
+    for (int p = 0; p < PORTS; p++) begin
+      fl_active[flows[p]] = 0;
+      if (port_good[p].size() <= first + 1 || interval_lengths.size() <= first + 1)
+        fail($sformatf("one bank: port %0d has no record of the measured interval", p));
+      else if ((port_good[p][first + 1] - port_dropped[p][first + 1]) * 80 < interval_lengths[first + 1])
+        fail($sformatf("one bank: port %0d had %0d descriptors granted in %0d cycles, below one in 80", p,
+                       port_good[p][first + 1] - port_dropped[p][first + 1], interval_lengths[first + 1]));
+    end
+  endtask
+
+  // One flow on all eight ports, past 65,535 packets in one interval. With
+  // the fast clocks the ports stamp the frames that start together with one
+  // arrival, every gap is 0 or one frame, and all gaps fall into bin 1 once
+  // gap edge 0 is 0. Eight frames every ten cycles leave the engine idle for
+  // two, so the frames of one round are granted before the next.
+  localparam int FULL_ROUNDS = 8200;
+
+  task automatic full_bins();
+    int f;
+    watchdog_ns += 120000;
+    config_write(16, 0);
+    for (int k = 1; k < 7; k++)
+      config_write(16 + k, 1000);
+    f = add_flow(MODE_FULL, 8'hFF, -1, FULL_OFFSET_BIN, 3);
+    register_flow(f, 1);
+    wait_host_idle();
+    #(real'(lat_register_ps) / 1000.0);
+    fast_clocks(core_half_ps);
+    full_sent = 1;
+    for (int p = 0; p < PORTS; p++)
+      for (int n = 0; n < FULL_ROUNDS; n++)
+        port_jobs[p].push_back('{flow: f, kind: FRAME_GOOD, idle_after: 2, bin: FULL_OFFSET_BIN,
+                                 marker: 0});
+    wait_ports_idle();
+    #1000;
+    rx_clocks(0);
+    config_write(0, 1);
+    wait_intervals(interval_times.size() + 1, 40000);
+    if (!full_reported)
+      fail($sformatf("no record of the flow driven past 65535 packets (index %0d)", fl_index[f]));
   endtask
 
   function automatic bit port_records_all(input int count);
@@ -2430,9 +2625,21 @@ module wta_top_tb;
   endtask
 
   task automatic run_tod();
+    int wide [2];
+    int wide_bins [6] = '{0, 1, 2, 5, 6, 7};
     watchdog_ns = 60000;
     setup_clocks(1280, 1);
     load_flows("tod");
+
+    // Two flows share the ports (0 to 5 and 2 to 7), so that a port whose
+    // epoch differs from the others' turns packets into first packets
+    check_key_hash();
+    for (int n = 0; n < 2; n++) begin
+      wide[n] = add_flow(MODE_STREAM, n ? 8'hFC : 8'h3F, -1, 0, 2);
+      fl_late[wide[n]] = 0;
+      for (int k = 0; k < 6; k++)
+        fl_bin[wide[n]][2 * n + k] = wide_bins[k];
+    end
     sequence_bins = '{4, 4, 4, 4, 4, 3, 5, 2, 6, 1};
     for (int p = 0; p < PORTS; p++)
       port_space[p] = 24;
@@ -2507,6 +2714,8 @@ module wta_top_tb;
     variant_per_mille = 20;
     lat_packet_ps = 600000;
     power_up();
+    if (test == "init")
+      first_sweep_empty();
     load_config("core_reset");
     register_start();
     wait_settled();
@@ -2549,6 +2758,26 @@ module wta_top_tb;
     all_ports(PORT_SPACED);
     #2000;
     flush_and_check(300);
+  endtask
+
+  // The init run starts from SRAM rows that Verilator's reset randomization
+  // fills (+verilator+rand+reset+2). After the init pass no row may hold a
+  // flow: the first sweep, whose packets come from flows not yet registered,
+  // must report none. The core reset run follows.
+  task automatic first_sweep_empty();
+    watchdog_ns += 20000;
+    load_config("core_reset", 0);
+    start_traffic(PORT_SPACED);
+    #1000;
+    config_write(0, 1);
+    wait_intervals(1, 20000);
+    if (flow_records != 0 || empty_sweeps == 0)
+      fail($sformatf("the first sweep after power-up reported %0d flows before any registration",
+                     flow_records));
+    all_ports(PORT_OFF);
+    wait_ports_idle();
+    config_write(0, 0);
+    wait_host_idle();
   endtask
 
   // ---- every reset at its minimum length, together --------------------------
@@ -3000,6 +3229,7 @@ module wta_top_tb;
       "rx_reset":   run_rx_reset();
       "tod":        run_tod();
       "core_reset": run_core_reset();
+      "init":       run_core_reset();
       "resets":     run_resets();
       "drift":      run_drift();
       "ordering":   run_ordering();
