@@ -17,12 +17,13 @@ the SS views, one corner in the session::
        KIT_LIB_DIR=<kit>/lib PARTITION_LIB=<partition>/wta_port_ss.lib \
        PARTITION_CLOCKS=<partition>/clock_insertion_ss.metrics THREADS=2 \
        STUDY_DB=<top>/6_final.odb STUDY_SPEF=<top>/6_final.spef \
+       STUDY_GATES=<top>/reports/cts_gates.txt \
        STUDY_CORNER=SS STUDY_OUT=build/studies/clock \
        openroad -no_init -no_splash -threads 2 -exit scripts/clock_study.tcl
 
 Here <top> and <partition> are the top's and the partition's build folders
 of the run and <kit> the kit folder beside them. The session takes about
-2 minutes and 5.3 GB. It writes every tree stage (stages.SS.tsv), every sink
+2.5 minutes and 5.3 GB. It writes every tree stage (stages.SS.tsv), every sink
 with its path budget (sinks.SS.tsv) and the summary quoted below.
 
 Where the time goes
@@ -34,21 +35,19 @@ it, and the partitions' core_clk pins lie 187 um further south, at y = 111.3
 um. The trunk's levels, routed and extracted, are listed below (cell and wire
 delays are means over the level, arrivals at the level's outputs).
 
-==================  ==================  ===========  ====================  =======  =======  =======
-Level               Cells               Wire um      Layers                Cell ps  Wire ps  Out ps
-==================  ==================  ===========  ====================  =======  =======  =======
-Multiplexer         1 AO22x2 (RVT)      2            M2 to M4              49.7     0.4      51.3
-Root                1 BUFx16f           108.7        M5 86%, M4 13%        30.8     28.4     82.5
-Trunk repeaters     3 BUFx16f (SLVT)    0.7, 0.3,    M4 62%, M5 38%        27.6,    26.9     176.0
-                                        150.4                              17.9,
-                                                                           19.3
-Level 1             4 BUFx16f           186 (273)    M4 45%, M5 47%, M7 3% 37.1     17.1     238.9
-Level 2             16 BUFx16f          37 (107)     M4 50%, M5 49%        32.4     2.5      283.6
-Level 3 (leaves)    32 BUFx12f          53 (184)     M4 40%, M5 53%        23.3     3.5      309.2
-Gate delay stages   722 BUFx12          1            M2 to M5              23.9     0.2      405.2
-Clock gates         94 ICGx1 (RVT)      1.5          M2 to M5              32.8     0.3      487.7
-Gate subtrees       751 BUFx12f/BUFx12  34 (269)     M3 39%, M4 24%        32.7     3.4      538.1
-==================  ==================  ===========  ====================  =======  =======  =======
+=================  ==================  ===============  =====================  ================  =======  ======
+Level              Cells               Wire um          Layers                 Cell ps           Wire ps  Out ps
+=================  ==================  ===============  =====================  ================  =======  ======
+Multiplexer        1 AO22x2 (RVT)      2                M2 to M4               49.7              0.4      51.3
+Root               1 BUFx16f           108.7            M5 86%, M4 13%         30.8              28.4     82.5
+Trunk repeaters    3 BUFx16f (SLVT)    0.7, 0.3, 150.4  M4 62%, M5 38%         27.6, 17.9, 19.3  26.9     176.0
+Level 1            4 BUFx16f           186 (273)        M4 45%, M5 47%, M7 3%  37.1              17.1     238.9
+Level 2            16 BUFx16f          37 (107)         M4 50%, M5 49%         32.4              2.5      283.6
+Level 3 (leaves)   32 BUFx12f          53 (184)         M4 40%, M5 53%         23.3              3.5      309.2
+Gate delay stages  722 BUFx12          1                M2 to M5               23.9              0.2      405.2
+Clock gates        94 ICGx1 (RVT)      1.5              M2 to M5               32.8              0.3      487.7
+Gate subtrees      751 BUFx12f/BUFx12  34 (269)         M3 39%, M4 24%         32.7              3.4      538.1
+=================  ==================  ===============  =====================  ================  =======  ======
 
 Wire lengths in parentheses are the longest net of the level. A fourth
 repeater (max_length25169, 24.5 ps and 24.1 ps of wire) stands in front of
@@ -139,8 +138,9 @@ at 516.4 ps, below the plan. Its log then reads::
    Gate balancing, pass 2: 23 stages, mean flop arrivals 508.1 to 559.9 ps
    Core tree: flops 563.6 ps, planned 520.0 ps, target 563.6 ps
 
-Four things lie between the two figures. Padded gates overshot (the
-flop-weighted mean of the gates' own report, cts_gates.txt, is 523.3 ps),
+Four things lie between the two figures. Padded gates overshot (the tree
+stage's own report of the balanced gate means, cts_gates.txt, gives 523.3 ps
+weighted by each gate's flops),
 because the first delay stage at a gate also takes the gate's pin off the
 leaf's wire and so measures short, and the gates' step, unlike the trims',
 has no floor. After balancing, the branches were joined to the multiplexer
@@ -219,10 +219,10 @@ spread of the gate means, 502.6 to 582.9 ps, is the main part of today's
 Not checked
 -----------
 
-- FF was not studied. The estimates scale a 520 ps target at SS to the FF
-  column of the offset table only through the tree stage.
+- FF was not studied, so the changes were not checked against the FF
+  column of the offset table (280 ps) or against hold at FF.
 - Every row but the first is an estimate with placement parasitics. The M7
-  rows put M7's figures on every clock net, subtrees included; the target
+  rows put M7's figures on every clock net, subtrees included, and the target
   counts the trunk only, through the change at the trunk ends. The 2W2S
   capacitance is an assumption, because the kit's extraction rules hold one
   width per layer.

@@ -495,6 +495,25 @@ dict for {name stage} $stages {
 }
 say "gate delay stages on the core tree: $delay_stage_count"
 
+# The tree stage's own report of the balanced gate means, weighted by each
+# gate's flops, where STUDY_GATES names it
+if {[info exists ::env(STUDY_GATES)]} {
+  set channel [open $::env(STUDY_GATES) r]
+  gets $channel
+  set weighted 0.0
+  set weights 0
+  while {[gets $channel line] >= 0} {
+    # Gate names keep their escaped brackets, so the line is not read as a list
+    if {[regexp {^(\S+)\s+(\S+)\s+(\S+)} $line -> gate first final] && [dict exists $gate_arrivals $gate]} {
+      set count [llength [dict get $gate_arrivals $gate]]
+      set weighted [expr {$weighted + $count * $final}]
+      incr weights $count
+    }
+  }
+  close $channel
+  say [format "tree stage's gate means weighted by flops: %.1f ps over %d flops" [expr {$weighted / $weights}] $weights]
+}
+
 # ----------------------------------------------------------------------------
 # Wire resistance and capacitance
 # ----------------------------------------------------------------------------
