@@ -2,11 +2,12 @@
 # bump_sites.tcl  Writes the top's supply bump sites for sign-off
 # ----------------------------------------------------------------------------
 
-# Run from the project's root after the top's floorplan:
+# Run from the project's root after the top's power grid:
 #   openroad -no_init -no_splash -exit scripts/bump_sites.tcl
-# It reads the die outline and writes signoff/wta_top.bumps.toml.
+# It reads the die outline and the M9 straps and writes
+# signoff/wta_top.bumps.toml.
 
-set floorplan_db build/wta_top/3_floorplan.odb
+set floorplan_db build/wta_top/4_pdn.odb
 set output       signoff/wta_top.bumps.toml
 
 read_db $floorplan_db
@@ -38,17 +39,47 @@ puts $channel [format "# Die %.3f x %.3f um, %g um pitch per rail, %g um pads, f
 puts $channel ""
 puts $channel "\[power\]"
 
+# A feed point must lie on one of the rail's M9 straps, which pdngen ends at
+# the last M8 strap that they cross
+proc on_strap {rail x y} {
+  global block units layer
+  foreach swire [[$block findNet $rail] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} {
+        continue
+      }
+      if {$x * $units >= [$wire xMin] && $x * $units <= [$wire xMax]
+          && $y * $units >= [$wire yMin] && $y * $units <= [$wire yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 foreach rail {VDD VSS} {
   set columns [bump_sites $rail x $die_width $die_height]
   set rows    [bump_sites $rail y $die_width $die_height]
   set points  {}
+  set dropped 0
   foreach x $columns {
     foreach y $rows {
+      set kept 0
       foreach offset $point_offsets {
-        lappend points [format {["%s", %.3f, %.3f]} $layer $x [expr {$y + $offset}]]
+        if {[on_strap $rail $x [expr {$y + $offset}]]} {
+          lappend points [format {["%s", %.3f, %.3f]} $layer $x [expr {$y + $offset}]]
+          incr kept
+        } else {
+          incr dropped
+        }
+      }
+      if {$kept == 0} {
+        puts [format "Error: the %s bump at %.3f, %.3f lies on no M9 strap of its rail" $rail $x $y]
+        exit 1
       }
     }
   }
+  puts "$rail: $dropped feed points off the straps left out"
   puts [format "%s: %d bumps in %d columns (x = %.3f + %g k) and %d rows" \
     $rail [expr {[llength $columns] * [llength $rows]}] [llength $columns] [lindex $columns 0] $bump_pitch [llength $rows]]
   puts $channel "sources.$rail = \["
