@@ -25,6 +25,7 @@ top_routed                  8556f3f  wta_top   GDS             -47.0       -127.
 port_eco                    52e0910  wta_port  sign-off PASS   +108.6      0            +11.9   0         0      53.082 x 106.380
 top_rebuilt                 1898cc2  wta_top   sign-off FAIL   -16.6       -78.6        -16.7   0         8      610.254 x 298.890
 port_closure                c1d5c41  wta_port  sign-off PASS   +101.5      0            +16.5   0         0      53.082 x 106.380
+top_closure                 c1d5c41  wta_top   sign-off FAIL   -64.7       -848.3       -23.2   0         0      610.254 x 298.890
 ==========================  =======  ========  ==============  ==========  ===========  ======  ========  =====  =================
 
 The records of the runs that decided something are placement_first.rst (the
@@ -42,9 +43,12 @@ top_routed.rst (the top to GDS and its sign-off run), port_eco.rst (the
 partition rebuilt with the ECO stage, which signs off) and top_rebuilt.rst
 (the top rebuilt on it, with the doubled mesh, and its sign-off run), and
 port_closure.rst (the partition that meets its own scan_in hold, which signs
-off).
+off), top_closure.rst (the top on it, with the time bus repeaters, the SRAM
+gap, bumps over the die and the ECO stage, and its sign-off run), and the two
+studies of run top_rebuilt's top, top_clock_study.rst (where the core tree's
+latency goes) and top_hold_classes.rst (its hold buffers by path class).
 
 The pictures wta_port_place.png and wta_top_place.png are the placed layouts
 of run placed_f8f7d06, wta_port_final.png the routed partition of run
-port_closure and wta_top_final.png the routed top of run top_rebuilt, all drawn
+port_closure and wta_top_final.png the routed top of run top_closure, all drawn
 by flow/image.py.

@@ -15,16 +15,16 @@ wta_port,timed_endpoints,15406
 wta_port,wire_length_um,106424
 wta_top,bench_dropped_descriptors,0
 wta_top,bench_engine_mpps,999
-wta_top,cell_area_um2,8039.86
+wta_top,cell_area_um2,8070.26
 wta_top,core_area_um2,180440
 wta_top,die_area_um2,182399
-wta_top,excepted_endpoints,208
+wta_top,excepted_endpoints,176
 wta_top,exceptions,24
-wta_top,hold_slack_ns,-0.016726
+wta_top,hold_slack_ns,-0.023174
 wta_top,max_delays_ns,21.56
 wta_top,period_ns,1
-wta_top,power_mw,155.411
-wta_top,setup_slack_ns,-0.016635
+wta_top,power_mw,152.942
+wta_top,setup_slack_ns,-0.064655
 wta_top,synth_cells,39741
-wta_top,timed_endpoints,45310
-wta_top,wire_length_um,1.01355e+06
+wta_top,timed_endpoints,45278
+wta_top,wire_length_um,1.01888e+06
