@@ -761,7 +761,9 @@ pitch in both directions and both centred on the die, as the chip's bump grid
 places them. Every site whose 16 um pad lies within 2 um of the die's edge is
 used, so the arrays cover the whole die: 72 VDD bumps in 12 columns from x =
 42.627 um and 6 rows from y = 36.945 um, and 72 VSS bumps from x = 17.627 um
-and y = 11.945 um. The M9 straps are placed from the same grid. M8 and M9 straps are 1.6 um wide,
+and y = 11.945 um. The M9 straps are placed from the same grid. Each bump
+feeds its strap at five points 4 um apart, and points that fall beyond the
+strap's end (pdngen ends it at its last M8 crossing) are left out. M8 and M9 straps are 1.6 um wide,
 since the kit allows at most 2 um on those layers. M8 carries a VDD and VSS
 pair every 12.5 um, and each rail has two M9 straps in every 50 um, one
 centred under its bump column and one a quarter pitch east of it. The SRAMs
@@ -777,6 +779,17 @@ partition and 2.0% at the top, which is 7 mV and 14 mV of the 0.70 V nominal
 supply. The top takes the larger share because its mesh carries the current of
 all eight partitions and the SRAMs from the bumps, while a partition spreads
 only its own current from its M6 pins.
+
+The drops measured so far are listed below. The top's figures come from a
+run of the ir check alone on the layout of run top_closure with the bump
+file of section 8.2, and the partition's from run port_closure.
+
+======  ==============  ==============  ==============
+Rail    wta_port        wta_top         Sum (limit 3%)
+======  ==============  ==============  ==============
+VDD     0.31%           1.04%           1.35%
+VSS     0.32%           1.45%           1.77%
+======  ==============  ==============  ==============
 
 9 Partition port budgets
 ========================

@@ -119,8 +119,17 @@ top_rebuilt, with the bump row and column that were missing. VSS was not
 judged: the bump generator put feed points 8 um below the lowest VSS bump
 row, under the end of the M9 strap, which pdngen ends at its last M8 crossing
 (y = 5.28 um). The generator now keeps only feed points that lie on a strap
-of their rail (commit b63919c), and a run of the ir check alone on this
-layout with the new file gave the result in the next section.
+of their rail (commit b63919c). A run of the ir check alone on this layout
+with the new file (``signoff run --only ir``, 1,223 s) gave::
+
+   FAIL  ir           2 of 3 items passed
+         fail pending/*: nothing fails under the pending row wta_top:ir
+   VDD: Worstcase IR drop: 7.30e-03 V, Percentage drop: 1.04 %
+   VSS: Worstcase IR drop: 1.01e-02 V, Percentage drop: 1.45 %
+
+Both rails are within the top's 2.0%, and with the partition's 0.31% and
+0.32% the two levels' worst drops sum to 1.35% on VDD and 1.77% on VSS
+against 3%. The row wta_top:ir is removed.
 
 Project scripts
 ---------------
