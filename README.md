@@ -17,9 +17,8 @@ layout of run top_closure ends in SIGNOFF FAIL with 22 checks passing. Of
 its failures, equiv, rtl, routing, clocks and electrical failed only on
 pending rows of earlier misses that the layout no longer has (the rows are
 now removed), IR drop passes once the bump file is corrected, and slack
-stays open. Both levels were built from
-synthesis in a clean build folder with the flow inputs of commit c1d5c41,
-and judged at that commit. The RTL is frozen at commit 510d877
+stays open. Both levels were built from synthesis in a clean build folder
+with the flow inputs of commit c1d5c41, and judged at that commit. The RTL is frozen at commit 510d877
 (Ektara-WTA Specification, section 12.6).
 
 ## Targets and results
