@@ -23,7 +23,10 @@ flat_timing.tcl   setup and hold by clock, a clock at every      sta
                   register, core_clk insertion and skew, both
                   modes, SS and FF
 shift_select.tcl  each flop whose D pin has a hold exception     sta
-                  in shift takes SI while scan_en is high
+                  in shift takes SI while scan_en is high, and
+                  every check that a hold-exempt input port
+                  reaches is such a flop or a clock gate that
+                  passes the clock while scan_en is high
 targets.tcl       offset plan, routed SRAM arrivals, hold        openroad
                   buffers, SLVT, channels, clock-tree slew
 ================  =============================================  ===========================
@@ -389,7 +392,10 @@ shift_select_test.tcl  a stand-in partition whose two            the first stage
                        synchronizer stages have hold             through one inverter; a pattern that matches no
                        exceptions in shift, SE taken through a   pin; the kit's Liberty views with D and SI
                        buffer and two inverters and straight     swapped in the RVT scan flop's next_state, so
-                       from scan_en                              that both flops follow D while SE is high
+                       from scan_en; a second stand-in whose     that both flops follow D while SE is high; the
+                       hold-exempt ports reach a scan flop and   port-reached flop's SE tied low; a port that
+                       a clock gate's enable                     reaches an output port; the clock gate's
+                                                                 statetable edited so that SE high passes ENA
 targets_test.tcl       clean copies of both levels' latest       unplaced buffers named like hold buffers (12%),
                        databases, an offset table within the     40% SLVT, u_port7 6 um further east, an offset
                        limit and a loose clock-path limit        of 180 ps and a clock-path limit of 5 ps

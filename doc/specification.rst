@@ -944,7 +944,9 @@ link from one clock tree to another, which starts at its lockup latch, is
 therefore bounded like a crossing, by one core_clk period, and so are
 scan_in and scan_out. The only false paths inside one clock are the shift-mode
 hold checks at the D pins of the crossing FIFO's core-side flops of section
-11, which the shift_select check proves. No other exception is planned.
+11 and the top's shift-mode hold checks from its functional input ports
+(section 11), both of which the shift_select check proves. No other
+exception is planned.
 
 11 Scan
 =======
@@ -975,7 +977,21 @@ read misses on inputs that are not selected (-523 ps flat at SS on 1,805
 endpoints with the layouts of runs port_eco and top_rebuilt). These checks
 are therefore removed in the partition's shift constraints. The project's
 shift_select check proves on the netlist that each of these flops takes SI
-whenever scan_en is high. The chains are stitched by the flow. The RTL declares
+whenever scan_en is high.
+
+The top's functional input ports (host_in_*, host_out_tready, rx*_t* and
+tod_ns) keep their setup budgets in the shift mode, but their hold checks
+there are removed: every check that they reach is the D pin of a scan flop
+or the enable of a clock gate, and scan_en holds the one on SI and the
+other open, so no value on these ports is captured while shifting. With the
+layouts of runs port_closure and top_closure they reach 778 checks at the
+top and in the partitions. The hold buffers that the shift stage placed on
+these paths (about 2,100 in run top_rebuilt) lengthened functional setup
+paths: host_out_tready into the report's output gate missed setup at SS by
+64.7 ps in run top_closure behind a 100.7 ps hold buffer. The shift_select
+check proves, check by check, that every check these ports reach is such a
+flop or gate, with its SE pin on scan_en and its Liberty function ignoring
+D or the enable while SE is high. The chains are stitched by the flow. The RTL declares
 the scan ports and ties scan_out low. The project's scan shift simulation
 shifts a pattern through each chain of both levels.
 

@@ -204,12 +204,15 @@ set branch_wire_um        150
 
 # Setup margin kept for routing. The partition's hold margin covers flat
 # timing against the partition alone (4 to 6 ps worse inside a block).
-# The top's own paths time alike in both, so its margin covers routing
-# only. At 20 ps its tree stage placed 10,847 hold buffers in run
-# top_closure, for 9,994 endpoints under the margin.
+# The top's margin covers routing and the ECO's full reroute, which moved
+# hold at a partition pin by 26 ps in run top_closure (u_link2.desc_ready
+# into u_port2: +8 ps in the ECO's timing, -18.5 ps at FF after it). At
+# 20 ps its tree stage placed 10,847 hold buffers in that run; about 2,100
+# of the top's hold buffers were on shift paths from its functional input
+# ports, whose hold checks the shift constraints now leave out.
 set cts_setup_margin          10
 set cts_hold_margin(wta_port) 20
-set cts_hold_margin(wta_top)  10
+set cts_hold_margin(wta_top)  20
 set hold_buffer_percent  20
 
 # Hold repair may use the kit's smallest hold buffer, which the bar on

@@ -100,6 +100,24 @@ proc exception_targets {entry} {
   return $targets
 }
 
+# Port patterns that an exception starts from, from -from, -rise_from and
+# -fall_from
+proc exception_sources {entry} {
+  set sources {}
+  set arguments [lrange $entry 1 end]
+  for {set index 0} {$index < [llength $arguments]} {incr index} {
+    if {[lindex $arguments $index] in {-from -rise_from -fall_from}} {
+      incr index
+      foreach source [lindex $arguments $index] {
+        if {[string match port:* $source]} {
+          lappend sources [string range $source 5 end]
+        }
+      }
+    }
+  }
+  return $sources
+}
+
 # ----------------------------------------------------------------------------
 # Liberty next-state functions
 # ----------------------------------------------------------------------------
@@ -291,6 +309,117 @@ proc select_fault {expression data enable} {
   return ""
 }
 
+# The statetable of a clock gate, as {inputs rows}, each row {values next}
+proc liberty_statetable {file cell} {
+  global liberty_texts
+  if {![dict exists $liberty_texts $file]} {
+    if {![file exists $file]} {
+      error "Liberty file $file does not exist"
+    }
+    set channel [open $file r]
+    dict set liberty_texts $file [read $channel]
+    close $channel
+  }
+  set text [dict get $liberty_texts $file]
+  set name [regsub -all {\W} $cell {\\&}]
+  set header [string map [list NAME $name] {\mcell\s*\(\s*"?NAME"?\s*\)\s*\{}]
+  if {![regexp -indices $header $text found]} {
+    error "$cell is not in $file"
+  }
+  set start [lindex $found 1]
+  set end [string length $text]
+  if {[regexp -indices -start $start {\mcell\s*\(} $text next]} {
+    set end [lindex $next 0]
+  }
+  set body [string range $text $start $end]
+  if {![regexp {\mstatetable\s*\(\s*"([^"]*)"\s*,\s*"([^"]*)"\s*\)\s*\{\s*(?:\\\s*)?table\s*:\s*"((?:[^"\\]|\\.)*)"} $body -> inputs internal table]} {
+    error "$cell has no statetable in $file"
+  }
+  set inputs [regexp -all -inline {\S+} $inputs]
+  set table [regsub -all {\\\n} $table ""]
+  set rows {}
+  foreach row [split $table ,] {
+    set fields [split $row :]
+    if {[llength $fields] != 3} {
+      error "statetable row '[string trim $row]' of $cell has [llength $fields] fields"
+    }
+    set values [string trim [lindex $fields 0]]
+    set next   [string trim [lindex $fields 2]]
+    if {[llength $values] != [llength $inputs]} {
+      error "statetable row '[string trim $row]' of $cell has [llength $values] inputs for [llength $inputs]"
+    }
+    lappend rows [list $values $next]
+  }
+  return [list $inputs $rows]
+}
+
+# Reason why a clock gate's statetable does not ignore its enable while its
+# test enable is high, or "" when it does. Each row's don't-cares are
+# expanded, and the next state is compared for both enable values under
+# every setting of the other inputs.
+proc gate_fault {statetable enable test_enable} {
+  lassign $statetable inputs rows
+  if {$enable ni $inputs} {
+    return "its statetable does not use $enable"
+  }
+  if {$test_enable ni $inputs} {
+    return "its statetable does not use $test_enable"
+  }
+  set next [dict create]
+  foreach row $rows {
+    lassign $row values state
+    set settings {{}}
+    foreach value $values {
+      set expanded {}
+      foreach setting $settings {
+        switch -- $value {
+          L       { lappend expanded [concat $setting 0] }
+          H       { lappend expanded [concat $setting 1] }
+          -       { lappend expanded [concat $setting 0] [concat $setting 1] }
+          default { return "its statetable has input value '$value'" }
+        }
+      }
+      set settings $expanded
+    }
+    foreach setting $settings {
+      if {[dict exists $next $setting] && [dict get $next $setting] ne $state} {
+        return "its statetable gives [dict get $next $setting] and $state for $inputs = $setting"
+      }
+      dict set next $setting $state
+    }
+  }
+  set enable_index [lsearch -exact $inputs $enable]
+  set test_index   [lsearch -exact $inputs $test_enable]
+  set follows_in_function 0
+  for {set combination 0} {$combination < (1 << [llength $inputs])} {incr combination} {
+    set setting {}
+    for {set index 0} {$index < [llength $inputs]} {incr index} {
+      lappend setting [expr {($combination >> $index) & 1}]
+    }
+    if {[lindex $setting $enable_index] != 0} {
+      continue
+    }
+    set other [lreplace $setting $enable_index $enable_index 1]
+    foreach candidate [list $setting $other] {
+      if {![dict exists $next $candidate]} {
+        return "its statetable has no row for $inputs = $candidate"
+      }
+    }
+    if {[dict get $next $setting] eq [dict get $next $other]} {
+      continue
+    }
+    if {[lindex $setting $test_index] == 0} {
+      set follows_in_function 1
+      continue
+    }
+    return "its statetable follows $enable with $inputs = $setting"
+  }
+  if {!$follows_in_function} {
+    return "its statetable never follows $enable, so the cell is no clock gate"
+  }
+  return ""
+}
+
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
@@ -316,18 +445,24 @@ foreach level $selected {
     continue
   }
 
-  # Only exceptions that end on D pins are judged here
+  # Exceptions that end on D pins are judged by those pins, exceptions from
+  # input ports with no end by every check that the ports reach
   set patterns {}
+  set port_patterns {}
   set others 0
   foreach entry $exceptions {
+    set targets [exception_targets $entry]
     set ends_on_data 0
-    foreach target [exception_targets $entry] {
+    foreach target $targets {
       if {[string match pin:*/D $target]} {
         lappend patterns [string range $target 4 end]
         set ends_on_data 1
       }
     }
-    if {!$ends_on_data} {
+    set sources [exception_sources $entry]
+    if {!$ends_on_data && [llength $targets] == 0 && [llength $sources] > 0} {
+      lappend port_patterns {*}$sources
+    } elseif {!$ends_on_data} {
       incr others
     }
   }
@@ -335,11 +470,16 @@ foreach level $selected {
   if {$others > 0} {
     note "$level: $others of the hold exceptions in $shown end on no D pin and are not judged here"
   }
-  if {[llength $patterns] == 0} {
-    note "$level: no hold exception in $shown ends on a D pin, so there is nothing to prove"
+  if {[llength $patterns] == 0 && [llength $port_patterns] == 0} {
+    note "$level: no hold exception in $shown ends on a D pin or starts at a port, so there is nothing to prove"
     continue
   }
-  note "$level: [llength $patterns] D pin patterns of hold exceptions in $shown ([join $patterns {, }])"
+  if {[llength $patterns] > 0} {
+    note "$level: [llength $patterns] D pin patterns of hold exceptions in $shown ([join $patterns {, }])"
+  }
+  if {[llength $port_patterns] > 0} {
+    note "$level: [llength $port_patterns] port patterns of hold exceptions from ports in $shown ([join $port_patterns {, }]); every check they reach is judged"
+  }
 
   if {![dict exists $views $level] || ![dict exists $views wta_port]} {
     result FAIL $level/netlist "no netlist"
@@ -365,7 +505,8 @@ foreach level $selected {
   set out $folder/$level.txt
   file delete -force $out
   set ran [sta_run $folder/$level.log $signoff_dir/shift_select_session.tcl \
-    [list SELECT_LEVEL $level SELECT_PATTERNS $patterns SELECT_NETLISTS $netlists SELECT_OUT $out]]
+    [list SELECT_LEVEL $level SELECT_PATTERNS $patterns SELECT_PORTS $port_patterns \
+       SELECT_SDC $sdc_file SELECT_NETLISTS $netlists SELECT_OUT $out]]
   if {!$ran || [catch {set pairs [read_pairs $out]}] || ![dict exists $pairs done]} {
     result FAIL $level/session "the sta session did not finish, see $folder/$level.log"
     continue
@@ -381,6 +522,42 @@ foreach level $selected {
         lassign $line - pattern count
         if {$count == 0} {
           result FAIL $level/$pattern "matches no pin of the netlist"
+        }
+      }
+      port_pattern {
+        lassign $line - pattern count
+        if {$count == 0} {
+          result FAIL $level/$pattern "matches no port of the netlist"
+        } else {
+          note "$level: $pattern matches [llength [lrange $line 3 end]] input port(s) ([lindex $line 3] ...)"
+        }
+      }
+      reached {
+        lassign $line - count
+        note "$level: the hold-exempt ports reach $count timing checks"
+        if {$count == 0} {
+          result FAIL $level/ports "the hold-exempt ports reach no timing check, so the session read no paths"
+        }
+      }
+      other {
+        lassign $line - pin text
+        result FAIL $level/$pin "a hold-exempt port reaches it, and it is $text"
+      }
+      gate {
+        lassign $line - instance ref liberty_file enable_pin enable_ok enable_text
+        set faults {}
+        if {[catch {set statetable [liberty_statetable $liberty_file $ref]} message]} {
+          lappend faults $message
+        } elseif {[set fault [gate_fault $statetable $enable_pin $scan_enable_pin]] ne ""} {
+          lappend faults $fault
+        }
+        if {!$enable_ok} {
+          lappend faults "$scan_enable_pin is $enable_text"
+        }
+        if {[llength $faults] > 0} {
+          result FAIL $level/$instance "$ref: [join $faults {; }]"
+        } else {
+          result PASS $level/$instance "$ref passes every clock edge while $scan_enable_pin is high, whatever $enable_pin is, $scan_enable_pin $enable_text"
         }
       }
       flop {

@@ -67,6 +67,18 @@ proc enable_source {pin} {
         lappend drivers [list pin $candidate]
       }
     }
+    # A net inside a partition instance with no driver there is driven
+    # through the instance's input pin of the same name
+    if {[llength $drivers] == 0} {
+      set boundary [get_pins -quiet [get_full_name $net]]
+      if {[llength $boundary] == 1 && [get_property $boundary is_hierarchical]
+          && [get_property $boundary direction] eq "input"
+          && ![dict exists $passed [get_full_name $boundary]]} {
+        dict set passed [get_full_name $boundary] 1
+        set current $boundary
+        continue
+      }
+    }
     if {[llength $drivers] != 1} {
       return [list 0 "net [get_full_name $net] has [llength $drivers] drivers"]
     }
@@ -150,6 +162,118 @@ foreach pattern $patterns {
     }
     record flop $instance $ref $liberty_file $data_pin {*}[enable_source $enable]
   }
+}
+
+# ----------------------------------------------------------------------------
+# Hold-exempt ports
+# ----------------------------------------------------------------------------
+
+# Every timing check that a hold-exempt input port reaches must be a scan
+# flop's D pin or a clock gate's enable, each with its scan enable pin on
+# the scan enable port. The clock gates' scan enables are judged before
+# they are opened below.
+set port_patterns [expr {[info exists ::env(SELECT_PORTS)] ? $::env(SELECT_PORTS) : ""}]
+if {[llength $port_patterns] > 0} {
+  set gate_enables [dict create]
+  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+  foreach gate $gates {
+    set test_enable ""
+    foreach pin [get_pins -quiet -of_objects $gate] {
+      if {[get_property $pin lib_pin_name] eq $scan_enable_pin} {
+        set test_enable $pin
+      }
+    }
+    if {$test_enable eq ""} {
+      dict set gate_enables [get_full_name $gate] [list 0 "[get_property $gate ref_name] has no $scan_enable_pin pin"]
+    } else {
+      dict set gate_enables [get_full_name $gate] [enable_source $test_enable]
+    }
+  }
+
+  # With scan_en held high OpenSTA passes no rising edge through a clock
+  # gate, and its flops would have no checks: the gates' test enables are
+  # left open in this session, as in the flat shift sessions
+  foreach gate $gates {
+    foreach pin [get_pins -quiet -of_objects $gate] {
+      if {[get_property $pin lib_pin_name] eq $scan_enable_pin} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] > 0} {
+          disconnect_pin $net $pin
+        }
+      }
+    }
+  }
+  read_sdc $::env(SELECT_SDC)
+
+  set ports {}
+  foreach pattern $port_patterns {
+    set found [get_ports -quiet $pattern]
+    set names {}
+    foreach port $found {
+      if {[get_property $port direction] eq "input"} {
+        lappend ports $port
+        lappend names [get_full_name $port]
+      }
+    }
+    record port_pattern $pattern [llength $names] {*}$names
+  }
+
+  # Setup paths stand for the checks: the exception removes only hold
+  set ends {}
+  if {[llength $ports] > 0} {
+    set ends [find_timing_paths -from $ports -path_delay max -group_path_count 100000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+  }
+  set checked [dict create]
+  foreach end $ends {
+    set pin [$end pin]
+    set name [get_full_name $pin]
+    if {[dict exists $checked $name]} {
+      continue
+    }
+    dict set checked $name 1
+    if {[$pin is_top_level_port]} {
+      record other $name "output port"
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set instance [get_full_name $cell]
+    set ref [get_property $cell ref_name]
+    set lib_pin [get_property $pin lib_pin_name]
+    set liberty_cell [$cell liberty_cell]
+    set liberty_file ""
+    if {$liberty_cell ne "NULL"} {
+      sta::redirect_string_begin
+      report_lib_cell $liberty_cell
+      set listing [sta::redirect_string_end]
+      regexp -line {^File (.*)$} $listing -> liberty_file
+    }
+    if {[dict exists $gate_enables $instance]} {
+      if {$lib_pin ne "ENA"} {
+        record other $name "pin $lib_pin of clock gate $ref"
+      } else {
+        record gate $instance $ref $liberty_file $lib_pin {*}[dict get $gate_enables $instance]
+      }
+      continue
+    }
+    if {$lib_pin ne "D"} {
+      record other $name "pin $lib_pin of $ref"
+      continue
+    }
+    set enable ""
+    foreach candidate [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      if {[get_property $candidate lib_pin_name] eq $scan_enable_pin} {
+        set enable $candidate
+      }
+    }
+    if {$enable eq ""} {
+      record flop $instance $ref $liberty_file $lib_pin 0 "$ref has no $scan_enable_pin pin"
+    } elseif {![dict exists $seen $instance]} {
+      dict set seen $instance 1
+      record flop $instance $ref $liberty_file $lib_pin {*}[enable_source $enable]
+    }
+  }
+  record reached [dict size $checked]
 }
 
 record done

@@ -124,4 +124,66 @@ expect_items swapped $swapped FAIL [list $first $second]
 expect_text swapped $swapped $first "follows D with SE=1"
 expect_exit swapped $swapped 1
 
+# ----------------------------------------------------------------------------
+# Hold-exempt ports
+# ----------------------------------------------------------------------------
+
+set capture {wta_port/u_capture.first$_DFF_P_}
+set gate    {wta_port/u_gate.u_icg}
+
+proc port_case {name netlist {libs ""}} {
+  global cases work
+  set pairs [list SIGNOFF_WORK $work/$name SIGNOFF_NETLIST_wta_port $netlist \
+    SIGNOFF_SDC_wta_port_shift $cases/shift_ports_shift.sdc]
+  if {$libs ne ""} {
+    lappend pairs KIT_LIB_DIR $libs
+  }
+  return $pairs
+}
+
+set ports_good [run_script shift_select $work/ports_good.log wta_port [port_case ports_good $cases/shift_ports_good.v]]
+expect_items ports_good $ports_good PASS [list $capture $gate]
+expect_text ports_good $ports_good $gate "whatever ENA is"
+expect_exit ports_good $ports_good 0
+
+# A port-reached flop whose SE is tied low takes D in shift
+set ports_tied [run_script shift_select $work/ports_tied.log wta_port [port_case ports_tied \
+  [edited_copy $cases/shift_ports_good.v $work/ports_tied.v {.D(data_buffered), .SE(scan_en)} {.D(data_buffered), .SE(scan_tie)}]]]
+expect_items ports_tied $ports_tied FAIL [list $capture]
+expect_items ports_tied $ports_tied PASS [list $gate]
+expect_exit ports_tied $ports_tied 1
+
+# A port that reaches an output port has a check that no scan enable holds
+set ports_through [run_script shift_select $work/ports_through.log wta_port [port_case ports_through \
+  [edited_copy $cases/shift_ports_good.v $work/ports_through.v {.Y(data_out), .A(second_n)} {.Y(data_out), .A(data_buffered)}]]]
+expect_items ports_through $ports_through FAIL {wta_port/data_out}
+expect_exit ports_through $ports_through 1
+
+# The clock gate's statetable edited so that SE high passes ENA
+set gate_libs $work/gate_liberty
+file mkdir $gate_libs
+foreach path [glob -nocomplain $kit_libs/*.lib] {
+  set name [file tail $path]
+  if {![string match asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib $name]} {
+    file link -symbolic $gate_libs/$name $path
+    continue
+  }
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  set start [string first "cell (ICGx1_ASAP7_75t_R)" $text]
+  if {$start < 0 || ![regexp -indices -start $start {L L H : - : H} $text found]} {
+    error "$name has no statetable row 'L L H : - : H' in ICGx1_ASAP7_75t_R"
+  }
+  set text [string replace $text {*}$found {L L H : - : L}]
+  set channel [open $gate_libs/$name w]
+  puts -nonewline $channel $text
+  close $channel
+}
+set ports_gate [run_script shift_select $work/ports_gate.log wta_port \
+  [port_case ports_gate $cases/shift_ports_good.v $gate_libs]]
+expect_items ports_gate $ports_gate FAIL [list $gate]
+expect_text ports_gate $ports_gate $gate "follows ENA"
+expect_exit ports_gate $ports_gate 1
+
 test_result shift_select_test
