@@ -30,14 +30,15 @@ proc read_offset_rows {file} {
     }
     set fields [lmap field [split $line ,] {string trim $field}]
     if {!$header} {
-      if {$fields ne $columns} {
+      # The routed arrivals of a run may follow; the tree never reads them
+      if {$fields ne $columns && $fields ne [concat $columns routed_ss_ps routed_ff_ps]} {
         error "offset table header is \"$line\""
       }
       set header 1
       continue
     }
     set row [dict create]
-    foreach column $columns field $fields {
+    foreach column $columns field [lrange $fields 0 [expr {[llength $columns] - 1}]] {
       dict set row $column $field
     }
     lappend rows $row

@@ -398,17 +398,21 @@ proc read_offset_table {file} {
       lappend fields [string trim $field]
     }
     if {!$header} {
-      if {$fields ne $offset_columns} {
-        error "offset table header is \"$line\", not \"[join $offset_columns ,]\""
+      # The routed arrivals of a run may follow the planned columns; they
+      # are documentation, and no check reads them
+      set routed_columns [concat $offset_columns routed_ss_ps routed_ff_ps]
+      if {$fields ne $offset_columns && $fields ne $routed_columns} {
+        error "offset table header is \"$line\", not \"[join $offset_columns ,]\" or \"[join $routed_columns ,]\""
       }
+      set width [llength $fields]
       set header 1
       continue
     }
-    if {[llength $fields] != [llength $offset_columns]} {
+    if {[llength $fields] != $width} {
       error "offset table line $number has [llength $fields] fields"
     }
     set row [dict create]
-    foreach column $offset_columns field $fields {
+    foreach column $offset_columns field [lrange $fields 0 [expr {[llength $offset_columns] - 1}]] {
       if {[string match *_ps $column] && ![string is double -strict $field]} {
         error "offset table line $number: $column \"$field\" is not a number"
       }
