@@ -72,23 +72,26 @@ set_input_delay  {*}$outside -min 0    [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0    [get_ports {scan_out[*]}]
 
-# The functional ports reach registers that shift on scan_clk. They keep
-# their functional budgets.
-set_input_delay  {*}$outside -max 550  [get_ports {host_in_tdata[*] host_in_tvalid host_in_tlast host_out_tready}]
-set_input_delay  {*}$outside -min 0    [get_ports {host_in_tdata[*] host_in_tvalid host_in_tlast host_out_tready}]
+# The functional outputs keep their functional budgets
 set_output_delay {*}$outside -max 550  [get_ports {host_in_tready host_out_tdata[*] host_out_tvalid host_out_tlast}]
 set_output_delay {*}$outside -min 0    [get_ports {host_in_tready host_out_tdata[*] host_out_tvalid host_out_tlast}]
-set_input_delay  {*}$outside -max 1150 [get_ports rx*_t*]
-set_input_delay  {*}$outside -min 0    [get_ports rx*_t*]
-set_input_delay  {*}$outside -max 3200 [get_ports {tod_ns[*]}]
-set_input_delay  {*}$outside -min 0    [get_ports {tod_ns[*]}]
 
-# While scan_en is high, every flop that these inputs reach takes SI and
-# every clock gate they reach passes the clock whatever its enable, so
-# none of their hold checks bounds a shift. The shift select script proves
-# it on the netlist of both levels, check by check, for every check that
-# the ports reach. Their setup budgets stay.
-set_false_path -hold -from [get_ports {host_in_tdata[*] host_in_tvalid host_in_tlast host_out_tready rx*_t* tod_ns[*]}]
+# ----------------------------------------------------------------------------
+# Functional inputs
+# ----------------------------------------------------------------------------
+
+# While scan_en is high, every flop that the functional inputs reach takes
+# SI and every clock gate that they reach passes the clock whatever its
+# enable, so no value on them is captured during a shift, and nothing
+# outside keeps them in step with scan_clk. They are asynchronous inputs
+# in this mode: bounded by one scan_clk period, with no hold check. The
+# shift select script proves on the netlist of both levels, check by
+# check, that every check these inputs reach is such a flop or gate.
+set functional_inputs [get_ports {host_in_tdata[*] host_in_tvalid host_in_tlast host_out_tready rx*_t* tod_ns[*]}]
+# One scan_clk period, as for the reset inputs
+set_max_delay 10000 -ignore_clock_latency -from $functional_inputs
+# No value on them is captured while scan_en is high (shift select script)
+set_false_path -hold -from $functional_inputs
 
 # ----------------------------------------------------------------------------
 # Reset inputs

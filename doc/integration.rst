@@ -311,11 +311,16 @@ tod_ns                                                           tod_clk     3.2
 scan_in, scan_out                                                none        1.0 ns    1.0 ns    func
 scan_in                                                          scan_clk    4.0 ns              shift
 scan_out                                                         scan_clk              4.0 ns    shift
-the functional ports above                                       scan_clk    as func   as func   shift
+the functional outputs above                                     scan_clk              0.55 ns   shift
+the functional inputs above                                      none        10 ns               shift
 ===============================================================  ==========  ========  ========  ======
 
 In the func mode scan_in and scan_out carry no data, so they are bounded by
-one core_clk period without a hold check. scan_mode and scan_en are static in
+one core_clk period without a hold check. In the shift mode no value on a
+functional input is captured (scan_en holds every flop that it reaches on
+SI and every clock gate open, which the shift select script proves), so
+the functional inputs are bounded by one scan_clk period without a hold
+check. scan_mode and scan_en are static in
 each mode, and the MAC streams have no tready and must not be held back.
 
 8.2 Partition pins

@@ -980,10 +980,11 @@ shift_select check proves on the netlist that each of these flops takes SI
 whenever scan_en is high.
 
 The top's functional input ports (host_in_*, host_out_tready, rx*_t* and
-tod_ns) keep their setup budgets in the shift mode, but their hold checks
-there are removed: every check that they reach is the D pin of a scan flop
-or the enable of a clock gate, and scan_en holds the one on SI and the
-other open, so no value on these ports is captured while shifting. With the
+tod_ns) are asynchronous inputs in the shift mode, bounded by one scan_clk
+period with no hold check: every check that they reach is the D pin of a
+scan flop or the enable of a clock gate, and scan_en holds the one on SI
+and the other open, so no value on these ports is captured while
+shifting, and nothing outside keeps them in step with scan_clk. With the
 layouts of runs port_closure and top_closure they reach 778 checks at the
 top and in the partitions. The hold buffers that the shift stage placed on
 these paths (about 2,100 in run top_rebuilt) lengthened functional setup
