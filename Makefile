@@ -372,6 +372,10 @@ test-signoff-scripts: $(KIT_LIB_STAMP)
 	if [ -n "$$failed" ]; then echo "test-signoff-scripts: FAIL,$$failed"; exit 1; fi; \
 	echo "test-signoff-scripts: PASS"
 
+# SIGNOFF_FLAGS=--record makes a release run write its figures into
+# runs/signoff.csv in place of comparing them
+SIGNOFF_FLAGS ?=
+
 # Both levels are built in order, since the top links the partition's views
 # and merges its GDS, and a failed build stops here. The partition is judged
 # while the top is built, and the top after it, since the top's levels check
@@ -379,13 +383,13 @@ test-signoff-scripts: $(KIT_LIB_STAMP)
 signoff:
 	$(MAKE) --no-print-directory wta_port
 	@mkdir -p $(BUILD)/signoff
-	@signoff run signoff/wta_port.toml > $(BUILD)/signoff/wta_port.log 2>&1 & port_pid=$$!; \
+	@signoff run signoff/wta_port.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff/wta_port.log 2>&1 & port_pid=$$!; \
 	$(MAKE) --no-print-directory wta_top; top_status=$$?; \
 	failed=; \
 	wait $$port_pid || failed="$$failed wta_port"; \
 	cat $(BUILD)/signoff/wta_port.log; \
 	if [ $$top_status -ne 0 ]; then echo "signoff: FAIL, the top did not build"; exit 1; fi; \
-	signoff run signoff/wta_top.toml || failed="$$failed wta_top"; \
+	signoff run signoff/wta_top.toml $(SIGNOFF_FLAGS) || failed="$$failed wta_top"; \
 	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed signoff-scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL,$$failed"; exit 1; fi; \
 	echo "signoff: PASS"
