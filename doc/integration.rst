@@ -12,48 +12,82 @@ toward the DMA engine, its west edge toward the PTP timing unit and its east
 edge toward the scan controller. Its function, floorplan and clocking are given
 in Ektara-WTA Specification, and its ports and formats in Ektara-WTA Interface.
 
-Every figure below names the run that made it. The partition's figures come
-from run port_eco (commit 52e0910), which signs off, and the top's from run
-top_rebuilt (commit 1898cc2), whose sign-off run ends in SIGNOFF FAIL. Both
-runs have their records in the repository. Later runs will move some of these
-figures, and sections 8.2 and 9.1 name the changes committed since these runs.
+Every figure below names the run that made it. The figures come from run
+port_closure for the partition, whose sign-off run ends in SIGNOFF PASS, and
+from run top_closure for the top, whose sign-off run ends in SIGNOFF FAIL.
+The partition was built from synthesis and the top from its scan stage, both
+in clean build folders with the flow inputs of commit c1d5c41, and both runs
+have their records in the repository. The release run will replace every one of these figures.
 Figures that rest on the SRAMs' typical-only views are marked as estimates
 (section 10).
+
+The commits listed below came after commit c1d5c41 and bear on these notes.
+No layout run has been made with any of them, and only b63919c has been
+through a sign-off check (the ir check alone, section 5.2).
+
+=======  ====================================================================
+Commit   Change
+=======  ====================================================================
+9337acc  make handoff writes the LEF and Liberty views of both levels
+         (section 2)
+11f199a  shift-mode hold exceptions on the D pins of the crossing FIFO's
+         core-side flops in the partition (section 8.2)
+5b9548a  the ECO stage keeps the routed wires when a round changes no net
+b63919c  the bump file keeps only feed points that lie on an M9 strap of
+         their rail (section 5.2)
+5ceae01  the top's functional inputs lose their shift-mode hold checks
+5ea15a4  the top's functional inputs become asynchronous inputs in the shift
+         mode, bounded by one scan_clk period (section 8.1)
+8455a4a  the offset table may carry two routed-arrival columns (section 2)
+=======  ====================================================================
+
+The tree-stage hold margin is 20 ps at both levels, as in runs port_closure
+and top_closure. The RTL is unchanged since its freeze at commit 510d877.
 
 2 Hand-off views
 ================
 
 The views of each level are listed below. make wta_port builds the partition
 to GDS with its views, make wta_top builds the top to GDS, and make handoff
-builds both.
+writes the views of both levels into build/handoff with a manifest and reads
+each one back (Ektara-WTA Hand-off Views). The columns name what each run
+wrote.
 
 ==================  ==============================  ==============================
-View                wta_port (run port_eco)         wta_top (run top_rebuilt)
+View                wta_port (run port_closure)     wta_top (run top_closure)
 ==================  ==============================  ==============================
 GDS                 6_final.gds                     6_final.gds, with the
                                                     partition's and the kit's
                                                     layouts merged
-LEF                 wta_port.lef                    not written
-Liberty             wta_port_ss.lib,                not written
+LEF                 wta_port.lef                    not written in this run
+Liberty             wta_port_ss.lib,                not written in this run
                     wta_port_tt.lib,
                     wta_port_ff.lib
-Netlist             wta_port.v                      6_final.v
+Netlist             6_final.v                       6_final.v
 SPEF                wta_port_ss.spef and its TT     6_final.spef
                     and FF copies (one set of RC
                     rules)
-SDC                 wta_port_func.sdc,              constraints/wta_top_func.sdc,
-                    wta_port_shift.sdc              constraints/wta_top_shift.sdc
-Offset table                                        constraints/wta_top_offsets.csv
-                                                    with the routed arrivals of
-                                                    section 6
-Hold-buffer figure  7.39% of cell area              9.06% of cell area
+SDC                 wta_port_func.sdc,              wta_top_func.sdc,
+                    wta_port_shift.sdc              wta_top_shift.sdc
+Offset table                                        wta_top_offsets.csv, planned
+                                                    arrivals (section 6.2)
+Hold-buffer figure  7.46% of cell area              9.80% of cell area
 ==================  ==============================  ==============================
 
-Each corner's Liberty view of the partition is written in a session of its
-own from an SDC without a driving cell. With several corners loaded, every
-view would take the slow corner's clock-to-output, and a driving cell would be
-counted into every arc. The flow writes no LEF or Liberty view of the top, so
-the chip has no abstract or timing model of wta_top yet.
+The top's LEF and its Liberty of each corner are written by make handoff
+from the top's final database, in the same view script as the partition's,
+which came with commit 9337acc after run top_closure was built. No LEF or
+Liberty view of run top_closure's top exists, and make handoff has not been
+run on the layouts of runs port_closure and top_closure. Each corner's
+Liberty view is written in a session of its own from an SDC without a
+driving cell. With several corners loaded, every view would take the slow
+corner's clock-to-output, and a driving cell would be counted into every arc.
+
+The committed offset table holds the planned arrivals only. The targets
+script writes the same table with the routed arrivals of a run at SS and FF
+added as two last columns (routed_ss_ps and routed_ff_ps). The committed
+table may carry those columns as well, since the tree stage and the
+sign-off scripts read only the planned ones.
 
 3 Outlines and pins
 ===================
@@ -63,24 +97,28 @@ the chip has no abstract or timing model of wta_top yet.
 
 The outlines are listed below, as the layouts of the two runs give them.
 
-========  ===========  ===================  ==============================  ============================
-Level     Run          Die (um)             Core (um)                       Placement
-========  ===========  ===================  ==============================  ============================
-wta_port  port_eco     53.082 x 106.380     50.922 x 104.220, inset 1.080   u_port0 to u_port7, R0, at
-                                                                            x = 63.936 + 61.296 N,
-                                                                            y = 5.130
-wta_top   top_rebuilt  610.254 x 298.890    608.094 x 296.730, inset 1.080  set by the chip
-========  ===========  ===================  ==============================  ============================
+========  ============  ===================  ==============================  ============================
+Level     Run           Die (um)             Core (um)                       Placement
+========  ============  ===================  ==============================  ============================
+wta_port  port_closure  53.082 x 106.380     50.922 x 104.220, inset 1.080   u_port0 to u_port7, R0, at
+                                                                             x = 63.936 + 61.296 N,
+                                                                             y = 5.130
+wta_top   top_closure   610.254 x 298.890    608.094 x 296.730, inset 1.080  set by the chip
+========  ============  ===================  ==============================  ============================
 
 The partitions are 8.214 um apart. The bank row with the 24 SRAMs lies from
-y = 171.792 to 297.792 um across the top's core.
+y = 171.504 to 297.792 um across the top's core. The state and histogram
+SRAMs start at y = 213.792 um, and each peak SRAM sits six M4 tracks (0.288
+um) below its state SRAM, at y = 171.504 um. The 124 bits of the time bus
+run east along the engine band's south edge through 992 fixed BUFx2
+repeaters, one per bit over each partition's north pins.
 
 3.2 Partition pins
 ------------------
 
 The partition's pins are listed below by edge and layer, from its LEF of run
-port_eco. Every signal pin is a 0.024 by 0.5 um rectangle at the edge, and x
-counts from the partition's west edge.
+port_closure. Every signal pin is a 0.024 by 0.5 um rectangle at the edge, and
+x counts from the partition's west edge.
 
 ===============================================  ======  =====  =====  ===================
 Pins                                             Edge    Layer  Count  x (um)
@@ -102,7 +140,7 @@ to M6 over the whole outline.
 -------------
 
 The top's ports are listed below by edge and layer, from the layout of run
-top_rebuilt. Every port is a 0.024 by 0.5 um rectangle at the die edge.
+top_closure. Every port is a 0.024 by 0.5 um rectangle at the die edge.
 
 ===============================================  ======  =====  =====  ==========================
 Ports                                            Edge    Layer  Count  Position (um)
@@ -118,7 +156,8 @@ scan_clk, scan_en, scan_in, scan_mode, scan_out  east    M4     35     y = 117.2
 ===============================================  ======  =====  =====  ==========================
 
 Each rxN port lies directly below the pin of u_portN that it feeds. The top
-has no supply pins. It is fed at bump sites on its M9 mesh (section 5).
+has no supply pins in its layout. It is fed at bump sites on its M9 mesh
+(section 5).
 
 4 Reserved M6 band
 ==================
@@ -128,12 +167,14 @@ capture buses to the DMA engine. The band runs from one third to two thirds of
 the partition's height, 35.460 to 70.920 um inside the partition and 40.590 to
 76.050 um in the top, across the full width of the die. The chip can therefore
 route its capture buses in the band from the top's west edge to its east edge.
-Neither level puts a signal wire, supply strap or pin on M6 inside the band,
-and the routed layouts of runs port_eco and top_rebuilt have none there.
+Neither level puts a signal wire, supply strap or pin on M6 inside the band.
+In the final DEF of runs port_closure and top_closure no M6 wire, patch or
+via of either level lies in the band.
 
 The partition's LEF shows the band only as part of its M6 obstruction over the
-whole outline. The top has no LEF (section 2), so no view yet shows the band
-to the chip.
+whole outline. The view script obstructs every used layer of the top's LEF
+over the whole outline too, M6 included, so no view shows the band to the
+chip as free. The chip must take the band from this section.
 
 5 Power
 =======
@@ -143,7 +184,7 @@ to the chip.
 
 The partition's supply pins are its M6 straps, and the top reaches them
 through its M7 straps. The grids of both levels are listed below, as the
-layouts of runs port_eco and top_rebuilt hold them.
+layouts of runs port_closure and top_closure hold them.
 
 ========  ======  ==========  ========================================================
 Level     Layer   Width (um)  Straps
@@ -157,10 +198,10 @@ wta_top   M1, M2  0.018       rails on every row
 wta_top   M5      0.120       a pair every 5.4 um, across the SRAMs' M4 supply pins
 wta_top   M6      0.288       a pair every 5.4 um outside the reserved band
 wta_top   M7      0.544       a pair every 10.8 um, over the partitions' M6 pins
-wta_top   M8      1.6         a pair every 12.5 um
+wta_top   M8      1.6         a pair every 12.5 um, 24 straps a rail
 wta_top   M9      1.6         two straps a rail in every 50 um, one under each bump
-                              column (VDD at x = 42.627 + 50 k, VSS at 67.627 + 50 k)
-                              and one 12.5 um east of it
+                              column (VDD at x = 42.627 + 50 k, VSS at 17.627 + 50 k)
+                              and one 12.5 um east of it, 24 straps a rail
 ========  ======  ==========  ========================================================
 
 5.2 Bumps and IR drop
@@ -169,33 +210,40 @@ wta_top   M9      1.6         two straps a rail in every 50 um, one under each b
 The static IR limit of 3% per rail is shared as 1.0% (7 mV of the 0.70 V
 supply) inside each partition and 2.0% (14 mV) at the top, because the drops
 add along the path from bump to cell. The top is fed at bump sites on a 50 um
-pitch for each rail, given to sign-off as ideal sources at the nominal supply.
-In run top_rebuilt each rail has 55 sites of 16 um in 11 columns and 5 rows,
-10 um or more inside the die's edge, and each site is modelled as five feed
-points 4 um apart on its M9 strap. The VDD sites lie at x = 42.627 + 50 k and
-y = 36.945 + 50 j um, and the VSS array is offset by half a pitch in both
-directions. The partition is analysed with ideal sources on its 14 M6 pins of
-each rail. The SRAM powers are the requirements' (4 mW per 256x256, 2.5 mW per
-256x128 and 1.5 mW per 256x64 at 1 GHz, 64 mW in all).
+pitch for each rail over the whole die, given to sign-off as ideal sources at
+the nominal supply. Each rail has 72 sites of 16 um in 12 columns and 6 rows.
+The VDD sites lie at x = 42.627 + 50 k and y = 36.945 + 50 j um, and the VSS
+array is offset by half a pitch in both directions, from x = 17.627 and y =
+11.945 um. Each site is modelled as five feed points 4 um apart on its M9
+strap, and points beyond the end of the strap are left out, which leaves 360
+VDD and 348 VSS points. The partition is analysed with ideal sources on its 14
+M6 pins of each rail. The SRAM powers are the requirements' (4 mW per 256x256,
+2.5 mW per 256x128 and 1.5 mW per 256x64 at 1 GHz, 64 mW in all).
 
 The measured drops are listed below.
 
-========  ===========  =====  =================  ========  ======
-Level     Run          Rail   Drop               Limit     Result
-========  ===========  =====  =================  ========  ======
-wta_port  port_eco     VDD    0.302% (2.12 mV)   1.0%      pass
-wta_port  port_eco     VSS    0.319% (2.24 mV)   1.0%      pass
-wta_top   top_rebuilt  VDD    2.638% (18.5 mV)   2.0%      fail
-wta_top   top_rebuilt  VSS    1.998% (14.0 mV)   2.0%      pass
-========  ===========  =====  =================  ========  ======
+========  ============  =====  =================  ========  ======
+Level     Run           Rail   Drop               Limit     Result
+========  ============  =====  =================  ========  ======
+wta_port  port_closure  VDD    0.306% (2.14 mV)   1.0%      pass
+wta_port  port_closure  VSS    0.323% (2.26 mV)   1.0%      pass
+wta_top   top_closure   VDD    1.043% (7.30 mV)   2.0%      pass
+wta_top   top_closure   VSS    1.45% (10.1 mV)    2.0%      pass
+========  ============  =====  =================  ========  ======
 
-The worst VDD drop of the top lies at u_bank7's clock trims (575.0, 297.8 um),
-62 um north of the last VDD bump row, and the worst VSS drop at u_bank0's.
-Sign-off's power of the workload run at TT is 1.32 mW for one partition (run
-port_eco) and 155.4 mW for the top (run top_rebuilt). 142.3 mW of the top's
-figure is the SRAMs' power from their typical Liberty views, so the figure is
-an estimate, and it is more than twice the SRAM power that the IR analysis
-takes.
+The worst drops of the two levels add to 1.35% on VDD and 1.77% on VSS,
+against 3%. The top's VSS figure comes from a run of the ir check alone on
+the layout of run top_closure with the corrected bump file of commit b63919c.
+In the run's whole sign-off run the bump file still held 12 VSS feed points
+off the end of their strap, and VSS could not be judged. The worst VDD drop of
+the top lies at u_bank0/u_hist.u_mem (17.705, 255.696 um), and that of the
+partition at a core_clk delay buffer (26.082, 53.190 um). The record of the
+ir run does not give the place of the top's worst VSS drop. Sign-off's
+power of the workload run at TT is 1.32 mW for one partition (run
+port_closure) and 152.9 mW for the top (run top_closure). 142.3 mW of the
+top's figure is the SRAMs' power from their typical Liberty views, so the
+figure is an estimate, and it is more than twice the SRAM power that the IR
+analysis takes.
 
 6 Clocks
 ========
@@ -227,41 +275,52 @@ have no scan_clk pin.
 
 The clock arrivals are listed below. They are the latest rising arrivals from
 the top's clock port, or from the partition's pin, with the 5% derates of
-sign-off. The arrivals at the partition pins were read with OpenSTA from the
-netlist and parasitics of run top_rebuilt, with the partition's Liberty views
-of run port_eco. That session reproduces sign-off's worst slacks of the run.
+sign-off. The arrivals at the partition pins were read with OpenSTA, one
+corner a session, from the netlist and parasitics of run top_closure with the
+partition's Liberty views of run port_closure and the committed functional
+constraints. The SS session reproduces sign-off's worst slacks of the run to
+within 2 ps (setup -66.5 ps against -64.7 ps, hold +24.9 ps). The FF session
+reads a worst hold of +0.7 ps where sign-off reads -18.5 ps on the same
+layout. That difference has not been traced, so the FF arrivals at the
+partition pins are less certain than the SS ones.
 
-==========================================  ===============  ===============  ======================
-Arrival                                     SS (ps)          FF (ps)          Source
-==========================================  ===============  ===============  ======================
-core_clk at the u_portN/core_clk pins       374.2 to 397.4   249.5 to 285.4   top_rebuilt, OpenSTA
-rxN_clk at the u_portN/rx_clk pins          71.8 to 72.0     35.3 to 35.4     top_rebuilt, OpenSTA
-tod_clk at the u_portN/tod_clk pins         253.2 to 368.0   168.4 to 265.4   top_rebuilt, OpenSTA
-core_clk, partition pin to its flops        195.2 to 220.5   114.1 to 135.7   port_eco, flow
-rx_clk, partition pin to its flops          197.2 to 221.5   116.7 to 133.8   port_eco, flow
-tod_clk, partition pin to its flops         122.9 to 130.0   71.9 to 78.7     port_eco, flow
-core_clk at the top's flops, mean           544.3            342.7            top_rebuilt, targets
-core_clk at the top's port registers, mean  505.3            319.6            top_rebuilt, sign-off
-tod_clk at the tod_ns input registers,      407.2            257.1            top_rebuilt, sign-off
-mean
-core_clk at the SRAM clock pins             468.7 to 506.4   282.2 to 335.3   top_rebuilt, targets
-core_clk, latest at any flop of both        624.5            424.0            top_rebuilt and
-levels                                                                        port_eco, flat timing
-==========================================  ===============  ===============  ======================
+===========================================  ===============  ===============  =========================
+Arrival                                      SS (ps)          FF (ps)          Source
+===========================================  ===============  ===============  =========================
+core_clk at the u_portN/core_clk pins        320.0 to 358.7   210.8 to 259.6   top_closure, OpenSTA
+rxN_clk at the u_portN/rx_clk pins           71.5 to 71.7     35.1 to 35.3     top_closure, OpenSTA
+tod_clk at the u_portN/tod_clk pins          252.2 to 358.8   168.8 to 256.5   top_closure, OpenSTA
+core_clk, partition pin to its flops         195.6 to 220.3   115.3 to 135.7   port_closure, flow
+rx_clk, partition pin to its flops           197.9 to 222.7   117.2 to 134.6   port_closure, flow
+tod_clk, partition pin to its flops          122.9 to 130.0   71.5 to 78.7     port_closure, flow
+core_clk at the top's flops, mean            484.2            299.3            top_closure, targets
+core_clk at the top's port registers, mean   448.2            278.2            top_closure, sign-off
+tod_clk at the tod_ns input registers, mean  397.6            250.4            top_closure, sign-off
+core_clk at the SRAM clock pins              409.3 to 444.9   247.7 to 302.9   top_closure, targets
+core_clk, latest at any flop of both levels  585.9            398.5            top_closure and
+                                                                               port_closure, flat timing
+scan_clk at the top's port registers, mean   833.8            540.9            top_closure, sign-off
+===========================================  ===============  ===============  =========================
 
 The targets for core_clk are an insertion of at most 600 ps at every flop of
 both levels and a skew of at most 100 ps among the flops without a planned
-offset. Flat timing of runs port_eco and top_rebuilt reads 624.5 ps and a skew
-of 142.5 ps at SS (424.0 ps and 115.7 ps at FF), so both targets are missed.
+offset. Flat timing of runs port_closure and top_closure reads 585.9 ps, so
+the insertion target is met, and a skew of 150.5 ps at SS (130.3 ps at FF),
+so the skew target is missed. At SS the skew runs from u_bank0's read_last
+flop at 435.4 ps to u_port0's FIFO read reset synchronizer at 585.9 ps.
+
 The top's tree reaches each partition's core_clk pin early by about the
 partition's own insertion, so that flat timing sees one tree. The offset table
 plans the tree at 520 ps at SS and 280 ps at FF, and the SRAM clock pins 100
-ps earlier at SS (420 ps and 226 ps). The tree stage of run top_rebuilt aimed
-at 563.6 ps instead, so the routed SRAM arrivals lie 86.4 ps (SS) and 109.3 ps
-(FF) after the table but 37.9 to 75.6 ps before the tree's mean at SS. The
-entry latches of the scan chains (section 9) lie 98.0 ps after the mean at the
-top's core_clk port registers at SS, against sign-off's port-skew limit of 50
-ps. The rx and tod trees have no insertion target.
+ps earlier at SS (420 ps and 226 ps). The tree stage of run top_closure took
+521.9 ps as its target at SS and aimed the partition pins at 317.1 ps. The
+routed partition pins lie 2.9 to 41.6 ps after that aim. The routed SRAM pins lie up to 24.9 ps
+after the table at SS (u_bank1/u_hist.u_mem/clk) and 76.9 ps after it at FF
+(u_bank7/u_hist.u_mem/clk), against 20 ps, because the tree stage balances
+them at SS alone. They lie 39.3 to 74.9 ps before the top's flop mean at SS,
+within the 150 ps limit for planned offsets. The top's core_clk port
+registers lie within 15.7 ps of their mean arrival at SS, against sign-off's
+port-skew limit of 50 ps. The rx and tod trees have no insertion target.
 
 7 Resets
 ========
@@ -295,8 +354,8 @@ in Ektara-WTA Specification, section 3.3.
 8.1 Top ports
 -------------
 
-The chip must meet the budgets listed below at the top's ports, as
-constraints/wta_top_func.sdc and constraints/wta_top_shift.sdc set them. They
+The chip must meet the budgets listed below at the top's ports, as the
+committed constraints wta_top_func.sdc and wta_top_shift.sdc set them. They
 count from the mean clock arrival at the registers of the clock named, every
 minimum delay is 0, the inputs are driven by a BUFx4 and every output drives
 10 fF.
@@ -320,16 +379,24 @@ one core_clk period without a hold check. In the shift mode no value on a
 functional input is captured (scan_en holds every flop that it reaches on
 SI and every clock gate open, which the shift select script proves), so
 the functional inputs are bounded by one scan_clk period without a hold
-check. scan_mode and scan_en are static in
-each mode, and the MAC streams have no tready and must not be held back.
+check. scan_mode and scan_en are static in each mode, and the MAC streams
+have no tready and must not be held back.
+
+Run top_closure was timed with the earlier shift constraints, in which the
+functional inputs kept their functional budgets against scan_clk with a hold
+check. The shift stage of that run placed hold buffers on those paths, and
+the shift-mode hold misses of section 11 come from that form. The
+shift_select script, run with commit 5ceae01 on the layouts of runs
+port_closure and top_closure, found 778 checks reached from these inputs,
+each a scan flop's D pin or a clock gate's enable, and proved each of them.
 
 8.2 Partition pins
 ------------------
 
-The partition's own budgets are listed below, as constraints/wta_port_func.sdc
-and constraints/wta_port_shift.sdc set them at commit 0edf29a. They count from
-the mean clock arrival at the partition's registers, and the outputs drive 8
-fF. The derivation is in Ektara-WTA Specification, section 9.
+The partition's own budgets are listed below, as the committed constraints
+wta_port_func.sdc and wta_port_shift.sdc set them. They count from the mean
+clock arrival at the partition's registers, and the outputs drive 8 fF. The
+derivation is in Ektara-WTA Specification, section 9.
 
 ==========================================================  ==========  =================  ========  ======
 Pins                                                        Clock       Input              Output    Mode
@@ -345,15 +412,26 @@ scan_in, scan_out                                           none        1.0 ns  
 scan_in                                                     scan_clk    4.0 ns, minimum              shift
                                                                         -0.16 ns
 scan_out                                                    scan_clk                       4.0 ns    shift
-the functional pins above                                   scan_clk    as func            as func   shift
+the functional pins above                                   scan_clk    as func,           as func   shift
+                                                                        minimum 0
 ==========================================================  ==========  =================  ========  ======
 
-Run port_eco was made with a scan_in minimum of 0 in the shift mode. The
-minimum of -0.16 ns, which covers the top's launch up to 160 ps ahead of the
-partition's flops, and a hold exception on the D pin of the FIFO's reset
-synchronizer in the shift mode came with commit 0edf29a. At that commit the
-partition's timing view also times scan_in and scan_out against core_clk with
-zero delays, so that the top sees the chain ends' checks.
+The scan_in minimum of -0.16 ns covers the top's launch from its scan_in
+ports, which count from the top's mean arrival, up to 160 ps ahead of the
+partition's flops. The partition meets that hold itself, and no lockup latch
+stands ahead of its scan_in pins. Its timing view is written with scan_en
+free and with scan_in and scan_out timed against core_clk with zero delays,
+so the view of run port_closure carries setup and hold arcs on every scan_in
+pin and clock-to-output arcs on every scan_out pin, and the top sees the
+chain ends' checks.
+
+In the shift mode the D pins of the crossing FIFO's core-side flops have no
+hold check, because scan_en holds these flops on SI and their D comes from
+rx-tree flops that the top's rx trees reach about 500 ps before the core
+tree. These are the FIFO's write reset synchronizer, its write pointer
+synchronizer and its output register (219 flops). Run port_closure was built
+with the exception on the write reset synchronizer alone. The other two came
+with commit 11f199a, with the shift_select proof, after that build.
 
 9 Scan
 ======
@@ -365,7 +443,7 @@ All flops are SDFHx1 scan flops, whose only output is QN, so a chain inverts
 at every flop and a chain of odd length returns its pattern inverted. Where a
 chain passes from one clock tree to another it passes a DLLx1 lockup latch. The
 chains are listed below, from the chain trace and the flow's reports of runs
-port_eco and top_rebuilt.
+port_closure and top_closure.
 
 ========  ==========================  ==============  =======  ==============================================
 Level     Chains                      Flops           Latches  Trees, in shift order
@@ -373,31 +451,27 @@ Level     Chains                      Flops           Latches  Trees, in shift o
 wta_port  0                           943             3        core, tod, rx, core
 wta_port  1                           943             2        core, rx, core
 wta_port  2, 3                        942 each        2 each   core, rx, core
-wta_top   0                           2,423           8        entry latch, u_port0 chains 0 and 1, top
-                                                               flops on core, tod, core
-wta_top   2, 4, 6, 8, 10, 12, 14      2,422 or 2,423  6 each   entry latch, u_portN chains 0 and 1, top
-                                                               flops on core
-wta_top   1, 3, 5, 7, 9, 11, 13, 15   2,422 or 2,423  5 each   entry latch, u_portN chains 2 and 3, top
-                                                               flops on core
+wta_top   0                           2,423           7        u_port0 chains 0 and 1, top flops on core,
+                                                               tod, core
+wta_top   2, 4, 6, 8, 10, 12, 14      2,422 or 2,423  5 each   u_portN chains 0 and 1, top flops on core
+wta_top   1, 3, 5, 7, 9, 11, 13, 15   2,422 or 2,423  4 each   u_portN chains 2 and 3, top flops on core
 ========  ==========================  ==============  =======  ==============================================
 
 Chains 0 to 4 of the top hold 2,423 flops and chains 5 to 15 hold 2,422. A
 partition has 3,770 flops and 9 latches on its chains. The top has 38,757
-flops on its chains, 8 x 3,770 in the partitions and 8,597 of its own, and 90
-latches: 16 entry latches, 2 among its own flops and 9 in each partition.
+flops on its chains, 8 x 3,770 in the partitions and 8,597 of its own, and 74
+latches, 2 among its own flops and 9 in each partition.
 
 A partition's chains run from scan_in[3:0] to scan_out[3:0] on its north edge.
-Top chain 2N + k runs from scan_in[2N + k] through an entry latch on the top's
-core tree, chains 2k and 2k + 1 of u_portN, and 536 to 539 of the top's own
-flops to scan_out[2N + k]. The top's own flops of chain 0 pass the tod tree,
-with two latches. Chains 0 to 4 of the top, and chains 0 and 1 of the
-partition, invert.
+Top chain 2N + k runs from scan_in[2N + k] straight into chain 2k of u_portN,
+then through its chain 2k + 1 and 536 to 539 of the top's own flops to
+scan_out[2N + k]. The top's own flops of chain 0 pass the tod tree, with two
+latches. Chains 0 to 4 of the top, and chains 0 and 1 of the partition,
+invert.
 
 The scan shift simulation shifted a pattern through every chain of the
-layouts of runs port_eco and top_rebuilt, and each returned it after exactly
-its length in shifts. The flow at commit 0edf29a no longer places the entry
-latch ahead of each partition's first chain, so the top's latch counts change
-by one a chain at its next run.
+layouts of runs port_closure and top_closure, and each returned it after
+exactly its length in shifts.
 
 9.2 Shift procedure
 -------------------
@@ -406,7 +480,8 @@ A load or unload of the chains runs as follows.
 
 1. Set scan_mode and scan_en to 1 and hold them. Every tree then runs on
    scan_clk, every flop takes its scan input and every clock gate is open.
-   The functional clocks and the resets may be held at any level.
+   The functional clocks and the resets may be held at any level, and the
+   functional inputs may change at any time.
 2. Pulse scan_clk at up to 100 MHz. scan_in may change from a rising edge
    and must settle within 4.0 ns of it, and scan_out settles within 6.0 ns of
    each rising edge, which leaves 4.0 ns to the chip (section 8).
@@ -428,8 +503,8 @@ therefore an estimate, as listed below.
 
 - Setup and hold of every path to or from an SRAM pin, which are the stage D
   read return and the address and write data of stages R and W.
-- The SRAMs' power in the top's power figure (142.3 mW of 155.4 mW, run
-  top_rebuilt).
+- The SRAMs' power in the top's power figure (142.3 mW of 152.9 mW, run
+  top_closure).
 - The top's IR drop, which takes the requirements' SRAM powers rather than a
   measured or characterised figure.
 
@@ -439,24 +514,53 @@ are not estimates.
 11 What was not checked
 =======================
 
-The partition signs off in run port_eco. The items below were not checked, or
-were checked and missed, at the top or across the levels.
+The partition signs off in run port_closure. The items below were not run,
+or were run and missed, at the top or across the levels in runs port_closure
+and top_closure. Of these, the flat timing and target misses stand as open
+items in signoff/pending. The top's slack row was taken out ahead of the
+release run, because the changes made after the runs are expected to remove
+the misses that it listed. No run has shown that yet.
 
-- The top's sign-off run on run top_rebuilt fails on equiv, rtl, crossings,
-  routing and IR drop, with slack, clocks and electrical open. Setup at SS is -16.6 ps on 8 endpoints, and hold -11.0 ps
-  at SS and -16.6 ps at FF on 222 endpoints. The top's ECO stage stopped in
-  that run, and its repair was not applied.
-- Flat timing of both levels misses core_clk insertion, skew, setup at SS
-  (-43.8 ps on 120 endpoints) and hold, and reads 8 shift-mode hold misses at
-  the partitions' FIFO reset synchronizers (-519.1 ps at SS). The exception of
-  commit 0edf29a for these has not been through a run yet.
-- The top has no LEF and no Liberty view, so neither the chip's view of the
-  reserved band nor a timing model of the block has been checked.
-- The routed SRAM clock arrivals miss the offset table by up to 109.3 ps, and
-  the SRAM timing itself rests on typical-only views (section 10).
-- 50 pins of the time bus's buffers are over the slew limit and 8 over the
-  capacitance limit, and 8 M4 spacing violations remain at the stacked SRAMs
-  (run top_rebuilt).
-- Clock arrivals in the shift mode were not read, and capture is not timed.
+- The top's whole sign-off run on run top_closure ends in SIGNOFF FAIL with
+  22 checks passing. Equiv, rtl, routing, clocks and electrical failed only
+  on pending rows of earlier misses, and pass on the design.
+- Slack of the top is open. Setup at SS is -64.7 ps on 25 endpoints, from
+  host_out_tready through a 100.7 ps hold buffer that the shift stage
+  placed, to u_report.u_gate_out_data.u_icg/ENA. Hold at FF is -18.5 ps on 2
+  endpoints (u_link2.desc_ready to u_port2/desc_ready). Shift-mode hold is
+  -5.0 ps at TT on 1 endpoint and -23.2 ps at FF on 10, from host_in_tlast to
+  u_host.beat_last. The shift constraints of commit 5ea15a4 remove the
+  shift-mode hold checks of the functional inputs, and no run has been made
+  with them.
+- IR drop of the top is open in the whole sign-off run, which could not
+  judge VSS. Both rails pass in a run of the ir check alone with the
+  corrected bump file (section 5.2). No whole sign-off run has used that
+  file.
+- Flat timing of both levels misses core_clk skew (150.5 ps at SS, 130.3 ps
+  at FF, against 100 ps), setup at SS (-136.3 ps on 137 endpoints, the
+  host_out_tready path above read against the mean arrival over both levels'
+  flops) and hold at FF (-23.8 ps on 109 endpoints). Its shift sessions read
+  hold misses of -466.7 ps at SS and -383.4 ps at FF on about 1,780
+  endpoints, the crossing FIFO's core-side D pins, whose checks commit
+  11f199a removes after these runs. 48 of the top's exceptions on partition
+  pins are dropped once flat.
+- The routed SRAM clock arrivals miss the offset table by up to 24.9 ps at SS
+  and 76.9 ps at FF, against 20 ps, and the SRAM timing itself rests on
+  typical-only views (section 10).
+- The top's LEF and Liberty views of run top_closure were never written,
+  and make handoff has not read back any view of these runs. No view opens
+  the reserved band to the chip (section 4).
+- The FF session that read the partition-pin arrivals of section 6.2 does
+  not reproduce sign-off's worst FF hold (+0.7 ps against -18.5 ps), and the
+  cause has not been traced.
+- In the shift mode only sign-off's mean arrival at the top's port registers
+  was read. Shift-mode insertion at the partitions' flops was not read, and
+  capture is not timed.
+- Sign-off's DRC deck ran on 372 of the top's 1,860 windows and on 36 of the
+  partition's 66. The kit has no LVS deck, so sign-off traced the metal to the
+  cells' pins without extracting devices, with the SRAMs as black boxes.
+  Equivalence was compared with scan_en at 0 only, and 43 compare points of
+  each level rest on random simulation rather than a proof.
 - One set of RC rules serves every corner, and the IR analysis is static only.
-- make signoff has not run whole from a clean checkout.
+  Power was taken from a run without cell delays, so glitch power is left out.
+- make signoff and make handoff have not run whole from a clean checkout.
