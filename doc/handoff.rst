@@ -28,7 +28,10 @@ LEVEL.gds             6_5_gds (flow/gds.py)         layout streamed from 6_final
                                                     kit's cells, at the top with the eight
                                                     partition layouts
 LEVEL.lef             7_views_ss (flow/views.tcl)   abstract with every used layer obstructed
-                                                    whole apart from the pins
+                                                    whole apart from the pins, at the top
+                                                    with the reserved M6 band opened by
+                                                    7_views_band (scripts/handoff/
+                                                    open_band.tcl)
 LEVEL_CORNER.lib      7_views_CORNER                timing model of the corner
                       (flow/views.tcl)
 LEVEL.v               6_4_final (flow/final.tcl)    final netlist, filler cells removed, tap
@@ -48,8 +51,12 @@ top's session of a corner reads the partition's Liberty of the same corner.
 The partition's LEF obstructs M6 over the whole outline, which covers the
 band reserved for the chip's capture buses (from one third to two thirds of
 the height, 35.460 to 70.920 um). Its M6 supply straps, which are its VDD
-and VSS pins, stop below and above the band. The top's LEF also carries its
-power mesh as supply pins, which makes it about 16 MB.
+and VSS pins, stop below and above the band. At the top the chip routes its
+capture buses through the same band, which crosses the whole die at the
+partitions' band (40.590 to 76.050 um in the top). The top's M6 obstruction
+is therefore cut at the M6 blockage that the top's floorplan places across
+the die, and the top's LEF leaves the band open on M6 alone. The top's LEF
+also carries its power mesh as supply pins, which makes it about 16 MB.
 
 The Liberty views take the operating points of the kit's cells, listed
 below.
@@ -134,6 +141,9 @@ LEVEL.lef                 macro LEVEL has an outline, pins, and VDD and VSS
 LEVEL.lef:outline         the LEF outline equals the GDS outline to 1 nm
 wta_port.lef:band         the M6 obstruction covers the band, and no M6 pin of the
                           LEF and no M6 shape of the GDS lies in it
+wta_top.lef:band          the M6 obstruction leaves the band open across the die, at
+                          the partitions' band as the GDS places them, and no M6
+                          pin of the LEF and no M6 shape of the GDS lies in it
 LEVEL_CORNER.lib          library LEVEL_CORNER holds cell LEVEL, its signal pins are
                           the LEF's, its time unit is 1 ps, and its nominal voltage
                           and temperature are those of the kit's cells at the corner
@@ -205,6 +215,8 @@ spef     wta_port_ss.spef    the top's SPEF in its place                 written
                                                                          unannotated drivers
 band     wta_port.lef        the M6 obstruction keeps its lowest         part of the band open
                              quarter
+topband  wta_top.lef         the M6 obstruction made whole again, as     the obstruction covers the
+                             the abstract writes it                      band
 netlist  wta_port.v          one logic instance takes a cell name that   an instance without a timing
                              no library holds                            view
 sdc      wta_port_shift.sdc  an input delay on a port that the design    the warning that the port is

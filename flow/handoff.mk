@@ -47,19 +47,29 @@ $(TOP_DIR)/wta_top.lef: $(TOP_DIR)/wta_top_ss.lib
 $(BUILD)/%/6_final.v: $(BUILD)/%/6_final.odb
 	@true
 
+# The chip routes its capture buses on M6 across the top in the reserved
+# band, so the top's LEF leaves the band open where the partition's
+# obstructs it
+$(TOP_DIR)/wta_top_open.lef: $(TOP_DIR)/wta_top.lef scripts/handoff/open_band.tcl
+	$(call stage,wta_top,7_views_band,env BAND_DB=$(TOP_DIR)/6_final.odb BAND_LEF_IN=$< BAND_LEF_OUT=$@ $(OPENROAD_RUN) scripts/handoff/open_band.tcl)
+
 .PHONY: wta_top-views
-wta_top-views: $(TOP_DIR)/wta_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_DIR)/wta_top_$(corner).lib)
+wta_top-views: $(TOP_DIR)/wta_top_open.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_DIR)/wta_top_$(corner).lib)
 
 # ----------------------------------------------------------------------------
 # Hand-off folder
 # ----------------------------------------------------------------------------
+
+# Stage and file of each level's LEF
+HANDOFF_LEF_wta_port := 7_views_ss:$(BUILD)/wta_port/wta_port.lef
+HANDOFF_LEF_wta_top  := 7_views_band:$(TOP_DIR)/wta_top_open.lef
 
 # One entry a file: its name in the folder, the stage that wrote it, the
 # file it is copied from and the database that stage read
 handoff_entries = \
   $(1).gds:6_5_gds:$(BUILD)/$(1)/6_final.gds:$(BUILD)/$(1)/6_final.def \
   $(1).v:6_4_final:$(BUILD)/$(1)/6_final.v:$(BUILD)/$(1)/6_final.odb \
-  $(1).lef:7_views_ss:$(BUILD)/$(1)/$(1).lef:$(BUILD)/$(1)/6_final.odb \
+  $(1).lef:$(HANDOFF_LEF_$(1)):$(BUILD)/$(1)/6_final.odb \
   $(foreach corner,$(HANDOFF_CORNERS), \
     $(1)_$(corner).lib:7_views_$(corner):$(BUILD)/$(1)/$(1)_$(corner).lib:$(BUILD)/$(1)/6_final.odb \
     $(1)_$(corner).spef:7_views_$(corner):$(BUILD)/$(1)/$(1)_$(corner).spef:$(BUILD)/$(1)/6_final.odb) \
@@ -77,6 +87,9 @@ $(HANDOFF_DIR)/$(word 1,$(1)): $(call handoff_copy_needs,$(word 3,$(1)))
 	@mv $$@.part $$@
 endef
 $(foreach entry,$(HANDOFF_ENTRIES),$(eval $(call handoff_copy,$(subst :, ,$(entry)))))
+
+# The opened LEF is made for the hand-off alone, so it is made in either mode
+$(HANDOFF_DIR)/wta_top.lef: $(TOP_DIR)/wta_top_open.lef
 
 $(HANDOFF_DIR)/MANIFEST.tsv: $(HANDOFF_FILES) scripts/handoff/manifest.tcl
 	@echo "[handoff] manifest"

@@ -152,7 +152,7 @@ if lef is not None:
     # The band runs across the whole width between the given fractions of
     # the height. The LEF must obstruct it on M6 and hold no M6 pin there,
     # and the GDS must have no M6 shape inside it.
-    if band and macro is not None and outline is not None and not outline.empty():
+    if band and level == "wta_port" and macro is not None and outline is not None and not outline.empty():
         low, high = (float(value) for value in band.split())
         band_box = db.DBox(outline.left, outline.bottom + low * outline.height(),
                            outline.right, outline.bottom + high * outline.height())
@@ -182,3 +182,43 @@ if lef is not None:
         else:
             result("PASS", name, "M6 obstructed from %s to %s um, no M6 pin or GDS shape inside" % (
                 microns(band_box.bottom), microns(band_box.top)))
+
+    # At the top the band crosses the whole die at the partitions' band,
+    # and the chip routes in it: the LEF must leave it open on M6, and
+    # neither level may draw M6 inside it
+    if band and level == "wta_top" and macro is not None and outline is not None and not outline.empty():
+        name = lef_name + ":band"
+        low, high = (float(value) for value in band.split())
+        rows = set()
+        if gds is not None and gds.has_cell(level):
+            for instance in gds.cell(level).each_inst():
+                if instance.cell.name == "wta_port":
+                    box = instance.dbbox()
+                    rows.add((round(box.bottom, 3), round(box.height(), 3)))
+        if len(rows) != 1:
+            result("FAIL", name, "the band was not placed: the partitions of the GDS lie in %d rows" % len(rows))
+        else:
+            bottom, height = rows.pop()
+            band_box = db.DBox(outline.left, bottom + low * height, outline.right, bottom + high * height)
+            band_region = db.Region(band_box.to_itype(lef.dbu))
+            band_problems = []
+            obstruction = lef.find_layer("M6.OBS")
+            covered = db.Region(macro.shapes(obstruction)) if obstruction is not None else db.Region()
+            if not (covered & band_region).is_empty():
+                band_problems.append("the M6 obstruction covers %s um2 of the band" % microns(
+                    (covered & band_region).area() * lef.dbu * lef.dbu))
+            pin_layer = lef.find_layer("M6.PIN")
+            if pin_layer is not None and not (db.Region(macro.shapes(pin_layer)) & band_region).is_empty():
+                band_problems.append("an M6 pin lies in the band")
+            drawn = db.Region()
+            for index in gds.layer_indexes():
+                if gds.get_info(index).layer == m6_layer:
+                    drawn += db.Region(gds.cell(level).begin_shapes_rec(index))
+            inside = drawn & db.Region(band_box.to_itype(gds.dbu))
+            if not inside.is_empty():
+                band_problems.append("%d M6 shapes of the GDS lie in the band" % inside.count())
+            if band_problems:
+                result("FAIL", name, "; ".join(band_problems))
+            else:
+                result("PASS", name, "M6 open from %s to %s um across the die, no M6 pin or GDS shape inside" % (
+                    microns(band_box.bottom), microns(band_box.top)))

@@ -31,7 +31,7 @@ set modes    {func shift}
 set ::env(FLOW_HOME)   [env_or FLOW_HOME /opt/orfs/flow]
 set ::env(KIT_LIB_DIR) [file normalize [env_or KIT_LIB_DIR $project_root/build/kit/lib]]
 
-# Reserved M6 band of the partition, as fractions of its height
+# Reserved M6 band, as fractions of the partition's height
 set ::env(LEVEL)     wta_port
 set ::env(BUILD_DIR) $project_root/build/wta_port
 source $project_root/flow/settings.tcl
@@ -129,12 +129,8 @@ foreach session $sessions {
                  LEVEL $level BUILD_DIR $project_root/build/$level]
   switch $kind {
     layout {
-      set expected [list $level.gds $level.lef $level.lef:outline]
-      set pairs [concat $base [list READBACK_BAND ""]]
-      if {$level eq "wta_port"} {
-        lappend expected $level.lef:band
-        set pairs [concat $base [list READBACK_BAND $band]]
-      }
+      set expected [list $level.gds $level.lef $level.lef:outline $level.lef:band]
+      set pairs [concat $base [list READBACK_BAND $band]]
       run_session layout_$level $expected $pairs \
         $klayout -b -r $script_dir/layout.py
     }

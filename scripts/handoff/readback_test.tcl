@@ -25,7 +25,7 @@ file mkdir $root
 set cases {
   good    {}               {}        {}
           {}
-          {layout:wta_port liberty:wta_port:ss liberty:wta_port:tt liberty:wta_port:ff timing:wta_port:func}
+          {layout:wta_port layout:wta_top liberty:wta_port:ss liberty:wta_port:tt liberty:wta_port:ff timing:wta_port:func}
   gds     wta_port.gds     truncate  {^FAIL wta_port\.gds +not read: Unexpected end-of-file}
           {wta_port.lef:outline wta_port.lef:band}
           {layout:wta_port}
@@ -38,6 +38,9 @@ set cases {
   band    wta_port.lef     band      {^FAIL wta_port\.lef:band +the M6 obstruction leaves part of the band open}
           {}
           {layout:wta_port}
+  topband wta_top.lef      closed    {^FAIL wta_top\.lef:band +the M6 obstruction covers [0-9.]+ um2 of the band}
+          {}
+          {layout:wta_top}
   netlist wta_port.v       master    {^FAIL wta_port\.v +instances without a timing view: 1 \(\S+ \(\S+_ASAP7_75t_X\)\)}
           {wta_port_ss.spef wta_port_tt.spef wta_port_ff.spef}
           {layout:wta_port timing:wta_port:func}
@@ -126,6 +129,22 @@ proc break_view {target view how} {
       }
       set quarter [expr {$y1 + ($y2 - $y1) / 4.0}]
       set tail [string map [list $match "LAYER M6 ;\n     RECT  $x1 $y1 $x2 $quarter ;"] $tail]
+      set channel [open $broken w]
+      puts -nonewline $channel $head$tail
+      close $channel
+    }
+    closed {
+      # The top's M6 obstruction made whole again, as the abstract writes it
+      set channel [open $source r]
+      set text [read $channel]
+      close $channel
+      set start [string first "\n  OBS" $text]
+      set head [string range $text 0 $start-1]
+      set tail [string range $text $start end]
+      if {![regexp {LAYER M6 ;\s*RECT\s+(\S+) (\S+) (\S+) \S+ ;\s*RECT\s+\S+ \S+ \S+ (\S+) ;} $tail match x1 y1 x2 y2]} {
+        error "no opened M6 obstruction in $view"
+      }
+      set tail [string map [list $match "LAYER M6 ;\n     RECT  $x1 $y1 $x2 $y2 ;"] $tail]
       set channel [open $broken w]
       puts -nonewline $channel $head$tail
       close $channel
