@@ -176,8 +176,11 @@ foreach net [$block getNets] {
 
 set markers 0
 if {$mode eq "func" && $unwired == 0} {
-  # Neither round changed a net, so the routed wires stand as they are
-  write_db $build_dir/6_3_eco.odb
+  # Neither round changed a net, so the routed database passes unchanged.
+  # It is copied rather than written from this session, because extraction
+  # reorders every wire and drops the router's patches (7,199 M2 minimum
+  # area markers at sign-off in a partition that kept them).
+  file copy -force $build_dir/6_3_route.odb $build_dir/6_3_eco.odb
 } elseif {$mode eq "func"} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
