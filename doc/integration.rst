@@ -22,8 +22,9 @@ Figures that rest on the SRAMs' typical-only views are marked as estimates
 (section 10).
 
 The commits listed below came after commit c1d5c41 and bear on these notes.
-No layout run has been made with any of them, and only b63919c has been
-through a sign-off check (the ir check alone, section 5.2).
+Only the release-candidate run below has been made with the first seven,
+and b63919c has been through a sign-off check alone (the ir check, section
+5.2).
 
 =======  ====================================================================
 Commit   Change
@@ -39,7 +40,16 @@ b63919c  the bump file keeps only feed points that lie on an M9 strap of
 5ea15a4  the top's functional inputs become asynchronous inputs in the shift
          mode, bounded by one scan_clk period (section 8.1)
 8455a4a  the offset table may carry two routed-arrival columns (section 2)
+6ebc6d0  the top's LEF leaves the reserved M6 band open (section 4)
+95bfc26  the ECO stage copies the routed database when no net changed
 =======  ====================================================================
+
+The release-candidate run, make signoff at commit ebecea9 (runs
+port_candidate and top_candidate), does not replace these figures: its
+partition failed sign-off on a fault of the ECO stage that commit 95bfc26
+fixes, and its top was built on that partition (runs/release_candidate.rst).
+The partition built again at commit 95bfc26 (run port_fixed) signs off, with
+the figures of run port_closure to within 14 ps of slack.
 
 The tree-stage hold margin is 20 ps at both levels, as in runs port_closure
 and top_closure. The RTL is unchanged since its freeze at commit 510d877.
@@ -173,8 +183,10 @@ via of either level lies in the band.
 
 The partition's LEF shows the band only as part of its M6 obstruction over the
 whole outline. The view script obstructs every used layer of the top's LEF
-over the whole outline too, M6 included, so no view shows the band to the
-chip as free. The chip must take the band from this section.
+over the whole outline too, and since commit 6ebc6d0 make handoff cuts the
+top's M6 obstruction at the band, so that the top's LEF leaves the band open
+on M6 (40.590 to 76.050 um), and its read-back fails a top LEF that covers
+it. No top LEF of a run in these notes has been written that way yet.
 
 5 Power
 =======
@@ -548,8 +560,9 @@ the misses that it listed. No run has shown that yet.
   and 76.9 ps at FF, against 20 ps, and the SRAM timing itself rests on
   typical-only views (section 10).
 - The top's LEF and Liberty views of run top_closure were never written,
-  and make handoff has not read back any view of these runs. No view opens
-  the reserved band to the chip (section 4).
+  and make handoff has not read back any view of these runs. The top's LEF
+  with the band open (section 4) was read back only on the views of run
+  top_rebuilt.
 - The FF session that read the partition-pin arrivals of section 6.2 does
   not reproduce sign-off's worst FF hold (+0.7 ps against -18.5 ps), and the
   cause has not been traced.

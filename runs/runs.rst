@@ -26,7 +26,14 @@ port_eco                    52e0910  wta_port  sign-off PASS   +108.6      0    
 top_rebuilt                 1898cc2  wta_top   sign-off FAIL   -16.6       -78.6        -16.7   0         8      610.254 x 298.890
 port_closure                c1d5c41  wta_port  sign-off PASS   +101.5      0            +16.5   0         0      53.082 x 106.380
 top_closure                 c1d5c41  wta_top   sign-off FAIL   -64.7       -848.3       -23.2   0         0      610.254 x 298.890
+port_candidate              ebecea9  wta_port  sign-off FAIL   +112.3      0            +16.1   0         9,081  53.082 x 106.380
+top_candidate               ebecea9  wta_top   sign-off FAIL   -32.9       -84.6        -19.8   0         0      610.254 x 298.890
+port_fixed                  95bfc26  wta_port  sign-off PASS   +115.0      0            +15.9   0         0      53.082 x 106.380
 ==========================  =======  ========  ==============  ==========  ===========  ======  ========  =====  =================
+
+The DRC figure of run port_candidate is its sign-off routing check's
+markers; its router left none, and the markers came from the ECO stage's
+write of reordered wires (release_candidate.rst).
 
 The records of the runs that decided something are placement_first.rst (the
 first placement of both levels, the scan-enable stop and the supply
@@ -44,11 +51,16 @@ partition rebuilt with the ECO stage, which signs off) and top_rebuilt.rst
 (the top rebuilt on it, with the doubled mesh, and its sign-off run), and
 port_closure.rst (the partition that meets its own scan_in hold, which signs
 off), top_closure.rst (the top on it, with the time bus repeaters, the SRAM
-gap, bumps over the die and the ECO stage, and its sign-off run), and the two
-studies of run top_rebuilt's top, top_clock_study.rst (where the core tree's
-latency goes) and top_hold_classes.rst (its hold buffers by path class).
+gap, bumps over the die and the ECO stage, and its sign-off run),
+release_candidate.rst (the release candidate's make signoff at ebecea9, the
+partition's ECO fault and its rebuild at 95bfc26 as run port_fixed, and the
+ECO trials beside it), the two studies of run top_rebuilt's top,
+top_clock_study.rst (where the core tree's latency goes) and
+top_hold_classes.rst (its hold buffers by path class), and
+top_clock_rebalance.rst (a re-balance of run top_closure's tree on
+extracted parasitics, projected).
 
 The pictures wta_port_place.png and wta_top_place.png are the placed layouts
 of run placed_f8f7d06, wta_port_final.png the routed partition of run
-port_closure and wta_top_final.png the routed top of run top_closure, all drawn
-by flow/image.py.
+port_fixed and wta_top_final.png the routed top of run top_candidate, all
+drawn by flow/image.py.

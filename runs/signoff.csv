@@ -3,8 +3,8 @@ wta_port,bench_cycles,21467
 wta_port,cell_area_um2,3336.56
 wta_port,core_area_um2,5307.09
 wta_port,die_area_um2,5646.86
-wta_port,excepted_endpoints,703
-wta_port,exceptions,31
+wta_port,excepted_endpoints,925
+wta_port,exceptions,34
 wta_port,hold_slack_ns,0.016506
 wta_port,max_delays_ns,21.56
 wta_port,period_ns,1

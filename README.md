@@ -9,45 +9,46 @@ the host's output stream once per interval. It is built in ASAP7 for a 1.0 GHz
 core clock, as eight hardened port partitions (`wta_port`) and a top level
 (`wta_top`) with 24 SRAMs in eight banks.
 
-![Routed top level, run top_closure](runs/wta_top_final.png)
+<img src="runs/wta_top_final.png" alt="Routed top level, run top_candidate" width="480">
 
-The partition is signed off: its whole sign-off run on the layout of run
-port_closure ends in SIGNOFF PASS. The top is not. Its whole run on the
-layout of run top_closure ends in SIGNOFF FAIL with 22 checks passing. Of
-its failures, equiv, rtl, routing, clocks and electrical failed only on
-pending rows of earlier misses that the layout no longer has (the rows are
-now removed), IR drop passes once the bump file is corrected, and slack
-stays open. Both levels were built from synthesis in a clean build folder
-with the flow inputs of commit c1d5c41, and judged at that commit. The RTL is frozen at commit 510d877
-(Ektara-WTA Specification, section 12.6).
+Neither level is released. The partition is signed off: its layout of run
+port_fixed (commit 95bfc26) gives SIGNOFF PASS, 28 checks, once
+runs/signoff.csv carries the exception figures that its constraints gained
+with commit 11f199a (renewed with `--record --only sdc,constrained,exceptions`
+on that layout). The top is not
+signed off. The release-candidate run, one `make signoff` from a clean
+checkout of commit ebecea9 (runs port_candidate and top_candidate), failed
+at the partition on a fault of the ECO stage, which commit 95bfc26 fixes,
+and the top built on that partition misses setup and hold (below). The RTL
+is frozen at commit 510d877 (Ektara-WTA Specification, section 12.6).
 
 ## Targets and results
 
 The records of the runs are in runs/, and runs/runs.rst gives the commit of
 each. Slack figures are sign-off's, one corner a session. Figures that rest
-on the SRAM models, which have only a typical view, are estimates. The bench
-figures come from commit 3f94670.
+on the SRAM models, which have only a typical view, are estimates. The top's
+figures come from run top_candidate (commit ebecea9), whose sign-off run was
+stopped after 16 of its checks for lack of memory (runs/release_candidate.rst).
 
 | Target | Limit | wta_port | wta_top | Run |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS | FAIL (slack open; IR open in the run and passing with the corrected bump file; five checks failed on stale pending rows only) | port_closure, top_closure |
-| Setup at SS, func, OCV and uncertainty in | >= 0 at 1.0 GHz | +101.5 ps | -64.7 ps (25 endpoints) | port_closure, top_closure |
-| Hold, func, SS / FF | >= 0 | +47.1 / +16.5 ps | +24.9 / -18.5 ps (2) | port_closure, top_closure |
-| Setup at SS, shift | >= 0 | +4,466.0 ps | +4,411.4 ps | port_closure, top_closure |
-| Hold, shift, SS / FF | >= 0 | +47.1 / +16.5 ps | +19.7 / -23.2 ps (10) | port_closure, top_closure |
+| Sign-off command | SIGNOFF PASS | PASS | FAIL (drc, electrical, slack; 9 checks not judged) | port_fixed, top_candidate |
+| Setup at SS, func, OCV and uncertainty in | >= 0 at 1.0 GHz | +115.0 ps | -32.9 ps (9 endpoints) | port_fixed, top_candidate |
+| Hold, func, SS / FF | >= 0 | +47.0 / +15.9 ps | +23.4 / -19.8 ps (3) | port_fixed, top_candidate |
+| Hold, shift, FF | >= 0 | +15.9 ps | -19.8 ps (3, the same partition pins) | port_fixed, top_candidate |
 | Engine rate, saturation run | >= 894 Mpps | | 999 | top bench, saturation |
 | Dropped descriptors, workload run | 0 | | 0 | top bench, workload |
-| Coverage, lines and branches | >= 90% | 100% / 98.6% | 99.7% / 98.1% | CI |
-| Cells (ceiling, twice the planned size) | 42,400 / 78,600 | 21,184 | 39,741 own | port_closure, top_closure |
-| Die area (goal at RTL freeze) | 5,647 / 182,399 um2 | 5,646.9 um2 | 182,399 um2 | port_closure, top_closure |
-| Channels between partitions | <= 12 um | | 8.214 um | targets script |
-| SLVT share | <= 35% | 2.85% | 11.39% | targets script |
-| Hold buffers, share of cell area | < 8% / < 10% | 7.46% | 9.80% | targets script |
-| core_clk insertion at every flop, both levels flat | <= 600 ps | 195.6 to 220.3 ps (partition alone) | 585.9 ps at SS, 398.5 ps at FF | flat timing |
-| core_clk skew, both levels flat | <= 100 ps | | 150.5 ps at SS, 130.3 ps at FF | flat timing |
-| SRAM offsets against the tree | <= 150 ps | | -74.9 ps at most | targets script |
-| SRAM routed arrivals against the offset table | <= 20 ps | | +24.9 ps (SS), +76.9 ps (FF) | targets script |
-| Static IR drop | 1.0% / 2.0% | VDD 0.31%, VSS 0.32% | VDD 1.04%, VSS 1.45% (VSS from a run of the ir check alone, with the corrected bump file) | port_closure, top_closure |
+| Coverage, lines and branches | >= 90% | 100% / 98.6% | 99.7% / 98.1% | sign-off coverage check |
+| Cells (ceiling, twice the planned size) | 42,400 / 78,600 | 21,184 | 39,741 own (its synthesis is that of run top_closure, bit for bit) | port_fixed, top_candidate |
+| Die area (goal at RTL freeze) | 5,647 / 182,399 um2 | 5,646.9 um2 | 182,399 um2 | port_fixed, top_candidate |
+| SLVT share | <= 35% | 2.9% | 11.8% | flow reports |
+| Hold buffers, share of cell area | < 8% / < 10% | 7.46% | 8.00% | flow reports |
+| Max slew | <= 320 ps | passes | 327.5 ps at FF (16 pins) | port_fixed, top_candidate |
+| core_clk tree target at SS | 520 ps planned | | 520.6 ps | top_candidate |
+| core_clk insertion at every flop, both levels flat | <= 600 ps | | 598.8 ps at SS, 411.8 ps at FF | flat timing |
+| core_clk skew, both levels flat | <= 100 ps | | 149.7 ps at SS, 125.2 ps at FF | flat timing |
+| SRAM routed arrivals against the offset table | <= 20 ps | | +21.2 ps (SS), +69.5 ps (FF) | targets script |
+| Static IR drop | 1.0% / 2.0% | VDD 0.31%, VSS 0.32% | VDD 1.04%, VSS 1.45% (run top_closure; not judged in top_candidate) | port_fixed, top_closure |
 
 ## Closed
 
@@ -58,57 +59,51 @@ figures come from commit 3f94670.
   the RTL, the mutant bars pass at both levels, and coverage of lines and
   branches is above 90% at both levels and runs in CI. One mutant survives
   at each level, neither visible at any output (below).
-- Constraints of both levels in the func and shift modes, scan chains
-  stitched by location (4 in each partition, 16 at the top, lockup latches
-  between clock trees), and clock trees with the SRAM offsets and the
-  partitions' own insertion planned in constraints/wta_top_offsets.csv.
-- The partition signs off (run port_closure), meeting the hold of its own
+- Constraints of both levels in the func and shift modes. In the shift mode
+  the top's functional inputs are asynchronous, bounded by one scan_clk
+  period without hold checks, and the crossing FIFO's core-side D pins have
+  no hold check; the shift_select script proves on the netlists that no
+  value reaches a capture while scan_en is high. That removed the shift
+  stage's hold buffers on those paths (45 in run top_candidate, 1,984 in run
+  top_closure) and the top's setup miss behind one of them (-64.7 ps).
+- Scan chains stitched by location (4 in each partition, 16 at the top), and
+  the core tree built to the planned 520 ps (520.6 ps in run top_candidate).
+- The partition signs off (run port_fixed), meeting the hold of its own
   scan_in pins and carrying that check to the top in its timing view.
-- At the top (run top_closure): no router marker, no slew or capacitance
-  violation (the time bus runs through one repeater a partition), port skew
-  15.7 ps against 50 ps, clock-pin slew 43.0 ps against 60 ps, equivalence
-  and RTL proofs with no lockup latch ahead of the partitions, LVS, DRC,
-  crossings, power and the sdc, constrained and exceptions checks.
-- The project's scan shift, four-state and shift_select scripts pass on both
-  final netlists, and the hold-buffer, SLVT, channel and offset-plan targets
-  pass. `make handoff` writes and reads back the views of both levels.
-- Size: both levels lie within the locked ceilings, twice the planned sizes
-  of Ektara-WTA Specification, section 13.2.
+- The top's hold buffers are 8.00% of its cell area (9.80% before), and its
+  routing has no router marker.
+- `make handoff` writes and reads back the views of both levels, the top's
+  LEF with the reserved M6 band open for the chip's capture buses.
+- Size: both levels lie within the locked ceilings.
 
 ## Open
 
-- Top slack (run top_closure, runs/top_closure.rst): setup at SS -64.7 ps on
-  25 endpoints, from host_out_tready to the report unit's clock gates behind
-  a hold buffer that the shift stage placed for the port's shift-mode hold;
-  hold at FF -18.5 ps on 2 endpoints (u_link2.desc_ready to u_port2); shift
-  hold -23.2 ps at FF on 10 endpoints (host_in_tlast to u_host.beat_last).
-  The top's functional input ports need a shift-mode hold exception with its
-  proof, since scan_en holds their capture flops on SI and every clock gate
-  open.
-- The top's whole sign-off run could not judge VSS drop, since the bump file
-  put feed points off the end of an M9 strap. With the corrected file
-  (commit b63919c) a run of the ir check alone on the same layout gave VDD
-  1.04% and VSS 1.45% against 2%; a whole run with it has not been made.
-- Flat timing (make signoff-scripts): core_clk setup at SS -136.3 ps (the
-  path above, read against the mean over both levels' flops), hold at FF
-  -23.8 ps on 109 endpoints, skew 150.5 ps at SS and 130.3 ps at FF against
-  100. Shift-mode hold misses on the crossing FIFO's core-side D pins
-  (-466.7 ps) are removed by commit 11f199a, which the run predates.
-- The SRAM clock pins arrive 24.9 ps (SS) and 76.9 ps (FF) after the offset
-  table: the tree stage balances them at SS alone.
-- The core tree: runs/top_clock_study.rst and runs/top_hold_classes.rst give
-  the causes of the skew and of most hold buffers, and the changes that
-  would fix them. Commit 6c66ddf halves the top's pre-route hold margin;
-  the tree changes are not made yet.
+- The release: no `make signoff` from a clean checkout has passed at both
+  levels. The next one runs at the fixed commit.
+- Top setup at SS, -32.9 ps on 9 endpoints (u_report.slot_valid to
+  host_out_tdata), and hold at FF, -19.8 ps on 3 (u_linkN.desc_ready into
+  u_port4, u_port2 and u_port5). Both met the ECO's margins in its own
+  timing and were lost when the ECO routed every net again. A trial that
+  routes only the changed nets is in runs/release_candidate.rst.
+- Top DRC, from the partition's layout of run port_candidate, and 16 pins
+  over the 320 ps slew limit at FF (up to 327.5 ps, multiplexer inputs on
+  one select net that the ECO did not repair).
+- Flat timing of both levels (run top_candidate on port_candidate): setup
+  -47.6 ps at SS on 78 endpoints and hold -26.2 ps at FF on 9 (the top's
+  misses above, read flat); insertion 598.8 ps passes, with 1.2 ps to spare.
+- Flat skew and the SRAM arrivals (skew 149.7 ps at SS and 125.2 ps at FF against 100; SRAM pins +21.2 ps at SS and +69.5 ps at FF against 20, since the tree stage balances them at SS alone). A
+  re-balance on extracted parasitics projects 81.7 ps at SS and 79.6 ps at
+  FF (runs/top_clock_rebalance.rst) and is not in the flow yet.
 - Mutant survivors that no output shows: at the partition, the reset value
   of the time copy's tod-side toggle; at the top, the report unit's send
   guard, which the sweeper's credits make redundant.
-- Neither `make signoff` nor `make handoff` has run whole from a clean
-  checkout. Their parts were run on a clean build folder in this pass.
 
-## Release
+## Release 1.0
 
-Release 1.0 is not declared: the top is not signed off.
+Release 1.0 is not declared. It needs one `make signoff` from a clean
+checkout that signs off both levels, or lists every miss with its figure and
+cause after three recorded attempts, and that run has not been made at the
+current flow.
 
 ## Use
 
