@@ -98,7 +98,7 @@ delay at slews of 135 and 175 ps at FF, and which the reroute draws again.
 
 The top's sign-off run was stopped after 3,876 s, when the machine ran short
 of memory beside the partition's rebuild and the ECO trial below. The checks
-it had judged by then are listed below. routing, ir, clocks, sdc,
+it had judged by then are listed below. macros, routing, ir, clocks, sdc,
 constrained, exceptions, levels, goals and record were not judged.
 
 ============  ======  =====================================================
@@ -196,7 +196,7 @@ What was not run
 
 - The top was not built on the fixed partition, and no ``make signoff`` from
   a clean checkout has passed at both levels.
-- The top's sign-off run stopped before routing, ir, clocks, sdc,
+- The top's sign-off run stopped before macros, routing, ir, clocks, sdc,
   constrained, exceptions, levels, goals and record.
 - The project's scripts ran on the layouts of runs port_candidate and
   top_candidate, and their figures are listed in the section below.

@@ -28,11 +28,11 @@ The records of the runs are in runs/, and runs/runs.rst gives the commit of
 each. Slack figures are sign-off's, one corner a session. Figures that rest
 on the SRAM models, which have only a typical view, are estimates. The top's
 figures come from run top_candidate (commit ebecea9), whose sign-off run was
-stopped after 16 of its checks for lack of memory (runs/release_candidate.rst).
+stopped for lack of memory after judging 20 of its checks (17 passed) (runs/release_candidate.rst).
 
 | Target | Limit | wta_port | wta_top | Run |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS | FAIL (drc, electrical, slack; 9 checks not judged) | port_fixed, top_candidate |
+| Sign-off command | SIGNOFF PASS | PASS | no verdict: stopped with drc, electrical and slack failing and 10 checks not judged | port_fixed, top_candidate |
 | Setup at SS, func, OCV and uncertainty in | >= 0 at 1.0 GHz | +115.0 ps | -32.9 ps (9 endpoints) | port_fixed, top_candidate |
 | Hold, func, SS / FF | >= 0 | +47.0 / +15.9 ps | +23.4 / -19.8 ps (3) | port_fixed, top_candidate |
 | Hold, shift, FF | >= 0 | +15.9 ps | -19.8 ps (3, the same partition pins) | port_fixed, top_candidate |
