@@ -29,6 +29,8 @@ top_closure                 c1d5c41  wta_top   sign-off FAIL   -64.7       -848.
 port_candidate              ebecea9  wta_port  sign-off FAIL   +112.3      0            +16.1   0         9,081  53.082 x 106.380
 top_candidate               ebecea9  wta_top   sign-off FAIL   -32.9       -84.6        -19.8   0         0      610.254 x 298.890
 port_fixed                  95bfc26  wta_port  sign-off PASS   +115.0      0            +15.9   0         0      53.082 x 106.380
+port_release                7347e9c  wta_port  sign-off PASS   +112.3      0            +16.1   0         0      53.082 x 106.380
+top_release                 7347e9c  wta_top   sign-off OPEN   -32.9       -84.6        -19.8   0         0      610.254 x 298.890
 ==========================  =======  ========  ==============  ==========  ===========  ======  ========  =====  =================
 
 The DRC figure of run port_candidate is its sign-off routing check's
@@ -54,7 +56,8 @@ off), top_closure.rst (the top on it, with the time bus repeaters, the SRAM
 gap, bumps over the die and the ECO stage, and its sign-off run),
 release_candidate.rst (the release candidate's make signoff at ebecea9, the
 partition's ECO fault and its rebuild at 95bfc26 as run port_fixed, and the
-ECO trials beside it), the two studies of run top_rebuilt's top,
+ECO trials beside it), release.rst (the release run, make signoff at
+7347e9c, release 1.0, with every miss, its cause and its attempts), the two studies of run top_rebuilt's top,
 top_clock_study.rst (where the core tree's latency goes) and
 top_hold_classes.rst (its hold buffers by path class), and
 top_clock_rebalance.rst (a re-balance of run top_closure's tree on
@@ -62,5 +65,5 @@ extracted parasitics, projected).
 
 The pictures wta_port_place.png and wta_top_place.png are the placed layouts
 of run placed_f8f7d06, wta_port_final.png the routed partition of run
-port_fixed and wta_top_final.png the routed top of run top_candidate, all
+port_release and wta_top_final.png the routed top of run top_release, all
 drawn by flow/image.py.
