@@ -157,3 +157,44 @@ SR-5    With host_out stalled past the end    medium    The next mark waits for 
         pending, and counts merge and a                 and gives the length used.
         sweep starts over an unfinished one.
 ======  ====================================  ========  ====================================  ========================
+
+3 Runs at release 1.0
+=====================
+
+Every row above was run again at the release commit 7347e9c. The benches ran
+inside the sign-off runs of the release run (runs port_release and
+top_release), the scripts inside its make signoff, and the Murphi models
+with make model on a clean checkout of the same commit. The results are
+listed below.
+
+==============================  ===============================  ===============================================
+Run                             Rows                             Result at commit 7347e9c
+==============================  ===============================  ===============================================
+Top bench: hazards, ordering,   DR-1, DR-2, DR-4, DR-5, DR-6,    pass, all 12 runs of the top's bench check
+host_stall, rx_reset, tod,      DR-11, Depth, SR-1 to SR-5       (top_release), init from random SRAM rows
+resets, core_reset, workload,                                    included
+bank_stall, drift, init
+Partition bench: rx_reset,      DR-5, DR-6, DR-7, SR-2           pass, all 12 runs of the partition's bench
+tod_reset, time_copy,                                            check (port_release)
+reset_all, backpressure
+Murphi models                   DR-1, DR-2, SR-3                 pass, 4,039,602 states (flow operations) and
+                                                                 3,429,338 states (pipeline), no error
+Four-state simulation           DR-6, SR-1                       pass, every control output known after reset,
+                                                                 RTL and netlist of both levels
+Routed timing of the            DR-3                             met: the top's 9 setup misses at SS end at
+distance-1 paths                                                 host_out_tdata and at the engine's intake
+                                                                 registers, none on a forwarding path
+Global-route congestion         DR-8                             no overflow; M6 at 28.5% (top_release)
+Offset check                    DR-9                             fails: SRAM pins +21.2 ps at SS and +69.5 ps
+                                                                 at FF against 20 ps (targets script)
+Floorplan check, utilization    DR-10                            the floorplan check passes in CI; placed
+                                                                 utilization 56.6% against the sized 57%
+                                                                 (port_release)
+Cell count                      Ceilings                         21,184 and 39,741 cells against 42,400 and
+                                                                 78,600 (release run's synthesis)
+Flat timing script              Tree                             fails: skew 149.7 ps at SS and 125.2 ps at
+                                                                 FF against 100 ps; insertion 598.8 ps passes
+==============================  ===============================  ===============================================
+
+The two rows that fail are open items of release 1.0, listed with their
+figures and attempts in the record of the release run.

@@ -228,30 +228,40 @@ corners  wta_port_ff.lib     the SS view under the FF view's name and    clock-t
 7 Results
 =========
 
-The views were written from the final databases of runs port_eco (the
-partition) and top_rebuilt (the top). The partition's views are those of
-run port_eco. The top's were written with the view script of commit
-72b1bd5, and the folder was assembled with HANDOFF_FROM_BUILT=1 and read
-back at commit 0edf29a, so its SDC files are that commit's and the
-partition's Liberty predates its current constraints. The times of each
-part are listed below, with OpenROAD on 2 threads for the top's views.
+The views were written from the final databases of the release run, runs
+port_release and top_release of commit 7347e9c, by make handoff in the same
+checkout and build folder once its make signoff had ended. The manifest
+lists 22 files at commit 7347e9c with every stage current. It calls the
+tree dirty, since the run's --record had rewritten the run table of
+figures. The partition's final ECO round ran again before the views (43 s),
+because its copied database kept an older date (section 8). The times of
+each part are listed below, with OpenROAD on 6 threads for the top's views.
 
 ==============================  ==========  ===========
 Part                            Time        Memory
 ==============================  ==========  ===========
-wta_port views, each corner     21 to 28 s  0.96 GB
-wta_top views, SS               132 s       6.1 GB
-wta_top views, TT and FF        120 s each  5.5 GB each
-copies and manifest             3 s
-read-back of both levels        228 s
-test-handoff                    190 s
+wta_port views, each corner     24 to 27 s  0.96 GB
+wta_top views, SS               121 s       6.1 GB
+wta_top views, TT and FF        100 s each  5.5 GB each
+wta_top LEF with the band open  8 s         1.7 GB
+whole make handoff              590 s
 ==============================  ==========  ===========
 
-The partition's times are those of run port_eco. The top's TT and FF
-sessions ran side by side. In the read-back the top's functional session
-took 81 s and its shift session 57 s, the partition's 38 s and 28 s, and
-the top's layout session 18 s. Every one of the 27 items passed, and every
-case of section 6 gave its expected result.
+Every one of the 28 items of the read-back passed. The worst slacks that
+its sessions read are listed below, in ps.
+
+===================  ===================  ===================  ===================
+Constraints          SS setup / hold      TT setup / hold      FF setup / hold
+===================  ===================  ===================  ===================
+wta_port_func.sdc    173.4 / 1.4          240.9 / -4.8         278.1 / -8.9
+wta_port_shift.sdc   4,506.5 / 38.8       4,568.7 / 20.8       4,600.8 / 12.8
+wta_top_func.sdc     59.1 / -92.5         180.5 / -75.2        246.4 / -63.4
+wta_top_shift.sdc    4,479.8 / 29.0       4,529.7 / 14.0       4,560.8 / 7.8
+===================  ===================  ===================  ===================
+
+test-handoff ran next on the same views (261 s, the partition's ECO round
+again included). The good case passed its 17 items, and each of the eight
+broken views failed as section 6 expects: test-handoff 9 passed, 0 failed.
 
 8 Limits
 ========
@@ -263,10 +273,17 @@ The points below are known and not mended.
 - In shift mode the constraints hold scan_en high, which holds every clock
   gate's SE high, so OpenSTA passes no clock edge through the gates and the
   shift sessions time only the registers without a gate.
-- The read-back's worst functional hold at the top is -89.2 ps at SS
-  (head_data[124] to u_report.g_slot[1].counts[24]), against sign-off's
-  -11.0 ps on the same databases in run top_rebuilt. The difference has not
+- The read-back's sessions read the views with their own settings, not
+  sign-off's: the worst functional hold at the top is -92.5 ps at SS in the
+  read-back of the release run, against sign-off's +23.4 ps at SS on the
+  same databases (-89.2 ps against -11.0 ps in run top_rebuilt), and the
+  partition's hold reads -8.9 ps at FF against sign-off's +16.1 ps. The
+  read-back judges only whether each view reads; the differences have not
   been traced.
+- In the release run's build the partition's final ECO round, whose output
+  is a copy of the routed database, kept that database's date, so make ran
+  the round again at every call. A commit after the release sets the
+  copy's date.
 - The commit in the manifest is the checkout's when the folder was written.
   With HANDOFF_FROM_BUILT=1 the views may come from an older build, and the
   stages column says so.

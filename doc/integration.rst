@@ -12,47 +12,19 @@ toward the DMA engine, its west edge toward the PTP timing unit and its east
 edge toward the scan controller. Its function, floorplan and clocking are given
 in Ektara-WTA Specification, and its ports and formats in Ektara-WTA Interface.
 
-Every figure below names the run that made it. The figures come from run
-port_closure for the partition, whose sign-off run ends in SIGNOFF PASS, and
-from run top_closure for the top, whose sign-off run ends in SIGNOFF FAIL.
-The partition was built from synthesis and the top from its scan stage, both
-in clean build folders with the flow inputs of commit c1d5c41, and both runs
-have their records in the repository. The release run will replace every one of these figures.
+Every figure below names the run that made it. All of them come from the
+release run, one make signoff from a clean checkout of commit 7347e9c, the
+commit of release 1.0. It built the partition from synthesis to GDS with its
+views (run port_release) and then the top on those views (run top_release),
+judged each level with the sign-off command and ran the project's sign-off
+scripts on both layouts. The RTL is that of its freeze at commit 510d877. Both
+runs have their records in the repository, and their figures replace those of
+every earlier run in these notes. The partition signs off, and the top's
+sign-off run ends in SIGNOFF OPEN, so the top is not signed off (section 11).
 Figures that rest on the SRAMs' typical-only views are marked as estimates
 (section 10).
 
-The commits listed below came after commit c1d5c41 and bear on these notes.
-Only the release-candidate run below has been made with the first seven,
-and b63919c has been through a sign-off check alone (the ir check, section
-5.2).
-
-=======  ====================================================================
-Commit   Change
-=======  ====================================================================
-9337acc  make handoff writes the LEF and Liberty views of both levels
-         (section 2)
-11f199a  shift-mode hold exceptions on the D pins of the crossing FIFO's
-         core-side flops in the partition (section 8.2)
-5b9548a  the ECO stage keeps the routed wires when a round changes no net
-b63919c  the bump file keeps only feed points that lie on an M9 strap of
-         their rail (section 5.2)
-5ceae01  the top's functional inputs lose their shift-mode hold checks
-5ea15a4  the top's functional inputs become asynchronous inputs in the shift
-         mode, bounded by one scan_clk period (section 8.1)
-8455a4a  the offset table may carry two routed-arrival columns (section 2)
-6ebc6d0  the top's LEF leaves the reserved M6 band open (section 4)
-95bfc26  the ECO stage copies the routed database when no net changed
-=======  ====================================================================
-
-The release-candidate run, make signoff at commit ebecea9 (runs
-port_candidate and top_candidate), does not replace these figures: its
-partition failed sign-off on a fault of the ECO stage that commit 95bfc26
-fixes, and its top was built on that partition (runs/release_candidate.rst).
-The partition built again at commit 95bfc26 (run port_fixed) signs off, with
-the figures of run port_closure to within 14 ps of slack.
-
-The tree-stage hold margin is 20 ps at both levels, as in runs port_closure
-and top_closure. The RTL is unchanged since its freeze at commit 510d877.
+The tree-stage hold margin is 20 ps at both levels.
 
 2 Hand-off views
 ================
@@ -60,44 +32,50 @@ and top_closure. The RTL is unchanged since its freeze at commit 510d877.
 The views of each level are listed below. make wta_port builds the partition
 to GDS with its views, make wta_top builds the top to GDS, and make handoff
 writes the views of both levels into build/handoff with a manifest and reads
-each one back (Ektara-WTA Hand-off Views). The columns name what each run
-wrote.
+each one back (Ektara-WTA Hand-off Views). The table lists the folder that
+make handoff wrote in the checkout of the release run, after make signoff, from
+the final databases of runs port_release and top_release. Its manifest gives
+commit 7347e9c with a tree that differs from it in runs/signoff.csv alone,
+which the release run rewrote with its figures, and every stage up to date.
 
 ==================  ==============================  ==============================
-View                wta_port (run port_closure)     wta_top (run top_closure)
+View                wta_port (run port_release)     wta_top (run top_release)
 ==================  ==============================  ==============================
-GDS                 6_final.gds                     6_final.gds, with the
-                                                    partition's and the kit's
-                                                    layouts merged
-LEF                 wta_port.lef                    not written in this run
-Liberty             wta_port_ss.lib,                not written in this run
-                    wta_port_tt.lib,
-                    wta_port_ff.lib
-Netlist             6_final.v                       6_final.v
-SPEF                wta_port_ss.spef and its TT     6_final.spef
-                    and FF copies (one set of RC
+GDS                 wta_port.gds                    wta_top.gds, with the eight
+                                                    partition layouts and the
+                                                    kit's cells merged
+LEF                 wta_port.lef                    wta_top.lef, with the
+                                                    reserved M6 band open
+Liberty             wta_port_ss.lib,                wta_top_ss.lib,
+                    wta_port_tt.lib,                wta_top_tt.lib,
+                    wta_port_ff.lib                 wta_top_ff.lib
+Netlist             wta_port.v                      wta_top.v
+SPEF                wta_port_ss.spef and its TT     wta_top_ss.spef and its TT
+                    and FF copies (one set of RC    and FF copies
                     rules)
 SDC                 wta_port_func.sdc,              wta_top_func.sdc,
                     wta_port_shift.sdc              wta_top_shift.sdc
-Offset table                                        wta_top_offsets.csv, planned
-                                                    arrivals (section 6.2)
-Hold-buffer figure  7.46% of cell area              9.80% of cell area
+Offset table                                        constraints/wta_top_offsets.csv
+                                                    of the repository, planned
+                                                    and routed arrivals
+                                                    (section 6.2)
+Hold-buffer figure  7.46% of cell area              8.00% of cell area
 ==================  ==============================  ==============================
 
-The top's LEF and its Liberty of each corner are written by make handoff
-from the top's final database, in the same view script as the partition's,
-which came with commit 9337acc after run top_closure was built. No LEF or
-Liberty view of run top_closure's top exists, and make handoff has not been
-run on the layouts of runs port_closure and top_closure. Each corner's
-Liberty view is written in a session of its own from an SDC without a
-driving cell. With several corners loaded, every view would take the slow
-corner's clock-to-output, and a driving cell would be counted into every arc.
+make signoff writes the partition's views but not the top's LEF and Liberty,
+which make handoff writes from the top's final database in the same view
+script as the partition's. Each corner's Liberty view is written in a session
+of its own from an SDC without a driving cell. With several corners loaded,
+every view would take the slow corner's clock-to-output, and a driving cell
+would be counted into every arc. The offset table and the hold-buffer figure
+are not in the hand-off folder. The read-back of make handoff passed all 28
+of its items on these views (Ektara-WTA Hand-off Views, section 7).
 
-The committed offset table holds the planned arrivals only. The targets
-script writes the same table with the routed arrivals of a run at SS and FF
-added as two last columns (routed_ss_ps and routed_ff_ps). The committed
-table may carry those columns as well, since the tree stage and the
-sign-off scripts read only the planned ones.
+The targets script writes the offset table with the routed arrivals of a
+run at SS and FF added as two last columns (routed_ss_ps and routed_ff_ps).
+The committed table carries those of run top_release, as the release run's
+targets script wrote them, and they are the arrivals of section 6.2. The tree
+stage and the sign-off scripts read only the planned columns.
 
 3 Outlines and pins
 ===================
@@ -110,10 +88,10 @@ The outlines are listed below, as the layouts of the two runs give them.
 ========  ============  ===================  ==============================  ============================
 Level     Run           Die (um)             Core (um)                       Placement
 ========  ============  ===================  ==============================  ============================
-wta_port  port_closure  53.082 x 106.380     50.922 x 104.220, inset 1.080   u_port0 to u_port7, R0, at
+wta_port  port_release  53.082 x 106.380     50.922 x 104.220, inset 1.080   u_port0 to u_port7, R0, at
                                                                              x = 63.936 + 61.296 N,
                                                                              y = 5.130
-wta_top   top_closure   610.254 x 298.890    608.094 x 296.730, inset 1.080  set by the chip
+wta_top   top_release   610.254 x 298.890    608.094 x 296.730, inset 1.080  set by the chip
 ========  ============  ===================  ==============================  ============================
 
 The partitions are 8.214 um apart. The bank row with the 24 SRAMs lies from
@@ -127,7 +105,7 @@ repeaters, one per bit over each partition's north pins.
 ------------------
 
 The partition's pins are listed below by edge and layer, from its LEF of run
-port_closure. Every signal pin is a 0.024 by 0.5 um rectangle at the edge, and
+port_release. Every signal pin is a 0.024 by 0.5 um rectangle at the edge, and
 x counts from the partition's west edge.
 
 ===============================================  ======  =====  =====  ===================
@@ -150,7 +128,7 @@ to M6 over the whole outline.
 -------------
 
 The top's ports are listed below by edge and layer, from the layout of run
-top_closure. Every port is a 0.024 by 0.5 um rectangle at the die edge.
+top_release. Every port is a 0.024 by 0.5 um rectangle at the die edge.
 
 ===============================================  ======  =====  =====  ==========================
 Ports                                            Edge    Layer  Count  Position (um)
@@ -178,15 +156,17 @@ the partition's height, 35.460 to 70.920 um inside the partition and 40.590 to
 76.050 um in the top, across the full width of the die. The chip can therefore
 route its capture buses in the band from the top's west edge to its east edge.
 Neither level puts a signal wire, supply strap or pin on M6 inside the band.
-In the final DEF of runs port_closure and top_closure no M6 wire, patch or
+In the final DEF of runs port_release and top_release no M6 wire, patch or
 via of either level lies in the band.
 
 The partition's LEF shows the band only as part of its M6 obstruction over the
 whole outline. The view script obstructs every used layer of the top's LEF
-over the whole outline too, and since commit 6ebc6d0 make handoff cuts the
-top's M6 obstruction at the band, so that the top's LEF leaves the band open
-on M6 (40.590 to 76.050 um), and its read-back fails a top LEF that covers
-it. No top LEF of a run in these notes has been written that way yet.
+over the whole outline too, and make handoff then cuts the top's M6
+obstruction at the band, so that the top's LEF leaves the band open on M6.
+Its read-back fails a top LEF that covers the band. On the views of runs
+port_release and top_release it found the band open across the die in the
+top's LEF and obstructed in the partition's, with no M6 pin or GDS shape
+inside it at either level.
 
 5 Power
 =======
@@ -196,7 +176,7 @@ it. No top LEF of a run in these notes has been written that way yet.
 
 The partition's supply pins are its M6 straps, and the top reaches them
 through its M7 straps. The grids of both levels are listed below, as the
-layouts of runs port_closure and top_closure hold them.
+layouts of runs port_release and top_release hold them.
 
 ========  ======  ==========  ========================================================
 Level     Layer   Width (um)  Straps
@@ -237,25 +217,24 @@ The measured drops are listed below.
 ========  ============  =====  =================  ========  ======
 Level     Run           Rail   Drop               Limit     Result
 ========  ============  =====  =================  ========  ======
-wta_port  port_closure  VDD    0.306% (2.14 mV)   1.0%      pass
-wta_port  port_closure  VSS    0.323% (2.26 mV)   1.0%      pass
-wta_top   top_closure   VDD    1.043% (7.30 mV)   2.0%      pass
-wta_top   top_closure   VSS    1.45% (10.1 mV)    2.0%      pass
+wta_port  port_release  VDD    0.306% (2.14 mV)   1.0%      pass
+wta_port  port_release  VSS    0.324% (2.27 mV)   1.0%      pass
+wta_top   top_release   VDD    1.056% (7.39 mV)   2.0%      pass
+wta_top   top_release   VSS    1.718% (12.0 mV)   2.0%      pass
 ========  ============  =====  =================  ========  ======
 
-The worst drops of the two levels add to 1.35% on VDD and 1.77% on VSS,
-against 3%. The top's VSS figure comes from a run of the ir check alone on
-the layout of run top_closure with the corrected bump file of commit b63919c.
-In the run's whole sign-off run the bump file still held 12 VSS feed points
-off the end of their strap, and VSS could not be judged. The worst VDD drop of
-the top lies at u_bank0/u_hist.u_mem (17.705, 255.696 um), and that of the
-partition at a core_clk delay buffer (26.082, 53.190 um). The record of the
-ir run does not give the place of the top's worst VSS drop. Sign-off's
-power of the workload run at TT is 1.32 mW for one partition (run
-port_closure) and 152.9 mW for the top (run top_closure). 142.3 mW of the
-top's figure is the SRAMs' power from their typical Liberty views, so the
-figure is an estimate, and it is more than twice the SRAM power that the IR
-analysis takes.
+The worst drops of the two levels add to 1.36% on VDD and 2.04% on VSS,
+against 3%. Sign-off judged both rails of the top in its whole run, with the
+360 VDD and 348 VSS feed points of the bump file. The worst drops of the top
+lie at the clock trim buffers of histogram SRAMs on the core's north edge, in
+u_bank5 on VDD (434.970, 297.810 um) and in u_bank7 on VSS (574.992, 297.540
+um). The worst drop of the partition lies at a core_clk delay buffer
+(26.082, 53.190 um on VDD and 26.082, 53.460 um on VSS). Sign-off's power of
+the workload run at TT is 1.32 mW for one partition (run port_release) and
+153.1 mW for the top (run top_release), which counts each partition at 1.32
+mW. 142.3 mW of the top's figure is the SRAMs' power from their typical
+Liberty views, so the figure is an estimate, and it is more than twice the
+SRAM power that the IR analysis takes.
 
 6 Clocks
 ========
@@ -288,51 +267,62 @@ have no scan_clk pin.
 The clock arrivals are listed below. They are the latest rising arrivals from
 the top's clock port, or from the partition's pin, with the 5% derates of
 sign-off. The arrivals at the partition pins were read with OpenSTA, one
-corner a session, from the netlist and parasitics of run top_closure with the
-partition's Liberty views of run port_closure and the committed functional
-constraints. The SS session reproduces sign-off's worst slacks of the run to
-within 2 ps (setup -66.5 ps against -64.7 ps, hold +24.9 ps). The FF session
-reads a worst hold of +0.7 ps where sign-off reads -18.5 ps on the same
-layout. That difference has not been traced, so the FF arrivals at the
-partition pins are less certain than the SS ones.
+corner a session, from the netlist and parasitics of run top_release with the
+partition's Liberty views of run port_release and the functional constraints
+of commit 7347e9c. The SS session reads sign-off's worst setup slack of the
+run, -32.9 ps. Its worst hold slack is +5.3 ps at both corners, where
+sign-off reads +23.4 ps at SS and -19.8 ps at FF. The sessions read the
+flow's parasitics and pass no clock through a clock gate whose enable is tied
+high, while sign-off extracts its own parasitics and passes the clock there.
+Sign-off's worst FF hold path starts behind such a gate (u_link4.desc_ready,
+clocked through u_link4.u_gate_control.u_icg, into u_port4/desc_ready), so
+the sessions do not time it. The difference at SS has not been traced. The
+clock paths to the partition pins pass no clock gate, and the FF session's
+arrival at u_port4/core_clk, 254.5 ps, is that of sign-off's worst FF hold
+path.
 
 ===========================================  ===============  ===============  =========================
 Arrival                                      SS (ps)          FF (ps)          Source
 ===========================================  ===============  ===============  =========================
-core_clk at the u_portN/core_clk pins        320.0 to 358.7   210.8 to 259.6   top_closure, OpenSTA
-rxN_clk at the u_portN/rx_clk pins           71.5 to 71.7     35.1 to 35.3     top_closure, OpenSTA
-tod_clk at the u_portN/tod_clk pins          252.2 to 358.8   168.8 to 256.5   top_closure, OpenSTA
-core_clk, partition pin to its flops         195.6 to 220.3   115.3 to 135.7   port_closure, flow
-rx_clk, partition pin to its flops           197.9 to 222.7   117.2 to 134.6   port_closure, flow
-tod_clk, partition pin to its flops          122.9 to 130.0   71.5 to 78.7     port_closure, flow
-core_clk at the top's flops, mean            484.2            299.3            top_closure, targets
-core_clk at the top's port registers, mean   448.2            278.2            top_closure, sign-off
-tod_clk at the tod_ns input registers, mean  397.6            250.4            top_closure, sign-off
-core_clk at the SRAM clock pins              409.3 to 444.9   247.7 to 302.9   top_closure, targets
-core_clk, latest at any flop of both levels  585.9            398.5            top_closure and
-                                                                               port_closure, flat timing
-scan_clk at the top's port registers, mean   833.8            540.9            top_closure, sign-off
+core_clk at the u_portN/core_clk pins        349.3 to 371.4   236.6 to 272.9   top_release, OpenSTA
+rxN_clk at the u_portN/rx_clk pins           71.2 to 71.4     35.0 to 35.2     top_release, OpenSTA
+tod_clk at the u_portN/tod_clk pins          249.5 to 348.8   167.0 to 248.1   top_release, OpenSTA
+core_clk, partition pin to its flops         194.3 to 220.9   114.2 to 136.0   port_release, flow
+rx_clk, partition pin to its flops           197.9 to 223.1   117.0 to 134.9   port_release, flow
+tod_clk, partition pin to its flops          122.9 to 129.7   71.7 to 78.7     port_release, flow
+core_clk at the top's flops, mean            499.6            313.7            top_release, targets
+core_clk at the top's port registers, mean   462.7            291.7            top_release, sign-off
+tod_clk at the tod_ns input registers, mean  396.7            249.5            top_release, sign-off
+core_clk at the SRAM clock pins              410.9 to 441.2   248.1 to 295.5   top_release, targets
+core_clk, latest at any flop of both levels  598.8            411.8            flat timing on
+                                                                               port_release and
+                                                                               top_release
+scan_clk at the top's port registers, mean   837.5            547.1            top_release, sign-off
 ===========================================  ===============  ===============  =========================
 
 The targets for core_clk are an insertion of at most 600 ps at every flop of
 both levels and a skew of at most 100 ps among the flops without a planned
-offset. Flat timing of runs port_closure and top_closure reads 585.9 ps, so
-the insertion target is met, and a skew of 150.5 ps at SS (130.3 ps at FF),
-so the skew target is missed. At SS the skew runs from u_bank0's read_last
-flop at 435.4 ps to u_port0's FIFO read reset synchronizer at 585.9 ps.
+offset. Flat timing on port_release and top_release reads an insertion of
+598.8 ps at SS, so the insertion target is met by 1.2 ps, and a skew of
+149.7 ps at SS (125.2 ps at FF), so the skew target is missed. At SS the
+skew runs from u_bank0's read_last flop at 449.1 ps to u_port7's FIFO read
+reset synchronizer at 598.8 ps, and at FF from u_engine.row_p[131] at 286.5
+ps to the same synchronizer at 411.8 ps.
 
 The top's tree reaches each partition's core_clk pin early by about the
 partition's own insertion, so that flat timing sees one tree. The offset table
 plans the tree at 520 ps at SS and 280 ps at FF, and the SRAM clock pins 100
-ps earlier at SS (420 ps and 226 ps). The tree stage of run top_closure took
-521.9 ps as its target at SS and aimed the partition pins at 317.1 ps. The
-routed partition pins lie 2.9 to 41.6 ps after that aim. The routed SRAM pins lie up to 24.9 ps
-after the table at SS (u_bank1/u_hist.u_mem/clk) and 76.9 ps after it at FF
-(u_bank7/u_hist.u_mem/clk), against 20 ps, because the tree stage balances
-them at SS alone. They lie 39.3 to 74.9 ps before the top's flop mean at SS,
-within the 150 ps limit for planned offsets. The top's core_clk port
-registers lie within 15.7 ps of their mean arrival at SS, against sign-off's
-port-skew limit of 50 ps. The rx and tod trees have no insertion target.
+ps earlier at SS (420 ps and 226 ps). The tree stage of run top_release took
+520.6 ps as its target at SS (a flop mean of 520.8 ps) and aimed the partition
+pins at 315.1 ps. The routed partition pins lie 34.2 to 56.3 ps after that aim
+at SS. The routed SRAM pins lie from 9.1 ps before to 21.2 ps after the table
+at SS (worst u_bank5/u_peak.u_mem/clk) and 22.1 to 69.5 ps after it at FF
+(worst u_bank7/u_peak.u_mem/clk), against 20 ps, because the tree stage
+balances them at SS alone. At SS they lie 58.4 to 88.7 ps before the mean of
+the top's flops, within the 150 ps limit for planned offsets. The top's
+core_clk port registers lie within 23.5 ps of their mean arrival at SS,
+against sign-off's port-skew limit of 50 ps. The rx and tod trees have no
+insertion target.
 
 7 Resets
 ========
@@ -394,13 +384,9 @@ the functional inputs are bounded by one scan_clk period without a hold
 check. scan_mode and scan_en are static in each mode, and the MAC streams
 have no tready and must not be held back.
 
-Run top_closure was timed with the earlier shift constraints, in which the
-functional inputs kept their functional budgets against scan_clk with a hold
-check. The shift stage of that run placed hold buffers on those paths, and
-the shift-mode hold misses of section 11 come from that form. The
-shift_select script, run with commit 5ceae01 on the layouts of runs
-port_closure and top_closure, found 778 checks reached from these inputs,
-each a scan flop's D pin or a clock gate's enable, and proved each of them.
+The shift_select script of the release run found 847 checks reached from
+these inputs on the layouts of runs port_release and top_release, each a
+scan flop's D pin or a clock gate's enable, and proved each of them.
 
 8.2 Partition pins
 ------------------
@@ -433,17 +419,17 @@ ports, which count from the top's mean arrival, up to 160 ps ahead of the
 partition's flops. The partition meets that hold itself, and no lockup latch
 stands ahead of its scan_in pins. Its timing view is written with scan_en
 free and with scan_in and scan_out timed against core_clk with zero delays,
-so the view of run port_closure carries setup and hold arcs on every scan_in
+so the view of run port_release carries setup and hold arcs on every scan_in
 pin and clock-to-output arcs on every scan_out pin, and the top sees the
 chain ends' checks.
 
 In the shift mode the D pins of the crossing FIFO's core-side flops have no
 hold check, because scan_en holds these flops on SI and their D comes from
-rx-tree flops that the top's rx trees reach about 500 ps before the core
-tree. These are the FIFO's write reset synchronizer, its write pointer
-synchronizer and its output register (219 flops). Run port_closure was built
-with the exception on the write reset synchronizer alone. The other two came
-with commit 11f199a, with the shift_select proof, after that build.
+rx-tree flops that the top's rx trees reach about 500 ps before the core tree.
+These are the FIFO's write reset synchronizer, its write pointer synchronizer
+and its output register (219 flops). The shift_select script of the release
+run proved on the layout of run port_release that each of them takes SI while
+scan_en is high.
 
 9 Scan
 ======
@@ -455,7 +441,7 @@ All flops are SDFHx1 scan flops, whose only output is QN, so a chain inverts
 at every flop and a chain of odd length returns its pattern inverted. Where a
 chain passes from one clock tree to another it passes a DLLx1 lockup latch. The
 chains are listed below, from the chain trace and the flow's reports of runs
-port_closure and top_closure.
+port_release and top_release.
 
 ========  ==========================  ==============  =======  ==============================================
 Level     Chains                      Flops           Latches  Trees, in shift order
@@ -481,9 +467,9 @@ scan_out[2N + k]. The top's own flops of chain 0 pass the tod tree, with two
 latches. Chains 0 to 4 of the top, and chains 0 and 1 of the partition,
 invert.
 
-The scan shift simulation shifted a pattern through every chain of the
-layouts of runs port_closure and top_closure, and each returned it after
-exactly its length in shifts.
+The scan shift simulation of the release run shifted 64 bits through every
+chain of the layouts of runs port_release and top_release, and each chain
+returned them after exactly its length in shifts.
 
 9.2 Shift procedure
 -------------------
@@ -515,8 +501,8 @@ therefore an estimate, as listed below.
 
 - Setup and hold of every path to or from an SRAM pin, which are the stage D
   read return and the address and write data of stages R and W.
-- The SRAMs' power in the top's power figure (142.3 mW of 152.9 mW, run
-  top_closure).
+- The SRAMs' power in the top's power figure (142.3 mW of 153.1 mW, run
+  top_release).
 - The top's IR drop, which takes the requirements' SRAM powers rather than a
   measured or characterised figure.
 
@@ -526,54 +512,62 @@ are not estimates.
 11 What was not checked
 =======================
 
-The partition signs off in run port_closure. The items below were not run,
-or were run and missed, at the top or across the levels in runs port_closure
-and top_closure. Of these, the flat timing and target misses stand as open
-items in signoff/pending. The top's slack row was taken out ahead of the
-release run, because the changes made after the runs are expected to remove
-the misses that it listed. No run has shown that yet.
+The release run built both levels from a clean checkout and judged them. The
+partition signs off in run port_release with 27 checks passing. The top's
+sign-off run of run top_release ends in SIGNOFF OPEN with 27 checks
+passing, and slack and electrical stay open on the misses that
+signoff/pending lists for them, so the top is not signed off. Of the project's sign-off scripts,
+scan_shift, fourstate and shift_select pass, and flat_timing and targets fail.
+The sign-off command returns success on the top's OPEN verdict, so make
+signoff ends with "signoff: FAIL, signoff-scripts" alone. The items below were
+run and missed, were run only in part, or were not run.
 
-- The top's whole sign-off run on run top_closure ends in SIGNOFF FAIL with
-  22 checks passing. Equiv, rtl, routing, clocks and electrical failed only
-  on pending rows of earlier misses, and pass on the design.
-- Slack of the top is open. Setup at SS is -64.7 ps on 25 endpoints, from
-  host_out_tready through a 100.7 ps hold buffer that the shift stage
-  placed, to u_report.u_gate_out_data.u_icg/ENA. Hold at FF is -18.5 ps on 2
-  endpoints (u_link2.desc_ready to u_port2/desc_ready). Shift-mode hold is
-  -5.0 ps at TT on 1 endpoint and -23.2 ps at FF on 10, from host_in_tlast to
-  u_host.beat_last. The shift constraints of commit 5ea15a4 remove the
-  shift-mode hold checks of the functional inputs, and no run has been made
-  with them.
-- IR drop of the top is open in the whole sign-off run, which could not
-  judge VSS. Both rails pass in a run of the ir check alone with the
-  corrected bump file (section 5.2). No whole sign-off run has used that
-  file.
-- Flat timing of both levels misses core_clk skew (150.5 ps at SS, 130.3 ps
-  at FF, against 100 ps), setup at SS (-136.3 ps on 137 endpoints, the
-  host_out_tready path above read against the mean arrival over both levels'
-  flops) and hold at FF (-23.8 ps on 109 endpoints). Its shift sessions read
-  hold misses of -466.7 ps at SS and -383.4 ps at FF on about 1,780
-  endpoints, the crossing FIFO's core-side D pins, whose checks commit
-  11f199a removes after these runs. 48 of the top's exceptions on partition
-  pins are dropped once flat.
-- The routed SRAM clock arrivals miss the offset table by up to 24.9 ps at SS
-  and 76.9 ps at FF, against 20 ps, and the SRAM timing itself rests on
-  typical-only views (section 10).
-- The top's LEF and Liberty views of run top_closure were never written,
-  and make handoff has not read back any view of these runs. The top's LEF
-  with the band open (section 4) was read back only on the views of run
-  top_rebuilt.
-- The FF session that read the partition-pin arrivals of section 6.2 does
-  not reproduce sign-off's worst FF hold (+0.7 ps against -18.5 ps), and the
-  cause has not been traced.
+- Slack of the top is open. Setup at SS is -32.9 ps on 9 of 22,492
+  endpoints, worst from u_report.slot_valid[2] to host_out_tdata[0], and the
+  next paths run from head_data[197] into u_engine.tag_r (-14.8 ps and
+  less). Hold at FF is -19.8 ps on 3 endpoints in both modes, from
+  u_linkN.desc_ready into the desc_ready pins of u_port4, u_port2 and u_port5
+  (-19.8, -15.3 and -0.1 ps). The ECO stage met setup (+6.7 ps) and hold in
+  its own timing, and the misses came back when it routed every signal net
+  again.
+- Electrical of the top is open. 16 pins exceed the 320 ps slew limit at FF
+  in both modes, by up to 7.5 ps (327.5 ps). All 16 are loads of one select
+  net (net18570, driven by the buffer place18571), 15 of them A2 inputs of
+  OA222x2 cells and the 16th the input of the buffer place18570, and the
+  ECO's repair left them over the limit.
+- Flat timing on port_release and top_release misses core_clk skew (149.7 ps
+  at SS, 125.2 ps at FF, against 100 ps), setup at SS (-47.6 ps on 78
+  endpoints) and hold at FF (-26.2 ps on 9 endpoints in the func mode and on
+  7 in the shift mode). The insertion (598.8 ps against 600 ps) and the
+  shift mode at SS pass. 48 of the top's exceptions name partition pins, on
+  which no path starts or ends once flat, so they are not applied there.
+- The targets script on port_release and top_release misses the routed SRAM
+  clock arrivals against the offset table, by up to 21.2 ps at SS and 69.5
+  ps at FF against 20 ps, and every SRAM pin misses at FF (section 6.2). The
+  offsets against the tree, the hold buffers (7.46% and 8.00%), SLVT (2.85%
+  and 11.81%) and the channels (8.214 um) pass. The SRAM timing itself rests
+  on typical-only views (section 10).
+- The OpenSTA sessions that read the partition-pin arrivals of section 6.2
+  time no path behind a clock gate whose enable is tied high, and read the
+  flow's parasitics. They do not reproduce sign-off's worst hold at SS (+5.3
+  ps against +23.4 ps), and that difference has not been traced.
 - In the shift mode only sign-off's mean arrival at the top's port registers
   was read. Shift-mode insertion at the partitions' flops was not read, and
-  capture is not timed.
+  capture is not timed. The crossing check did not search the shift mode,
+  and at the top it does not see the crossings inside the partitions, which
+  the partition's own run judges.
 - Sign-off's DRC deck ran on 372 of the top's 1,860 windows and on 36 of the
-  partition's 66. The kit has no LVS deck, so sign-off traced the metal to the
-  cells' pins without extracting devices, with the SRAMs as black boxes.
-  Equivalence was compared with scan_en at 0 only, and 43 compare points of
-  each level rest on random simulation rather than a proof.
-- One set of RC rules serves every corner, and the IR analysis is static only.
-  Power was taken from a run without cell delays, so glitch power is left out.
-- make signoff and make handoff have not run whole from a clean checkout.
+  partition's 66, with the SRAMs taken as their LEF pins. The kit has no LVS
+  deck, so sign-off traced the metal to the cells' pins without extracting
+  devices, with the SRAMs as black boxes, and the top's run traced the
+  partitions only to their pins. Equivalence was compared with scan_en at 0
+  only, and 43 compare points of each level (of 31,524 at the top and 11,416
+  in the partition) rest on random simulation rather than a proof.
+- One set of RC rules serves every corner, and the IR analysis is static only,
+  with ideal supplies. Power was taken from a run without cell delays, so
+  glitch power is left out. The SRAMs' power and timing rest on their
+  typical-only views (section 10).
+- The views of section 2 come from make handoff, run after make signoff in
+  the same checkout. Its read-back judges whether each view can be read and
+  agrees with the others, and not its slack (Ektara-WTA Hand-off Views,
+  section 4).

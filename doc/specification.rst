@@ -780,15 +780,15 @@ supply. The top takes the larger share because its mesh carries the current of
 all eight partitions and the SRAMs from the bumps, while a partition spreads
 only its own current from its M6 pins.
 
-The drops measured so far are listed below. The top's figures come from a
-run of the ir check alone on the layout of run top_closure with the bump
-file of section 8.2, and the partition's from run port_closure.
+The drops of the release run are listed below, as sign-off measured them on
+the layouts of runs port_release and top_release with the bump file of
+section 8.2.
 
 ======  ==============  ==============  ==============
 Rail    wta_port        wta_top         Sum (limit 3%)
 ======  ==============  ==============  ==============
-VDD     0.31%           1.04%           1.35%
-VSS     0.32%           1.45%           1.77%
+VDD     0.31%           1.06%           1.36%
+VSS     0.32%           1.72%           2.04%
 ======  ==============  ==============  ==============
 
 9 Partition port budgets
@@ -985,12 +985,13 @@ period with no hold check: every check that they reach is the D pin of a
 scan flop or the enable of a clock gate, and scan_en holds the one on SI
 and the other open, so no value on these ports is captured while
 shifting, and nothing outside keeps them in step with scan_clk. With the
-layouts of runs port_closure and top_closure they reach 778 checks at the
+layouts of runs port_release and top_release they reach 847 checks at the
 top and in the partitions. The hold buffers that the shift stage placed on
 these paths (about 2,100 in run top_rebuilt) lengthened functional setup
 paths: host_out_tready into the report's output gate missed setup at SS by
-64.7 ps in run top_closure behind a 100.7 ps hold buffer. The shift_select
-check proves, check by check, that every check these ports reach is such a
+64.7 ps in run top_closure behind a 100.7 ps hold buffer. With these
+constraints the shift stage of run top_release placed 45 hold buffers in
+all. The shift_select check proves, check by check, that every check these ports reach is such a
 flop or gate, with its SE pin on scan_en and its Liberty function ignoring
 D or the enable while SE is high. The chains are stitched by the flow. The RTL declares
 the scan ports and ties scan_out low. The project's scan shift simulation
