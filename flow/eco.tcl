@@ -181,6 +181,10 @@ if {$mode eq "func" && $unwired == 0} {
   # reorders every wire and drops the router's patches (7,199 M2 minimum
   # area markers at sign-off in a partition that kept them).
   file copy -force $build_dir/6_3_route.odb $build_dir/6_3_eco.odb
+
+  # The copy keeps the routed database's date, older than the shift
+  # round's, and make would then run this round again on every call
+  file mtime $build_dir/6_3_eco.odb [clock seconds]
 } elseif {$mode eq "func"} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
