@@ -27,19 +27,19 @@ The record check is not applicable in a run with --record, which wrote the
 run's 14 figures into runs/signoff.csv. The partition's figures are listed
 below (sign-off, one corner a session).
 
-=============================  ==============  ==============
-Figure                         port_fixed      port_release
-=============================  ==============  ==============
-Setup, func, SS                +115.0 ps       +112.3 ps
-Setup, shift, SS               +4,466.9 ps     +4,466.4 ps
-Hold, func and shift, FF       +15.9 ps        +16.1 ps
-Hold, func and shift, SS       +47.0 ps        +47.2 ps
-IR drop, VDD / VSS             0.306% / 0.324%  0.306% / 0.324%
-Hold buffers, cell area        7.46%           7.46%
-SLVT share of cells            2.9%            2.9%
-Cell area                      3,336.3 um2     3,336.3 um2
-Sign-off                       PASS            PASS
-=============================  ==============  ==============
+=============================  =================  =================
+Figure                         port_fixed         port_release
+=============================  =================  =================
+Setup, func, SS                +115.0 ps          +112.3 ps
+Setup, shift, SS               +4,466.9 ps        +4,466.4 ps
+Hold, func and shift, FF       +15.9 ps           +16.1 ps
+Hold, func and shift, SS       +47.0 ps           +47.2 ps
+IR drop, VDD / VSS             0.306% / 0.324%    0.306% / 0.324%
+Hold buffers, cell area        7.46%              7.46%
+SLVT share of cells            2.9%               2.85%
+Cell area                      3,336.3 um2        3,336.3 um2
+Sign-off                       PASS               PASS
+=============================  =================  =================
 
 Run port_fixed, built at commit 95bfc26 in another build folder, differs
 from run port_release from the stitch stage's database on, although both
@@ -162,12 +162,15 @@ Top setup at SS        -32.9 ps, 9          top_routed: -47.0 ps (clock-gate ena
                                             top, a shift hold buffer on the path);
                                             top_release: -32.9 ps (the functional
                                             inputs asynchronous in shift, ECO met
-                                            +6.7 ps before its route)
+                                            +6.7 ps before its route); trial
+                                            top_eco_estimate: -31.2 ps (the ECO's
+                                            resizer given a parasitics source)
 Top hold at FF, both   -19.8 ps, 3          top_rebuilt: -16.7 ps (no ECO, the best
 modes                  endpoints            so far); top_closure: -18.5 ps func and
                                             -23.2 ps shift (ECO stage, shift round);
                                             top_release: -19.8 ps (ECO met +8.0 ps
-                                            before its route)
+                                            before its route); trial
+                                            top_eco_estimate: -19.9 ps
 Top slew               16 pins, 327.5 ps    top_routed: 77 pins (the time bus);
                        at FF (limit 320)    top_rebuilt: 58 pins; top_closure: 0
                                             pins, worst 285.6 ps (time-bus repeaters,
@@ -212,6 +215,43 @@ The causes, as the reports show them, are these.
   the FF column of the offset table scaled from SS by the BUFx12 delay
   ratio. At FF the SRAM pins therefore arrive with the mean of the flops
   rather than 54 ps before it.
+
+Trial beside the run
+--------------------
+
+The ECO's functional round and the final stage were run again on the
+release run's shift-round database (trial top_eco_estimate), in a build
+folder of its own with the flow inputs of 7347e9c and the same thread
+counts, with one change: estimate_parasitics -placement ahead of the read_spef, so
+that the resizer estimates the nets it changes from placement rather than
+timing them without wires, while every routed net keeps its extracted
+parasitics. A session on the partition's routed database showed first that
+the extracted timing is unchanged by it (+112.3 ps and +16.1 ps, as
+sign-off). The global-routing source was tried there too and stopped the
+resizer (RSZ-0074, a global route found to 3 of a net's 4 pins). The
+results are listed below.
+
+==============================  ==================  ==================
+Figure                          top_release         top_eco_estimate
+==============================  ==================  ==================
+EST-0027 and RSZ-0075 warnings  1 and 70            none
+Setup repair in its own timing  +6.7 ps (3 buffers  +9.5 ps (21
+                                inserted)           buffers inserted)
+Hold buffers added              877                 812
+Changed nets, router markers    2,277, 0            2,209, 0
+Final setup at SS (flow)        -32.9 ps (9),       -31.2 ps (3),
+                                TNS -84.6 ps        TNS -45.3 ps
+Final hold at FF (flow)         -19.8 ps (3)        -19.9 ps (3)
+Slew over 320 ps (flow)         16 pins, 327.5 ps   18 pins, 335.9 ps
+Hold buffers, cell area         8.00%               7.95%
+==============================  ==================  ==================
+
+The change closed none of the misses: setup and hold still lose about 40 ps
+and 28 ps between the round's own timing and the final extraction, and the
+select net's slew grew. What remains of the cause is the full reroute of
+every unchanged net. The change is not in the flow; the next attempt is the
+route of the changed nets alone on wires that the round has not extracted
+(release_candidate.rst, ECO trial).
 
 What was not run
 ----------------

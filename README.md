@@ -81,8 +81,10 @@ a typical view, are estimates.
   registers), and hold at FF, -19.8 ps on 3 in both modes
   (u_linkN.desc_ready into u_port4, u_port2 and u_port5). The ECO met its
   margins in its own timing and lost them when it routed every net again;
-  its resizer timed the nets it changed without wires. Best earlier figures
-  -16.6 ps and -16.7 ps (run top_rebuilt).
+  its resizer timed the nets it changed without wires. A trial that gives
+  the resizer a parasitics source changed little (-31.2 ps and -19.9 ps),
+  so the reroute of the unchanged nets is what remains. Best earlier
+  figures -16.6 ps and -16.7 ps (run top_rebuilt).
 - Top slew: 16 pins at up to 327.5 ps against 320 ps, on one 143 um select
   net of 57 multiplexers (run top_closure passed at 285.6 ps).
 - Flat timing of both levels: setup -47.6 ps at SS on 78 endpoints and hold
@@ -109,6 +111,11 @@ targets scripts fail. Its figures stand in runs/signoff.csv. `make handoff`
 ran on the same build. The release is made from this best routed database
 with every miss listed, as the requirements allow after three attempts; it
 is not signed off.
+
+The commits after 7347e9c add the release run's records and docs, the
+offset table's routed columns (which no stage reads) and a date fix for the
+ECO stage's copied database (commit 16e326e); the figures above come from
+7347e9c and no run has been made since.
 
 ## Use
 
