@@ -85,7 +85,7 @@ INPUTS_cts       = flow/cts.tcl flow/common.tcl $(SDC_$(1)) $(if $(filter wta_to
 INPUTS_shift     = flow/shift_hold.tcl flow/common.tcl $(SHIFT_SDC_$(1))
 INPUTS_grt       = flow/global_route.tcl flow/common.tcl $(SDC_$(1))
 INPUTS_route     = flow/route.tcl flow/common.tcl
-INPUTS_eco       = flow/eco.tcl flow/common.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1))
+INPUTS_eco       = flow/eco.tcl flow/eco_round.tcl flow/extract.tcl flow/common.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1))
 INPUTS_final     = flow/final.tcl flow/common.tcl $(SDC_$(1))
 INPUTS_gds       = flow/gds.py
 INPUTS_views     = flow/views.tcl flow/common.tcl $(SDC_$(1))
@@ -250,12 +250,15 @@ $(BUILD)/%/6_3_route.odb: $(BUILD)/%/6_2_grt.odb $$(call stamp,$$*,route)
 	$(call stage,$*,6_3_route,$(OPENROAD_ROUTE) flow/route.tcl)
 
 # Timing ECO on the routed database: hold in shift mode, then slew, setup
-# and hold in functional mode, and the changed nets routed again
+# and hold in functional mode, each in rounds of extraction, repair and
+# a route of the changed nets alone
+ECO_RUN = env THREADS=$(ROUTE_THREADS_$*) OPENROAD=$(OPENROAD) tclsh flow/eco.tcl
+
 $(BUILD)/%/6_3_eco_shift.odb: $(BUILD)/%/6_3_route.odb $$(call stamp,$$*,eco)
-	$(call stage,$*,6_3_eco_shift,env ECO_MODE=shift $(OPENROAD_ROUTE) flow/eco.tcl)
+	$(call stage,$*,6_3_eco_shift,env ECO_MODE=shift $(ECO_RUN))
 
 $(BUILD)/%/6_3_eco.odb: $(BUILD)/%/6_3_eco_shift.odb $$(call stamp,$$*,eco)
-	$(call stage,$*,6_3_eco,env ECO_MODE=func $(OPENROAD_ROUTE) flow/eco.tcl)
+	$(call stage,$*,6_3_eco,env ECO_MODE=func $(ECO_RUN))
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_3_eco.odb $$(call stamp,$$*,final)
 	$(call stage,$*,6_4_final,$(OPENROAD_RUN) flow/final.tcl)
@@ -379,17 +382,24 @@ SIGNOFF_FLAGS ?=
 # Both levels are built in order, since the top links the partition's views
 # and merges its GDS, and a failed build stops here. The partition is judged
 # while the top is built, and the top after it, since the top's levels check
-# reads the partition's run.
+# reads the partition's run. A level counts as signed off only where its log
+# ends in SIGNOFF PASS: SIGNOFF OPEN exits 0 as well.
+SIGNOFF_LOG = $(BUILD)/signoff/$(1).log
+signed_off  = grep -q '^SIGNOFF PASS $(1):' $(call SIGNOFF_LOG,$(1))
+
 signoff:
 	$(MAKE) --no-print-directory wta_port
 	@mkdir -p $(BUILD)/signoff
-	@signoff run signoff/wta_port.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff/wta_port.log 2>&1 & port_pid=$$!; \
+	@signoff run signoff/wta_port.toml $(SIGNOFF_FLAGS) > $(call SIGNOFF_LOG,wta_port) 2>&1 & port_pid=$$!; \
 	$(MAKE) --no-print-directory wta_top; top_status=$$?; \
 	failed=; \
-	wait $$port_pid || failed="$$failed wta_port"; \
-	cat $(BUILD)/signoff/wta_port.log; \
+	wait $$port_pid; \
+	cat $(call SIGNOFF_LOG,wta_port); \
+	$(call signed_off,wta_port) || failed="$$failed wta_port"; \
 	if [ $$top_status -ne 0 ]; then echo "signoff: FAIL, the top did not build"; exit 1; fi; \
-	signoff run signoff/wta_top.toml $(SIGNOFF_FLAGS) || failed="$$failed wta_top"; \
+	signoff run signoff/wta_top.toml $(SIGNOFF_FLAGS) > $(call SIGNOFF_LOG,wta_top) 2>&1; \
+	cat $(call SIGNOFF_LOG,wta_top); \
+	$(call signed_off,wta_top) || failed="$$failed wta_top"; \
 	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed signoff-scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL,$$failed"; exit 1; fi; \
 	echo "signoff: PASS"
