@@ -270,6 +270,10 @@ set eco_hold_margin(shift)  15
 set eco_slew_margin         10
 set eco_cap_margin          10
 
+# Repair rounds of each mode, each followed by a new extraction. A round
+# whose extracted timing meets the margins ends the stage early.
+set eco_rounds              3
+
 # ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------

@@ -1,0 +1,12 @@
+# ----------------------------------------------------------------------------
+# extract.tcl  Parasitic extraction of a routed database
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Extraction rewrites every wire in the session's copy of the database and
+# drops the router's patches, so it runs in a session of its own that never
+# writes the database
+read_db $::env(EXTRACT_DB)
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $::env(EXTRACT_SPEF)
