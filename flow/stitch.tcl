@@ -283,7 +283,7 @@ proc port_buffer {bterm name} {
 set latch_master [$db findMaster $scan_lockup_cell]
 set heads {}
 set tails {}
-set tie_nets {}
+set tie_nets [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set input  [$block findBTerm "scan_in\[$chain\]"]
   set output [$block findBTerm "scan_out\[$chain\]"]
@@ -302,7 +302,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     # The RTL ties scan_out low
     set old_net [$output getNet]
     if {$old_net ne "NULL"} {
-      lappend tie_nets $old_net
+      dict set tie_nets [$old_net getName] $old_net
       $output disconnect
     }
     set port_net [new_net "scan_out\[$chain\]"]
@@ -345,8 +345,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 
-# Tie cells left without a load go
-foreach net [lsort -unique $tie_nets] {
+# Tie cells left without a load go, in chain order. Sorted handles would
+# go by memory address, and the lockup latches made next take the freed
+# database ids in the order they were freed, so that order must repeat.
+foreach net [dict values $tie_nets] {
   set loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
