@@ -158,6 +158,30 @@ proc write_metrics {file pairs} {
   close $channel
 }
 
+# SPEF with its write date blanked in place, so that two builds of one
+# commit give the same file. The date keeps its length, so the rest of the
+# file, which may run to gigabytes at the top, is not rewritten.
+proc write_spef_undated {file} {
+  write_spef $file
+  set channel [open $file r+]
+  fconfigure $channel -translation binary
+  set offset 0
+  set blanked 0
+  for {set line_count 0} {$line_count < 20 && [gets $channel line] >= 0} {incr line_count} {
+    if {[regexp {^(\*DATE ")([^"]*)"} $line -> head date]} {
+      seek $channel [expr {$offset + [string length $head]}]
+      puts -nonewline $channel [string repeat " " [string length $date]]
+      set blanked 1
+      break
+    }
+    set offset [tell $channel]
+  }
+  close $channel
+  if {!$blanked} {
+    puts "Warning: no *DATE line in the header of $file"
+  }
+}
+
 proc read_metrics {file} {
   set pairs {}
   set channel [open $file r]

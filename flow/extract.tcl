@@ -9,4 +9,4 @@ source [file join [file dirname [info script]] common.tcl]
 # writes the database
 read_db $::env(EXTRACT_DB)
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $::env(EXTRACT_SPEF)
+write_spef_undated $::env(EXTRACT_SPEF)

@@ -51,7 +51,7 @@ set_propagated_clock [all_clocks]
 
 # One set of extraction rules in the kit, read into every corner
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+write_spef_undated $build_dir/6_final.spef
 foreach corner $cts_corners {
   read_spef -corner $corner $build_dir/6_final.spef
 }

@@ -84,4 +84,8 @@ if vias == 0:
 
 if errors:
     raise SystemExit("gds.py: %d errors" % errors)
-final.write(os.path.join(build, "6_final.gds"))
+# No write date in the library and cell headers, so that two builds of one
+# commit give the same stream
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+final.write(os.path.join(build, "6_final.gds"), save_options)

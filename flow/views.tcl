@@ -41,7 +41,7 @@ source $kit_dir/setRC.tcl
 # extracted alike
 if {$routed} {
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-  write_spef $folder/${level}_$suffix.spef
+  write_spef_undated $folder/${level}_$suffix.spef
   read_spef $folder/${level}_$suffix.spef
 } else {
   estimate_parasitics -placement
