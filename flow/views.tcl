@@ -53,6 +53,46 @@ if {$routed} {
 
 write_timing_model -library_name ${level}_$suffix -cell_name $level $folder/${level}_$suffix.lib
 
+# OpenSTA writes a pin's timing groups in the order of its clock edges'
+# memory addresses, which moves with the session's environment. Each run
+# of groups is sorted by its text, so that two builds give one Liberty.
+set liberty_file $folder/${level}_$suffix.lib
+set channel [open $liberty_file r]
+set lines [split [read -nonewline $channel] \n]
+close $channel
+set sorted_lines {}
+set groups {}
+set group {}
+foreach line [linsert $lines end ""] {
+  if {[llength $group] > 0} {
+    lappend group $line
+    if {$line eq "      \}"} {
+      lappend groups [join $group \n]
+      set group {}
+    }
+  } elseif {$line eq "      timing() \{"} {
+    set group [list $line]
+  } else {
+    foreach entry [lsort $groups] {
+      lappend sorted_lines {*}[split $entry \n]
+    }
+    set groups {}
+    lappend sorted_lines $line
+  }
+}
+set sorted_lines [lrange $sorted_lines 0 end-1]
+
+# Every group must sit at the pin level and keep its lines
+set group_count [llength [lsearch -all -regexp $lines {^\s*timing\(\) \{$}]]
+set sorted_count [llength [lsearch -all -exact $sorted_lines "      timing() \{"]]
+if {$group_count != $sorted_count || [lsort $lines] ne [lsort $sorted_lines]} {
+  puts "Error: the timing groups of $liberty_file could not be sorted"
+  exit 1
+}
+set channel [open $liberty_file w]
+puts $channel [join $sorted_lines \n]
+close $channel
+
 # Clock insertion at this corner: the mean, least and largest late arrival
 # at the flops of each clock
 set pairs {}
