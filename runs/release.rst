@@ -43,7 +43,12 @@ Sign-off                       PASS               PASS
 
 Run port_fixed, built at commit 95bfc26 in another build folder, differs
 from run port_release from the stitch stage's database on, although both
-stitch reports are equal. The cause was not traced.
+stitch reports are equal. Two clean builds of commit 354c529 differ in the
+same way, because the stitch stage freed its unloaded tie cells in an order
+that followed memory addresses. Their lockup latches took other database
+ids, and the detailed router, which takes nets in id order, drew other
+wires (Repeatable builds record, section 3). Runs port_fixed and
+port_release were not kept for the same comparison.
 
 Top
 ---

@@ -57,7 +57,9 @@ gap, bumps over the die and the ECO stage, and its sign-off run),
 release_candidate.rst (the release candidate's make signoff at ebecea9, the
 partition's ECO fault and its rebuild at 95bfc26 as run port_fixed, and the
 ECO trials beside it), release.rst (the release run, make signoff at
-7347e9c, release 1.0, with every miss, its cause and its attempts), the two studies of run top_rebuilt's top,
+7347e9c, release 1.0, with every miss, its cause and its attempts),
+repeatable_builds.rst (clean partition builds in three folders, equal at
+every stage once the stitch stage no longer orders by address), the two studies of run top_rebuilt's top,
 top_clock_study.rst (where the core tree's latency goes) and
 top_hold_classes.rst (its hold buffers by path class), and
 top_clock_rebalance.rst (a re-balance of run top_closure's tree on
