@@ -18,15 +18,15 @@ Run             Commit   Worktree        Threads  Reached
 ==============  =======  ==============  =======  ========================
 port_base       354c529  wt_base         6        GDS, views, pictures
 port_rep        354c529  wt_rep          6        stopped during 6_3_route
-port_repeat_a   67051f6  wt_repeat       4        GDS, views, pictures
-port_repeat_b   67051f6  wt_repeat_b     4        GDS, views, pictures
-port_repeat_c   67051f6  wt_repeat_c     4        GDS, views, pictures
+port_repeat_a   0e48832  wt_repeat       4        GDS, views, pictures
+port_repeat_b   0e48832  wt_repeat_b     4        GDS, views, pictures
+port_repeat_c   0e48832  wt_repeat_c     4        GDS, views, pictures
 ==============  =======  ==============  =======  ========================
 
 Each worktree is a folder of that name in /var/cache, with its build folder
 beside it. Run port_repeat_c ran with one more environment variable than
 the other two (RUN_NAME=port_repeat_c), for the reason given in section 3.
-The three runs' view stages ran again at commit 3af325a (section 5).
+The three runs' view stages ran again at commit a6ac9b9 (section 5).
 
 Files were compared byte for byte, the logs apart. Databases that differed
 were written out in a session of their own as DEF, as a list of every
@@ -110,7 +110,7 @@ started with one more variable, under which the old stage gives other ids.
 ------
 
 The stitch stage keeps the tie nets in chain order, by name, and removes
-them in that order (commit 3029190). Elsewhere in the flow a handle serves
+them in that order (commit e83bd28). Elsewhere in the flow a handle serves
 only as a dictionary key, whose order is the order of insertion, and no
 handle is sorted.
 
@@ -118,10 +118,10 @@ Two stage outputs also carried the date they were written. KLayout writes
 the date into the GDS library and cell headers, and OpenROAD's write_spef a
 ``*DATE`` line. Both reach the hand-off. The GDS is now written without
 timestamps, and write_spef_undated in flow/common.tcl blanks the SPEF's date
-in place, keeping its length (commit 67051f6).
+in place, keeping its length (commit 0e48832).
 
 The view stage sorts each pin's timing groups in the Liberty that
-write_timing_model gives, by their text (commit 3af325a). OpenSTA keeps a
+write_timing_model gives, by their text (commit a6ac9b9). OpenSTA keeps a
 pin's setup, hold and clock-to-output figures in maps keyed by the clock
 edge's address and writes the groups in that order. The stage stops if a
 timing group lies deeper than the pin level or a line is lost.
@@ -129,11 +129,11 @@ timing group lies deeper than the pin level or a line is lost.
 5. After the fix
 ----------------
 
-At commit 67051f6, runs port_repeat_a and port_repeat_b gave the same 115
+At commit 0e48832, runs port_repeat_a and port_repeat_b gave the same 115
 files, byte for byte. Run port_repeat_c gave the same files but one,
 wta_port_ff.lib. In it the timing groups of pin scan_en came in the order
 core_clk, rx_clk, and in the other two runs rx_clk, core_clk, with the same
-values. With the groups sorted (commit 3af325a), make ran the three view
+values. With the groups sorted (commit a6ac9b9), make ran the three view
 stages of each build again on its unchanged 6_final.odb. The three builds
 now give the same 115 files, byte for byte, listed below.
 
@@ -172,7 +172,7 @@ in runs port_repeat_a, _b and _c, with other runs beside them.
 6. Not checked
 --------------
 
-The builds were not repeated whole at commit 3af325a. Its change reaches
+The builds were not repeated whole at commit a6ac9b9. Its change reaches
 the view stage alone, and only that stage ran again. The top was not built
 twice. Its stitch stage removes no tie cells, but its own scripts
 (floorplan_top.tcl, cts_top.tcl) and its view stage, which now sorts the
