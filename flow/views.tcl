@@ -15,8 +15,8 @@ file mkdir $folder
 
 read_db $::env(VIEWS_DB)
 read_timing_views $view_corner
+source $kit_dir/setRC.tcl
 set block [ord::get_db_block]
-set released [release_tied_gates $block]
 
 set routed 0
 foreach net [$block getNets] {
@@ -26,22 +26,28 @@ foreach net [$block getNets] {
   }
 }
 
-# The SDC then leaves out its driving cells, which the model would count
-# into every arc. A routed partition is timed with its propagated tree.
-set ::timing_model 1
-set ::clock_tree_built $routed
-read_sdc $::env(SDC_FILE)
-source $kit_dir/setRC.tcl
-
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
 # ASAP7 has one set of extraction rules, so the SPEF of every corner is
-# extracted alike
+# extracted alike. It is extracted before the tied clock-gate enables are
+# released below, so that it covers every pin of the netlist.
 if {$routed} {
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef_undated $folder/${level}_$suffix.spef
+}
+set released [release_tied_gates $block]
+
+# The SDC then leaves out its driving cells, which the model would count
+# into every arc. A routed partition is timed with its propagated tree.
+set ::timing_model 1
+set ::clock_tree_built $routed
+read_sdc $::env(SDC_FILE)
+
+# The SPEF still joins the released enables to their tie nets
+if {$routed} {
+  suppress_message STA 1651
   read_spef $folder/${level}_$suffix.spef
 } else {
   estimate_parasitics -placement
