@@ -104,7 +104,11 @@ $(HANDOFF_DIR)/MANIFEST.tsv: $(HANDOFF_FILES) scripts/handoff/manifest.tcl
 # at the end if any failed.
 HANDOFF_THREADS ?= 2
 
-export HANDOFF_THREADS
+# The timing sessions' slack is compared with the sign-off runs of make
+# signoff on the same databases, whose reports stand here by level
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+
+export HANDOFF_THREADS HANDOFF_SIGNOFF
 
 .PHONY: handoff handoff-views handoff-readback test-handoff
 
@@ -116,7 +120,8 @@ handoff-readback: $(HANDOFF_DIR)/MANIFEST.tsv $(KIT_LIB_STAMP)
 	@tclsh scripts/handoff/readback.tcl $(HANDOFF_DIR)
 
 # The read-back must pass the hand-off views and fail each broken copy
-# (a truncated GDS, a Liberty with a syntax error, the other level's SPEF
-# and others) with the message that names it
+# (a truncated GDS, a Liberty with a syntax error, the other level's SPEF,
+# a SPEF whose slack leaves sign-off's and others) with the message that
+# names it
 test-handoff: $(HANDOFF_DIR)/MANIFEST.tsv $(KIT_LIB_STAMP)
 	@tclsh scripts/handoff/readback_test.tcl $(HANDOFF_DIR)

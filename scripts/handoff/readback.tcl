@@ -14,7 +14,7 @@ proc env_or {name default} {
 
 if {[llength $argv] < 1} {
   puts "usage: tclsh scripts/handoff/readback.tcl FOLDER ?SESSION ...?"
-  puts "  SESSION: layout:LEVEL, liberty:LEVEL:CORNER or timing:LEVEL:MODE (all by default)"
+  puts "  SESSION: layout:LEVEL, liberty:LEVEL:CORNER or timing:LEVEL:MODE:CORNER (all by default)"
   exit 2
 }
 set folder   [file normalize [lindex $argv 0]]
@@ -23,6 +23,7 @@ set work     [file join $folder readback]
 set threads  [env_or HANDOFF_THREADS 2]
 set klayout  [env_or KLAYOUT klayout]
 set sta      [env_or STA sta]
+set reports  [file normalize [env_or HANDOFF_SIGNOFF $project_root/build/signoff]]
 
 set levels   {wta_port wta_top}
 set corners  {ss tt ff}
@@ -45,7 +46,9 @@ if {[llength $sessions] == 0} {
       lappend sessions liberty:$level:$corner
     }
     foreach mode $modes {
-      lappend sessions timing:$level:$mode
+      foreach corner $corners {
+        lappend sessions timing:$level:$mode:$corner
+      }
     }
   }
 }
@@ -124,7 +127,7 @@ proc run_session {name expected env_pairs args} {
 }
 
 foreach session $sessions {
-  lassign [split $session :] kind level detail
+  lassign [split $session :] kind level detail corner
   set base [list READBACK_LEVEL $level READBACK_FOLDER $folder READBACK_WORK $work \
                  LEVEL $level BUILD_DIR $project_root/build/$level]
   switch $kind {
@@ -140,16 +143,16 @@ foreach session $sessions {
         $sta -no_init -no_splash -threads $threads -exit $script_dir/liberty.tcl
     }
     timing {
-      set expected [list ${level}_$detail.sdc]
-      if {$detail eq "func"} {
-        set expected [list $level.v]
-        foreach corner $corners {
-          lappend expected ${level}_$corner.spef
-        }
-        lappend expected ${level}_func.sdc
+      set expected {}
+      if {$detail eq "func" && $corner eq "ss"} {
+        lappend expected $level.v
       }
-      run_session timing_${level}_$detail $expected \
-        [concat $base [list READBACK_MODE $detail]] \
+      if {$detail eq "func"} {
+        lappend expected ${level}_$corner.spef
+      }
+      lappend expected ${level}_$detail.sdc:$corner
+      run_session timing_${level}_${detail}_$corner $expected \
+        [concat $base [list READBACK_MODE $detail READBACK_CORNER [string toupper $corner]]] \
         $sta -no_init -no_splash -threads $threads -exit $script_dir/timing.tcl
     }
     default {
@@ -195,6 +198,137 @@ foreach level $levels {
     report PASS $name [format "clock-to-output SS %.1f > TT %.1f > FF %.1f ps" $slow $typical $fast]
   } else {
     report FAIL $name [format "clock-to-output SS %.1f, TT %.1f, FF %.1f ps does not fall from SS to FF" $slow $typical $fast]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Slack against sign-off
+# ----------------------------------------------------------------------------
+
+# Each timing session on the views must read the worst setup and hold slack
+# of its mode and corner within 5 ps of the sign-off run on the same final
+# database. The figures come from that run's report.json.
+package require json
+
+set tolerance 5.0
+
+# Manifest rows by file name: the checksum of the file, the file it was
+# copied from and the checksum of its database
+proc manifest_rows {} {
+  global folder
+  set rows [dict create]
+  set manifest [file join $folder MANIFEST.tsv]
+  if {![file exists $manifest]} {
+    return $rows
+  }
+  set channel [open $manifest r]
+  set lines [lrange [split [read $channel] \n] 1 end]
+  close $channel
+  foreach line $lines {
+    set fields [split $line \t]
+    if {[llength $fields] >= 7} {
+      dict set rows [lindex $fields 0] [list [lindex $fields 2] [lindex $fields 3] [lindex $fields 6]]
+    }
+  }
+  return $rows
+}
+
+# The sign-off figures of a level, or an error that says why there are none.
+# The run must have read the database of the level's netlist, and any file
+# that a view was copied from (the SDC, and at the top the partition's
+# Liberty) must have been read as the view holds it.
+proc signoff_figures {level} {
+  global reports
+  set file [file join $reports $level report.json]
+  if {![file exists $file]} {
+    error "no sign-off report $file"
+  }
+  set channel [open $file r]
+  if {[catch {json::json2dict [read $channel]} report]} {
+    close $channel
+    error "sign-off report $file not read: [lindex [split $report \n] 0]"
+  }
+  close $channel
+  set rows [manifest_rows]
+  if {![dict exists $rows $level.v]} {
+    error "the manifest gives no database for $level.v"
+  }
+  set database [lindex [dict get $rows $level.v] 2]
+  set inputs [expr {[dict exists $report inputs] ? [dict get $report inputs] : {}}]
+  set signed ""
+  dict for {name sum} $inputs {
+    if {[string match *$level/6_final.odb $name]} {
+      set signed $sum
+    }
+  }
+  set others {}
+  dict for {view row} $rows {
+    lassign $row sum source
+    if {[dict exists $inputs $source] && [dict get $inputs $source] ne $sum} {
+      lappend others $view
+    }
+  }
+  if {$signed ne $database} {
+    error "sign-off report $file was not run on the database of these views"
+  }
+  if {[llength $others] > 0} {
+    error "sign-off report $file read other files than the views: [join $others {, }]"
+  }
+  if {![dict exists $report figures]} {
+    error "sign-off report $file holds no figures"
+  }
+  return [dict get $report figures]
+}
+
+foreach level $levels {
+  set figures ""
+  set reason ""
+  foreach mode $modes {
+    foreach corner $corners {
+      if {"timing:$level:$mode:$corner" ni $sessions} {
+        continue
+      }
+      if {$figures eq "" && $reason eq "" && [catch {signoff_figures $level} figures]} {
+        set reason $figures
+        set figures ""
+      }
+      set name ${level}_${mode}_$corner:slack
+      set upper [string toupper $corner]
+      if {$reason ne ""} {
+        report FAIL $name "not compared: $reason"
+        continue
+      }
+      set file [file join $work timing_${level}_${mode}_$corner.slack]
+      if {![file exists $file]} {
+        report FAIL $name "not compared, the session gave no slack"
+        continue
+      }
+      set channel [open $file r]
+      set session [dict create {*}[read $channel]]
+      close $channel
+
+      set problems {}
+      set texts {}
+      foreach check {setup hold} {
+        set key ${check}_slack_${mode}_${upper}_ns
+        if {![dict exists $figures $key]} {
+          lappend problems "sign-off gives no $key"
+          continue
+        }
+        set reference [expr {1000.0 * [dict get $figures $key]}]
+        set own [dict get $session $check]
+        set difference [expr {$own - $reference}]
+        lappend texts [format "%s %+.1f ps (sign-off %+.1f)" $check $own $reference]
+        if {abs($difference) > $tolerance} {
+          lappend problems [format "%s %+.1f ps against sign-off's %+.1f ps, %.1f ps apart" $check $own $reference [expr {abs($difference)}]]
+        }
+      }
+      if {[llength $problems] > 0} {
+        report FAIL $name [join $problems "; "]
+      } else {
+        report PASS $name "[join $texts {, }], within [format %g $tolerance] ps"
+      }
+    }
   }
 }
 

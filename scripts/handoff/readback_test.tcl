@@ -4,12 +4,21 @@
 
 set script_dir [file dirname [file normalize [info script]]]
 
-if {[llength $argv] != 1} {
-  puts "usage: tclsh scripts/handoff/readback_test.tcl FOLDER"
+if {[llength $argv] < 1} {
+  puts "usage: tclsh scripts/handoff/readback_test.tcl FOLDER ?CASE ...?"
   exit 2
 }
-set folder [file normalize [lindex $argv 0]]
-set root   [file join [file dirname $folder] handoff_test]
+set chosen [lrange $argv 1 end]
+set folder  [file normalize [lindex $argv 0]]
+set root    [file join [file dirname $folder] handoff_test]
+set project_root [file dirname [file dirname $script_dir]]
+
+# Sign-off reports of both levels, each in a folder named after its level
+if {[info exists ::env(HANDOFF_SIGNOFF)] && $::env(HANDOFF_SIGNOFF) ne ""} {
+  set reports [file normalize $::env(HANDOFF_SIGNOFF)]
+} else {
+  set reports [file join $project_root build signoff]
+}
 
 file delete -force $root
 file mkdir $root
@@ -25,7 +34,9 @@ file mkdir $root
 set cases {
   good    {}               {}        {}
           {}
-          {layout:wta_port layout:wta_top liberty:wta_port:ss liberty:wta_port:tt liberty:wta_port:ff timing:wta_port:func}
+          {layout:wta_port layout:wta_top liberty:wta_port:ss liberty:wta_port:tt liberty:wta_port:ff
+           timing:wta_port:func:ss timing:wta_port:func:tt timing:wta_port:func:ff
+           timing:wta_port:shift:ss timing:wta_port:shift:tt timing:wta_port:shift:ff}
   gds     wta_port.gds     truncate  {^FAIL wta_port\.gds +not read: Unexpected end-of-file}
           {wta_port.lef:outline wta_port.lef:band}
           {layout:wta_port}
@@ -33,8 +44,8 @@ set cases {
           {}
           {layout:wta_port liberty:wta_port:ss}
   spef    wta_port_ss.spef other     {^FAIL wta_port_ss\.spef +written for design 'wta_top'; \d+ unannotated drivers}
-          {}
-          {layout:wta_port timing:wta_port:func}
+          {wta_port_func_ss:slack}
+          {layout:wta_port timing:wta_port:func:ss}
   band    wta_port.lef     band      {^FAIL wta_port\.lef:band +the M6 obstruction leaves part of the band open}
           {}
           {layout:wta_port}
@@ -42,14 +53,20 @@ set cases {
           {}
           {layout:wta_top}
   netlist wta_port.v       master    {^FAIL wta_port\.v +instances without a timing view: 1 \(\S+ \(\S+_ASAP7_75t_X\)\)}
-          {wta_port_ss.spef wta_port_tt.spef wta_port_ff.spef}
-          {layout:wta_port timing:wta_port:func}
-  sdc     wta_port_shift.sdc unknown {^FAIL wta_port_shift\.sdc +warnings or errors on reading: \d+, the first: Warning \d+: \S*wta_port_shift\.sdc line \d+, port 'no_such_port' not found}
           {}
-          {layout:wta_port timing:wta_port:shift}
+          {layout:wta_port timing:wta_port:func:ss}
+  sdc     wta_port_shift.sdc unknown {^FAIL wta_port_shift\.sdc:ss +warnings or errors on reading: \d+, the first: Warning \d+: \S*wta_port_shift\.sdc line \d+, port 'no_such_port' not found}
+          {}
+          {layout:wta_port timing:wta_port:shift:ss}
   corners wta_port_ff.lib  slow      {^FAIL wta_port_\*\.lib:corners +clock-to-output .* does not fall from SS to FF}
           {}
           {layout:wta_port liberty:wta_port:ss liberty:wta_port:tt liberty:wta_port:ff}
+  slack   wta_port_ff.spef doubled   {^FAIL wta_port_func_ff:slack +.*ps apart}
+          {wta_port_shift_ff:slack}
+          {layout:wta_port timing:wta_port:func:ff timing:wta_port:shift:ff}
+  stale   report.json      stale     {^FAIL wta_port_func_ff:slack +not compared: sign-off report \S+ was not run on the database of these views}
+          {}
+          {layout:wta_port timing:wta_port:func:ff}
 }
 
 # A view of the other level stands in for the partition's SPEF
@@ -60,15 +77,13 @@ proc mirror {case} {
   set target [file join $root $case]
   file mkdir $target
   foreach file [glob -directory $folder -types f *] {
-    if {[file tail $file] ne "MANIFEST.tsv"} {
-      file link -symbolic [file join $target [file tail $file]] $file
-    }
+    file link -symbolic [file join $target [file tail $file]] $file
   }
   return $target
 }
 
 proc break_view {target view how} {
-  global folder other
+  global folder other reports
   set source [file join $folder $view]
   set broken [file join $target $view]
   file delete $broken
@@ -149,6 +164,32 @@ proc break_view {target view how} {
       puts -nonewline $channel $head$tail
       close $channel
     }
+    doubled {
+      # Every capacitance twice its extracted value
+      set channel [open $source r]
+      set text [read $channel]
+      close $channel
+      if {![regsub {\*C_UNIT 1 } $text {*C_UNIT 2 } text]} {
+        error "no capacitance unit in $view"
+      }
+      set channel [open $broken w]
+      puts -nonewline $channel $text
+      close $channel
+    }
+    stale {
+      # The partition's sign-off report as a run on another database
+      # leaves it, in a folder of the case's own
+      set channel [open [file join $reports wta_port report.json] r]
+      set text [read $channel]
+      close $channel
+      if {![regsub {("[^"]*6_final\.odb": ")[0-9a-f]+"} $text {\1000000"} text]} {
+        error "no database in the sign-off report"
+      }
+      file mkdir [file join $target signoff wta_port]
+      set channel [open [file join $target signoff wta_port report.json] w]
+      puts -nonewline $channel $text
+      close $channel
+    }
     slow {
       # The SS delays under the FF view's name and operating point, as a
       # session with both corners loaded would write them
@@ -189,7 +230,14 @@ proc verdict {status case text} {
 }
 
 foreach {case view how pattern dependents sessions} $cases {
+  if {[llength $chosen] > 0 && $case ni $chosen} {
+    continue
+  }
   set target [mirror $case]
+  set ::env(HANDOFF_SIGNOFF) $reports
+  if {$how eq "stale"} {
+    set ::env(HANDOFF_SIGNOFF) [file join $target signoff]
+  }
   if {$view ne ""} {
     if {[catch {break_view $target $view $how} message]} {
       verdict FAIL $case "the broken view was not made: $message"

@@ -13,6 +13,32 @@ proc result {status name text} {
   flush stdout
 }
 
+# The kit's clock gates give their falling CLK to GCLK arc a condition
+# that holds while ENA or SE is at 1. OpenSTA then disables the gate's
+# default arc, which carries the rising edge, so a gate that a tie cell or
+# the shift mode's scan_en holds open passes no clock. The session reads a
+# copy without that condition, in which both edges pass.
+proc timer_view {lib} {
+  global work
+  set channel [open $lib r]
+  set text [read $channel]
+  close $channel
+  if {![string match *clock_gating_integrated_cell* $text]} {
+    return $lib
+  }
+  set count [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {$count == 0} {
+    error "[file tail $lib]: no conditional falling arc on a clock gate"
+  }
+  file mkdir [file join $work liberty]
+  set copy [file join $work liberty [file tail $lib]]
+  set channel [open $copy.part w]
+  puts -nonewline $channel $text
+  close $channel
+  file rename -force $copy.part $copy
+  return $copy
+}
+
 proc first_line {message} {
   return [lindex [split [string trim $message] \n] 0]
 }

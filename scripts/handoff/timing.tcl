@@ -1,29 +1,34 @@
 # ----------------------------------------------------------------------------
-# timing.tcl  Read-back of netlist, SPEF and SDC of one mode
+# timing.tcl  Read-back of netlist, SPEF and SDC at one corner
 # ----------------------------------------------------------------------------
 
 set level  $::env(READBACK_LEVEL)
 set mode   $::env(READBACK_MODE)
 set folder $::env(READBACK_FOLDER)
 set work   $::env(READBACK_WORK)
-set corners {SS TT FF}
+
+# The SDC is sourced at global level and loops over a variable named
+# corner, so this session's corner goes by another name
+set session_corner $::env(READBACK_CORNER)
+set suffix [string tolower $session_corner]
 
 source [file join [file dirname [info script]] session.tcl]
 
 set netlist_name $level.v
+set spef_name    ${level}_$suffix.spef
 set sdc_name     ${level}_$mode.sdc
 
-# The functional session judges the netlist and the SPEF, and each session
-# its mode's SDC. Anything that stops a session fails the items it owns.
-if {$mode eq "func"} {
-  set owned [list $netlist_name]
-  foreach corner $corners {
-    lappend owned ${level}_[string tolower $corner].spef
-  }
-  lappend owned $sdc_name
-} else {
-  set owned [list $sdc_name]
+# The functional session at SS judges the netlist, each functional session
+# its corner's SPEF, and every session its mode's SDC at its corner.
+# Anything that stops a session fails the items it owns.
+set owned {}
+if {$mode eq "func" && $session_corner eq "SS"} {
+  lappend owned $netlist_name
 }
+if {$mode eq "func"} {
+  lappend owned $spef_name
+}
+lappend owned $sdc_name:$suffix
 
 proc stop {reason} {
   global owned
@@ -33,32 +38,37 @@ proc stop {reason} {
   exit 0
 }
 
+proc drop {name} {
+  global owned
+  set owned [lsearch -all -inline -not -exact $owned $name]
+}
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
 
-# Kit cells and SRAMs of each corner, and at the top the partition's
-# hand-off Liberty of the same corner
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib [concat [cell_libs $corner] $sram_libs] {
-    read_liberty -corner $corner $lib
-  }
-  if {$level ne $partition_master} {
-    set partition_lib [file join $folder ${partition_master}_[string tolower $corner].lib]
-    if {[catch {read_liberty -corner $corner $partition_lib} message]} {
-      stop "[file tail $partition_lib] not read: [first_line $message]"
-    }
+# One corner a session, as sign-off times. With several corners loaded the
+# SDC's reference pins for the port delays are chosen across all of them.
+foreach lib [concat [cell_libs $session_corner] $sram_libs] {
+  read_liberty [timer_view $lib]
+}
+if {$level ne $partition_master} {
+  set partition_lib [file join $folder ${partition_master}_$suffix.lib]
+  if {[catch {read_liberty $partition_lib} message]} {
+    stop "[file tail $partition_lib] not read: [first_line $message]"
   }
 }
 
 # Tap and filler cells have no timing view, so they are given empty modules
 set physical [file join $work physical.v]
-set channel [open $physical w]
-foreach cell [concat $tap_cell $filler_cells] {
-  puts $channel "module $cell ();\nendmodule"
+if {![file exists $physical]} {
+  set channel [open $physical.part w]
+  foreach cell [concat $tap_cell $filler_cells] {
+    puts $channel "module $cell ();\nendmodule"
+  }
+  close $channel
+  file rename -force $physical.part $physical
 }
-close $channel
 read_verilog $physical
 
 # ----------------------------------------------------------------------------
@@ -66,16 +76,16 @@ read_verilog $physical
 # ----------------------------------------------------------------------------
 
 if {[catch {read_verilog [file join $folder $netlist_name]} message]} {
-  if {$mode eq "func"} {
+  if {$netlist_name in $owned} {
     result FAIL $netlist_name "not read: [first_line $message]"
-    set owned [lrange $owned 1 end]
+    drop $netlist_name
   }
   stop "$netlist_name not read"
 }
 if {[catch {link_design $level} message] || [llength [get_ports -quiet *]] == 0} {
-  if {$mode eq "func"} {
+  if {$netlist_name in $owned} {
     result FAIL $netlist_name "module $level not linked: [first_line $message]"
-    set owned [lrange $owned 1 end]
+    drop $netlist_name
   }
   stop "$netlist_name not linked"
 }
@@ -94,7 +104,7 @@ foreach cell [get_cells *] {
   }
 }
 
-if {$mode eq "func"} {
+if {$netlist_name in $owned} {
   set ports {}
   foreach port [get_ports *] {
     lappend ports [get_full_name $port]
@@ -113,40 +123,9 @@ if {$mode eq "func"} {
   } else {
     result PASS $netlist_name "module $level linked, $instances instances all with a timing view, [llength $ports] ports as in the LEF"
   }
+  drop $netlist_name
 } elseif {[llength $unlinked] > 0} {
   stop "instances without a timing view: [llength $unlinked]"
-}
-
-# ----------------------------------------------------------------------------
-# Clock gates with a tied enable
-# ----------------------------------------------------------------------------
-
-# OpenSTA passes no clock edge through a clock gate whose ENA is tied high,
-# and the flow extracts the layout with those enables off their tie nets.
-# They are disconnected here too, so that the SPEF covers every pin.
-set released 0
-foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
-  set enable ""
-  foreach pin [get_pins -quiet -of_objects $gate] {
-    if {[get_property $pin lib_pin_name] eq "ENA"} {
-      set enable $pin
-    }
-  }
-  if {$enable eq ""} {
-    continue
-  }
-  set net [get_nets -quiet -of_objects $enable]
-  if {[llength $net] == 0} {
-    continue
-  }
-  foreach pin [get_pins -quiet -of_objects $net] {
-    if {[get_property $pin direction] eq "output"
-        && [string match TIEHI* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      disconnect_pin $net $enable
-      incr released
-      break
-    }
-  }
 }
 
 # ----------------------------------------------------------------------------
@@ -173,119 +152,125 @@ proc load_count {name} {
   return [expr {[llength $loads] + [llength $outputs]}]
 }
 
-foreach corner $corners {
-  set suffix [string tolower $corner]
-  set spef_name ${level}_$suffix.spef
-  set spef [file join $folder $spef_name]
-
-  set design ""
-  if {[file exists $spef]} {
-    set channel [open $spef r]
-    regexp {\*DESIGN\s+"?([^"\s]+)"?} [read $channel 4000] -> design
-    close $channel
+# Read without a name. A SPEF read with -name stays apart from the timing
+# corner in this OpenSTA, and every path is then timed with pin loads and
+# no wire, while report_parasitic_annotation -name still finds it complete.
+set spef [file join $folder $spef_name]
+set design ""
+if {[file exists $spef]} {
+  set channel [open $spef r]
+  regexp {\*DESIGN\s+"?([^"\s]+)"?} [read $channel 4000] -> design
+  close $channel
+}
+if {[catch {read_spef $spef} message]} {
+  if {$spef_name in $owned} {
+    result FAIL $spef_name "not read: [first_line $message]"
+    drop $spef_name
   }
-  if {[catch {read_spef -name $suffix -corner $corner $spef} message]} {
-    set report "not read: [first_line $message]"
-    if {$mode eq "func"} {
-      result FAIL $spef_name $report
-      set owned [lsearch -all -inline -not -exact $owned $spef_name]
-    }
-    stop "$spef_name not read"
-  }
+  stop "$spef_name not read"
+}
 
-  # Drivers that report_parasitic_annotation lists, by kind
-  sta::redirect_string_begin
-  report_parasitic_annotation -name $suffix -report_unannotated
-  set report [sta::redirect_string_end]
-  set unannotated {}
-  set unloaded 0
-  set partial {}
-  set section ""
-  foreach line [split $report \n] {
-    if {[regexp {^Found (\d+) unannotated drivers} $line]} {
-      set section unannotated
-    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line]} {
-      set section partial
-    } elseif {[regexp {^ (\S.*)$} $line -> driver]} {
-      if {$section eq "partial"} {
-        lappend partial $driver
-      } elseif {$section eq "unannotated"} {
-        # An input that nothing reads has no wire to extract
-        if {[load_count $driver] == 0} {
-          incr unloaded
-        } else {
-          lappend unannotated $driver
-        }
+# Drivers that report_parasitic_annotation lists, by kind
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set report [sta::redirect_string_end]
+set unannotated {}
+set unloaded 0
+set partial {}
+set section ""
+foreach line [split $report \n] {
+  if {[regexp {^Found (\d+) unannotated drivers} $line]} {
+    set section unannotated
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line]} {
+    set section partial
+  } elseif {[regexp {^ (\S.*)$} $line -> driver]} {
+    if {$section eq "partial"} {
+      lappend partial $driver
+    } elseif {$section eq "unannotated"} {
+      # An input that nothing reads has no wire to extract
+      if {[load_count $driver] == 0} {
+        incr unloaded
+      } else {
+        lappend unannotated $driver
       }
     }
   }
+}
 
-  if {$mode ne "func"} {
-    if {[llength $unannotated] + [llength $partial] > 0 || $design ne $level} {
-      stop "$spef_name does not annotate the netlist"
-    }
-    continue
-  }
-  set problems {}
-  if {$design ne $level} {
-    lappend problems "written for design '$design'"
-  }
-  if {[llength $unannotated] > 0} {
-    lappend problems "[llength $unannotated] unannotated drivers ([join [lrange $unannotated 0 2] {, }])"
-  }
-  if {[llength $partial] > 0} {
-    lappend problems "[llength $partial] partially annotated drivers ([join [lrange $partial 0 2] {, }])"
-  }
+set problems {}
+if {$design ne $level} {
+  lappend problems "written for design '$design'"
+}
+if {[llength $unannotated] > 0} {
+  lappend problems "[llength $unannotated] unannotated drivers ([join [lrange $unannotated 0 2] {, }])"
+}
+if {[llength $partial] > 0} {
+  lappend problems "[llength $partial] partially annotated drivers ([join [lrange $partial 0 2] {, }])"
+}
+if {$spef_name in $owned} {
   if {[llength $problems] > 0} {
     result FAIL $spef_name [join $problems "; "]
   } else {
-    result PASS $spef_name "design $level, every loaded driver annotated at $corner ($unloaded unloaded inputs, $released tied clock-gate enables released)"
+    result PASS $spef_name "design $level, every loaded driver annotated at $session_corner ($unloaded unloaded inputs)"
   }
+  drop $spef_name
+} elseif {[llength $problems] > 0} {
+  stop "$spef_name does not annotate the netlist"
 }
 
 # ----------------------------------------------------------------------------
-# Constraints and timing
+# Constraints
 # ----------------------------------------------------------------------------
 
-# Clocks propagated through the routed tree, as at sign-off
+# Clocks propagated through the routed tree, on-chip variation with the
+# SDC's derates, and the asynchronous and gating checks timed as well
 set ::clock_tree_built 1
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
 if {[catch {read_sdc [file join $folder $sdc_name]} message]} {
-  result FAIL $sdc_name "not read: [first_line $message]"
+  result FAIL $sdc_name:$suffix "not read: [first_line $message]"
   exit 0
 }
+set_operating_conditions -analysis_type on_chip_variation
+
+# The SDC's port delays ask for clock arrivals, after which the timer keeps
+# the reduced wire models of that moment. Reading the SPEF again brings
+# the later set_load and driving cells into them.
+read_spef $spef
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
 
 set clocks [llength [all_clocks]]
-set figures {}
+set slacks {}
 set untimed {}
-foreach corner $corners {
-  set slacks {}
-  foreach path_delay {max min} {
-    set path_end [find_timing_paths -path_delay $path_delay -group_path_count 1 -sort_by_slack -scenes $corner]
-    if {[llength $path_end] == 0} {
-      lappend untimed "$corner $path_delay"
-      lappend slacks none
-    } else {
-      lappend slacks [format %.1f [sta::time_sta_ui [[lindex $path_end 0] slack]]]
-    }
+foreach path_delay {max min} {
+  set path_end [find_timing_paths -path_delay $path_delay -group_path_count 1 -sort_by_slack]
+  if {[llength $path_end] == 0} {
+    lappend untimed [expr {$path_delay eq "max" ? "setup" : "hold"}]
+  } else {
+    lappend slacks [format %.1f [sta::time_sta_ui [[lindex $path_end 0] slack]]]
   }
-  lappend figures "$corner [join $slacks /]"
 }
 
-# Worst path of each check and corner, for the reader
-sta::redirect_file_begin [file join $work timing_${level}_$mode.paths]
-foreach corner $corners {
-  foreach path_delay {max min} {
-    report_checks -path_delay $path_delay -group_path_count 1 -sort_by_slack -scenes $corner \
-      -format full_clock_expanded -fields {slew cap fanout} -digits 1
-  }
+# Worst path of each check, for the reader
+sta::redirect_file_begin [file join $work timing_${level}_${mode}_$suffix.paths]
+foreach path_delay {max min} {
+  report_checks -path_delay $path_delay -group_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1
 }
 sta::redirect_file_end
 
 if {$clocks == 0} {
-  result FAIL $sdc_name "no clock defined"
+  result FAIL $sdc_name:$suffix "no clock defined"
 } elseif {[llength $untimed] > 0} {
-  result FAIL $sdc_name "no timed path at [join $untimed {, }]"
+  result FAIL $sdc_name:$suffix "no timed path for [join $untimed { or }]"
 } else {
+  # Worst setup and hold for the comparison with sign-off
+  set channel [open [file join $work timing_${level}_${mode}_$suffix.slack] w]
+  puts $channel "setup [lindex $slacks 0]\nhold [lindex $slacks 1]"
+  close $channel
   set noun [expr {$clocks == 1 ? "clock" : "clocks"}]
-  result PASS $sdc_name "$clocks $noun, worst setup/hold slack in ps: [join $figures {, }]"
+  result PASS $sdc_name:$suffix "$clocks $noun at $session_corner, worst setup [lindex $slacks 0] ps, hold [lindex $slacks 1] ps"
 }
