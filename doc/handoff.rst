@@ -13,7 +13,8 @@ func and shift modes. The views are generated and none is committed.
 ``make handoff`` builds both levels, the partition first, writes the top's
 views, copies every view into build/handoff/, writes a manifest beside them
 and reads each view back with the tool that uses it. The target fails when
-a view is missing or cannot be read.
+a view is missing or cannot be read, or when a timing session on the views
+reads a worst slack more than 5 ps from sign-off's.
 
 2 Views
 =======
@@ -70,7 +71,11 @@ FF      0.77 V    0 C
 ======  ========  ===========
 
 The kit has one set of extraction rules, so the three SPEF files of a level
-differ only in their headers. The constraints source /opt/signoff/sdc.tcl,
+differ only in their headers. Each is extracted before the session releases
+the tied clock-gate enables (section 4.1), so it covers every pin of the
+netlist. On run port_views the partition's SPEF equals the parasitics that
+sign-off extracts from the same database, apart from the date and the
+hierarchy divider in its header. The constraints source /opt/signoff/sdc.tcl,
 which sets the port delays against the mean clock arrival of the layout,
 and a user of the SDC needs that file too.
 
@@ -107,22 +112,49 @@ stages           current when make brought every stage up to date first, as
 scripts/handoff/readback.tcl reads every view back in the sessions listed
 below. Each session writes its log to build/handoff/readback/.
 
-====================  ========  ===============================================
-Session               Tool      Views
-====================  ========  ===============================================
-layout LEVEL          KLayout   LEVEL.gds, LEVEL.lef (with the kit's
-                                technology LEF)
-liberty LEVEL CORNER  OpenSTA   LEVEL_CORNER.lib
-timing LEVEL func     OpenSTA   LEVEL.v, LEVEL_CORNER.spef of all three corners,
-                                LEVEL_func.sdc
-timing LEVEL shift    OpenSTA   LEVEL_shift.sdc
-====================  ========  ===============================================
+========================  ========  ===========================================
+Session                   Tool      Views
+========================  ========  ===========================================
+layout LEVEL              KLayout   LEVEL.gds, LEVEL.lef (with the kit's
+                                    technology LEF)
+liberty LEVEL CORNER      OpenSTA   LEVEL_CORNER.lib
+timing LEVEL MODE CORNER  OpenSTA   LEVEL.v, LEVEL_CORNER.spef, LEVEL_MODE.sdc
+========================  ========  ===========================================
 
-A timing session loads the kit's cells and SRAMs at all three corners and,
-at the top, the partition's hand-off Liberty of each corner. It links the
-netlist, reads each corner's SPEF, then the mode's SDC with clocks
-propagated, and finds the worst setup and hold path at every corner. Those
-paths are written to timing_LEVEL_MODE.paths.
+A timing session has one corner loaded, as sign-off has. It reads the
+kit's cells and SRAMs of its corner and, at the top, the partition's
+hand-off Liberty of the same corner. It links the netlist, reads the SPEF,
+reads the mode's SDC with clocks propagated and on-chip variation, with
+recovery, removal and clock-gating checks enabled, and reads the SPEF again.
+It then finds the worst setup and hold path, which it writes to
+timing_LEVEL_MODE_CORNER.paths.
+
+Three settings decide whether such a session reads what sign-off reads.
+
+- The SPEF is read without a name. OpenSTA keeps a SPEF read with
+  read_spef -name apart from its corner, so every path is timed with pin
+  loads and no wire, and report_parasitic_annotation -name still finds every
+  driver annotated.
+- One corner is loaded. With several, the SDC's at_mean_arrival picks one
+  reference register for all corners, and the partition's MAC-stream hold
+  takes the fast corner's rx tree at every corner, so the port delays are
+  not those of a session of one corner.
+- The SPEF is read again after the SDC. The SDC asks for clock arrivals
+  before its driving cells and loads are complete, and the timer keeps the
+  wire models of that moment until the SPEF is read again.
+
+The kit's clock gates (the ICG cells) give their falling CLK to GCLK arc
+the condition (ENA) + (!ENA * SE). Where ENA or SE is held at 1, the
+condition holds, and OpenSTA disables the gate's arc without a condition,
+which carries the rising edge. A gate held open passes no rising edge, and
+the registers behind it are not timed. That is one gate tied open in the
+partition's functional mode (3 registers) and every gate in shift mode,
+where scan_en holds SE high (3,750 of the partition's 3,770 registers). The
+session therefore reads a copy of the kit's sequential Liberty without that
+condition, written to build/handoff/readback/liberty/, in which both edges
+pass every gate. A chip team that times these views in OpenSTA needs the
+same copy. The flow gets the same result by disconnecting those enables
+while it times.
 
 4.2 Checks
 ----------
@@ -131,43 +163,50 @@ Every view must be read without an error and without a warning that names
 its file, and every view of a session that ends with an error fails. The
 further checks are listed below.
 
-========================  =============================================================
-Item                      Passes when
-========================  =============================================================
-LEVEL.gds                 the one top cell is LEVEL, no cell is empty other than the
-                          SRAMs (the kit has no layout for them), and the top holds
-                          eight wta_port instances
-LEVEL.lef                 macro LEVEL has an outline, pins, and VDD and VSS
-LEVEL.lef:outline         the LEF outline equals the GDS outline to 1 nm
-wta_port.lef:band         the M6 obstruction covers the band, and no M6 pin of the
-                          LEF and no M6 shape of the GDS lies in it
-wta_top.lef:band          the M6 obstruction leaves the band open across the die, at
-                          the partitions' band as the GDS places them, and no M6
-                          pin of the LEF and no M6 shape of the GDS lies in it
-LEVEL_CORNER.lib          library LEVEL_CORNER holds cell LEVEL, its signal pins are
-                          the LEF's, its time unit is 1 ps, and its nominal voltage
-                          and temperature are those of the kit's cells at the corner
-``LEVEL_*.lib:corners``   the largest clock-to-output delay (rising clock, smallest
-                          load) falls from SS through TT to FF
-LEVEL.v                   module LEVEL links, every instance has a timing view, and
-                          the ports are the LEF's signal pins
-LEVEL_CORNER.spef         the SPEF names design LEVEL, and report_parasitic_annotation
-                          finds no unannotated or partially annotated driver
-LEVEL_MODE.sdc            at least one clock is defined, and setup and hold paths
-                          are timed at every corner
-========================  =============================================================
+============================  ===========================================================
+Item                          Passes when
+============================  ===========================================================
+LEVEL.gds                     the one top cell is LEVEL, no cell is empty other than the
+                              SRAMs (the kit has no layout for them), and the top holds
+                              eight wta_port instances
+LEVEL.lef                     macro LEVEL has an outline, pins, and VDD and VSS
+LEVEL.lef:outline             the LEF outline equals the GDS outline to 1 nm
+wta_port.lef:band             the M6 obstruction covers the band, and no M6 pin of the
+                              LEF and no M6 shape of the GDS lies in it
+wta_top.lef:band              the M6 obstruction leaves the band open across the die, at
+                              the partitions' band as the GDS places them, and no M6
+                              pin of the LEF and no M6 shape of the GDS lies in it
+LEVEL_CORNER.lib              library LEVEL_CORNER holds cell LEVEL, its signal pins are
+                              the LEF's, its time unit is 1 ps, and its nominal voltage
+                              and temperature are those of the kit's cells at the corner
+``LEVEL_*.lib:corners``       the largest clock-to-output delay (rising clock, smallest
+                              load) falls from SS through TT to FF
+LEVEL.v                       module LEVEL links, every instance has a timing view, and
+                              the ports are the LEF's signal pins
+LEVEL_CORNER.spef             the SPEF names design LEVEL, and report_parasitic_annotation
+                              finds no unannotated or partially annotated driver
+LEVEL_MODE.sdc:CORNER         at least one clock is defined, and setup and hold paths
+                              are timed
+LEVEL_MODE_CORNER:slack       the worst setup and the worst hold slack of the session
+                              each lie within 5 ps of sign-off's figure for the mode and
+                              corner
+============================  ===========================================================
 
 The physical-only tap and filler cells have no Liberty, so the timing
-session declares them as empty modules. The flow extracts the layout with
-the enables of tied-high clock gates taken off their tie nets, because
-OpenSTA passes no clock edge through such a gate, and the timing session
-does the same before it reads the SPEF. An input that nothing reads has no
+session declares them as empty modules. An input that nothing reads has no
 wire to extract, so a driver with no load is counted apart and does not
 fail the SPEF.
 
-The read-back judges whether a view can be read and agrees with the others.
-It does not judge slack, which is the sign-off command's. The slacks that
-it prints are its own, on the hand-off views, and are not sign-off figures.
+The slack item reads sign-off's figures setup_slack_MODE_CORNER_ns and
+hold_slack_MODE_CORNER_ns from the report.json of the level's sign-off run,
+by default build/signoff/LEVEL/, where make signoff leaves it. Each figure
+is the worst slack of its kind over every check of the mode and corner,
+output ports, removal and clock gating included, as is the session's. The
+item fails where the report is missing or holds no such figure, where the
+run read another 6_final.odb than the one the manifest names for LEVEL.v,
+and where a file that a view was copied from (the SDC, and at the top the
+partition's Liberty) was read with other content than the view's. The
+read-back therefore follows make signoff on the same build.
 
 5 Make targets
 ==============
@@ -192,7 +231,9 @@ written, every view is copied again, and the manifest marks the stages "as
 built". The handoff target also depends on the level targets, so with that
 variable it is run as ``make -o wta_port -o wta_top handoff
 HANDOFF_FROM_BUILT=1``. HANDOFF_THREADS (2 by default) sets the OpenSTA
-threads of the read-back.
+threads of the read-back, and HANDOFF_SIGNOFF (build/signoff by default)
+the folder of the sign-off reports. Each session can also be run alone, as
+in ``tclsh scripts/handoff/readback.tcl build/handoff timing:wta_port:shift:ff``.
 
 6 Test
 ======
@@ -201,7 +242,8 @@ test-handoff (scripts/handoff/readback_test.tcl) runs the read-back on
 copies of build/handoff/ in build/handoff_test/, in each of which one view
 is broken. The good case must pass. Each other case must fail on its view
 with the expected message, and no other view may fail apart from the checks
-against the broken one. The cases are listed below.
+against the broken one. The cases are listed below. Named cases alone run
+with ``tclsh scripts/handoff/readback_test.tcl build/handoff CASE ...``.
 
 =======  ==================  ==========================================  ==============================
 Case     View                Change                                      Expected failure
@@ -223,19 +265,29 @@ sdc      wta_port_shift.sdc  an input delay on a port that the design    the war
                              lacks                                       not found
 corners  wta_port_ff.lib     the SS view under the FF view's name and    clock-to-output does not fall
                              operating point                             from SS to FF
+slack    wta_port_ff.spef    every capacitance doubled (C_UNIT 2 PF)     FF slack more than 5 ps from
+                                                                         sign-off's
+stale    report.json         the partition's sign-off report with        not compared, the report is
+                             another checksum for its database           of another database
 =======  ==================  ==========================================  ==============================
+
+The good case times the partition in both modes at all three corners and
+compares each session with sign-off. The top is read back in its layout
+session only, and its timing sessions are left to make handoff.
 
 7 Results
 =========
+
+7.1 Release run
+---------------
 
 The views were written from the final databases of the release run, runs
 port_release and top_release of commit 7347e9c, by make handoff in the same
 checkout and build folder once its make signoff had ended. The manifest
 lists 22 files at commit 7347e9c with every stage current. It calls the
 tree dirty, since the run's --record had rewritten the run table of
-figures. The partition's final ECO round ran again before the views (43 s),
-because its copied database kept an older date (section 8). The times of
-each part are listed below, with OpenROAD on 6 threads for the top's views.
+figures. The times of each part are listed below, with OpenROAD on 6
+threads for the top's views.
 
 ==============================  ==========  ===========
 Part                            Time        Memory
@@ -247,8 +299,12 @@ wta_top LEF with the band open  8 s         1.7 GB
 whole make handoff              590 s
 ==============================  ==========  ===========
 
-Every one of the 28 items of the read-back passed. The worst slacks that
-its sessions read are listed below, in ps.
+Every one of the 28 items of the read-back of that time passed, and
+test-handoff passed its 9 cases. Its timing sessions read each SPEF with
+a name and all three corners at once, so their slacks were those of a
+layout without wires (section 7.2), and they differed from sign-off's on
+the same databases by up to 116 ps. Those figures are listed below, in ps,
+for the record only.
 
 ===================  ===================  ===================  ===================
 Constraints          SS setup / hold      TT setup / hold      FF setup / hold
@@ -259,9 +315,48 @@ wta_top_func.sdc     59.1 / -92.5         180.5 / -75.2        246.4 / -63.4
 wta_top_shift.sdc    4,479.8 / 29.0       4,529.7 / 14.0       4,560.8 / 7.8
 ===================  ===================  ===================  ===================
 
-test-handoff ran next on the same views (261 s, the partition's ECO round
-again included). The good case passed its 17 items, and each of the eight
-broken views failed as section 6 expects: test-handoff 9 passed, 0 failed.
+7.2 Run port_views
+------------------
+
+Run port_views is the partition of a build of commit 354c529 (the release
+flow with the ECO stage's date fix), with its views written again by the
+view script of commit 2a39b9b and its own sign-off run (SIGNOFF PASS, 27
+checks), whose figures equal run port_release's. The read-back
+of that time, run on these views, read the figures of section 7.1 to the
+tenth of a picosecond. The sessions of section 4.1 read the slacks listed
+below, in ps, each equal to sign-off's to 0.1 ps.
+
+===================  ===================  ===================  ===================
+Constraints          SS setup / hold      TT setup / hold      FF setup / hold
+===================  ===================  ===================  ===================
+wta_port_func.sdc    112.3 / 47.2         221.6 / 29.3         261.9 / 16.1
+wta_port_shift.sdc   4,466.4 / 47.2       4,537.9 / 29.3       4,575.8 / 16.1
+===================  ===================  ===================  ===================
+
+The settings were traced one at a time on the FF sessions of run
+port_views, with the results listed below.
+
+==================================================  ==================  ==================
+Session                                             func setup / hold   shift setup / hold
+==================================================  ==================  ==================
+three corners, SPEF read with -name (release)       278.1 / -8.9        4,600.8 / 12.8
+three corners, SPEF read without a name             261.9 / 16.1        4,575.8 / 20.5
+one corner, kit Liberty as shipped                  261.9 / 16.1        4,575.8 / 20.5
+one corner, clock gates mended (section 4.1)        261.9 / 16.1        4,575.8 / 16.1
+sign-off                                            261.9 / 16.1        4,575.8 / 16.1
+==================================================  ==================  ==================
+
+The name on the SPEF accounts for the whole functional difference. In the
+shift sessions with the kit's Liberty as shipped, 20 of the 3,770 register
+clock pins had an arrival, and the worst hold came from those ungated
+registers alone, 4.4 ps above sign-off's at FF and 4.8 ps at SS. Leaving out the second read of the SPEF or the settings of
+on-chip variation and of the recovery and gating checks changed no figure
+of the partition.
+
+Each partition session took 19 to 27 s on 4 threads. test-handoff's cases
+gds, liberty, band, netlist, sdc, corners, slack and stale passed on these
+views. The top's final database was not yet built, so the good, spef and
+topband cases and the top's timing sessions were not run (section 8).
 
 8 Limits
 ========
@@ -270,20 +365,22 @@ The points below are known and not mended.
 
 - The partition's Liberty lists VDD and VSS as ordinary inputs, while the
   top's lists no supply pin. The read-back compares signal pins alone.
-- In shift mode the constraints hold scan_en high, which holds every clock
-  gate's SE high, so OpenSTA passes no clock edge through the gates and the
-  shift sessions time only the registers without a gate.
-- The read-back's sessions read the views with their own settings, not
-  sign-off's: the worst functional hold at the top is -92.5 ps at SS in the
-  read-back of the release run, against sign-off's +23.4 ps at SS on the
-  same databases (-89.2 ps against -11.0 ps in run top_rebuilt), and the
-  partition's hold reads -8.9 ps at FF against sign-off's +16.1 ps. The
-  read-back judges only whether each view reads; the differences have not
-  been traced.
-- In the release run's build the partition's final ECO round, whose output
-  is a copy of the routed database, kept that database's date, so make ran
-  the round again at every call. A commit after the release sets the
-  copy's date.
+- The partition's Liberty view is an abstract of its boundary. It carries
+  setup and hold at its pins, clock-to-output and the pins' clock insertion
+  at each corner, written in the functional mode with scan_en free, and no
+  path inside the partition, which the partition's own sign-off judges. The
+  top's sign-off and the read-back time the partitions through this view
+  alike, so they agree. Flat timing of both netlists (the project's
+  flat_timing script) reads the top further from its targets than the views
+  do: in the release run, setup at SS -47.6 ps flat against -32.9 ps at the
+  top's sign-off, and hold at FF -26.2 ps flat against -19.8 ps.
+- The top's own Liberty view carries its ports alone. The read-back times
+  the top from its netlist and SPEF, not from that view.
+- The top's timing sessions have not been run with the settings of section
+  4.1. The release read-back's top figures (section 7.1) have the same
+  cause as the partition's, timing without wires, which has not been
+  confirmed on a top database. The top's slack items are judged by the next
+  make handoff after a make signoff of the top.
 - The commit in the manifest is the checkout's when the folder was written.
   With HANDOFF_FROM_BUILT=1 the views may come from an older build, and the
   stages column says so.

@@ -569,5 +569,7 @@ run and missed, were run only in part, or were not run.
   typical-only views (section 10).
 - The views of section 2 come from make handoff, run after make signoff in
   the same checkout. Its read-back judges whether each view can be read and
-  agrees with the others, and not its slack (Ektara-WTA Hand-off Views,
-  section 4).
+  agrees with the others, and whether a timing session on the views reads
+  each mode and corner's worst setup and hold within 5 ps of sign-off's
+  (Ektara-WTA Hand-off Views, section 4). The release run's read-back
+  predates that comparison, and its slacks were taken without wires.

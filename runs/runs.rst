@@ -31,6 +31,7 @@ top_candidate               ebecea9  wta_top   sign-off FAIL   -32.9       -84.6
 port_fixed                  95bfc26  wta_port  sign-off PASS   +115.0      0            +15.9   0         0      53.082 x 106.380
 port_release                7347e9c  wta_port  sign-off PASS   +112.3      0            +16.1   0         0      53.082 x 106.380
 top_release                 7347e9c  wta_top   sign-off OPEN   -32.9       -84.6        -19.8   0         0      610.254 x 298.890
+port_views                  354c529  wta_port  sign-off PASS   +112.3      0            +16.1   0         0      53.082 x 106.380
 ==========================  =======  ========  ==============  ==========  ===========  ======  ========  =====  =================
 
 The DRC figure of run port_candidate is its sign-off routing check's
@@ -63,7 +64,8 @@ every stage once the stitch stage no longer orders by address), the two studies 
 top_clock_study.rst (where the core tree's latency goes) and
 top_hold_classes.rst (its hold buffers by path class), and
 top_clock_rebalance.rst (a re-balance of run top_closure's tree on
-extracted parasitics, projected).
+extracted parasitics, projected), and port_views.rst (the hand-off
+read-back's timing traced to sign-off's on the partition).
 
 The pictures wta_port_place.png and wta_top_place.png are the placed layouts
 of run placed_f8f7d06, wta_port_final.png the routed partition of run

@@ -71,7 +71,9 @@ a typical view, are estimates.
   other checks pass; only slack and electrical are open. Hold buffers take
   8.00% of the top's cell area and 7.46% of the partition's.
 - `make handoff` writes and reads back the views of both levels, the top's
-  LEF with the reserved M6 band open for the chip's capture buses.
+  LEF with the reserved M6 band open for the chip's capture buses. Its
+  timing sessions on the partition's views read sign-off's setup and hold
+  in both modes at SS, TT and FF to 0.1 ps (run port_views).
 - Size: both levels lie within the locked ceilings.
 
 ## Open
@@ -115,7 +117,9 @@ is not signed off.
 The commits after 7347e9c add the release run's records and docs, the
 offset table's routed columns (which no stage reads) and a date fix for the
 ECO stage's copied database (commit 16e326e); the figures above come from
-7347e9c and no run has been made since.
+7347e9c. Later commits make the hand-off read-back time each corner in a
+session of its own with the SPEF applied, and compare it with sign-off's
+slack, which the release run's read-back did not (run port_views).
 
 ## Use
 
