@@ -353,6 +353,21 @@ registers alone, 4.4 ps above sign-off's at FF and 4.8 ps at SS. Leaving out the
 on-chip variation and of the recovery and gating checks changed no figure
 of the partition.
 
+The top of the same build was timed by the sessions of section 4.1 on its
+clock-tree database (6_1_cts.odb), whose netlist has no routing and so no
+SPEF. Without wires they read the release read-back's top figures, listed
+below in ps, which confirms the cause at the top too. The kit's Liberty as
+shipped gave 8,467 of the top's 8,629 register clock pins an arrival in the
+functional mode and 38 in shift mode, and the mended copy all 8,629 in
+both.
+
+==========================  ===================  ===================
+Session                     SS setup / hold      FF setup / hold
+==========================  ===================  ===================
+release read-back, func     59.1 / -92.5         246.4 / -63.4
+clock-tree database, func   60.0 / -92.5         246.4 / -63.4
+==========================  ===================  ===================
+
 Each partition session took 19 to 27 s on 4 threads. test-handoff's cases
 gds, liberty, band, netlist, sdc, corners, slack and stale passed on these
 views. The top's final database was not yet built, so the good, spef and
@@ -376,11 +391,10 @@ The points below are known and not mended.
   top's sign-off, and hold at FF -26.2 ps flat against -19.8 ps.
 - The top's own Liberty view carries its ports alone. The read-back times
   the top from its netlist and SPEF, not from that view.
-- The top's timing sessions have not been run with the settings of section
-  4.1. The release read-back's top figures (section 7.1) have the same
-  cause as the partition's, timing without wires, which has not been
-  confirmed on a top database. The top's slack items are judged by the next
-  make handoff after a make signoff of the top.
+- The top's timing sessions have not been run on a final top database with
+  the settings of section 4.1, nor compared with a sign-off run of the top.
+  The top's slack items are judged by the next make handoff after a make
+  signoff of the top.
 - The commit in the manifest is the checkout's when the folder was written.
   With HANDOFF_FROM_BUILT=1 the views may come from an older build, and the
   stages column says so.

@@ -58,8 +58,18 @@ the FF Liberty changed in its bytes, with the arcs of scan_en in another
 order. The old view script, run on 2 threads, wrote the same bytes as the
 new one, and the build's views had run on 6.
 
+The top of the same build had reached its clock tree (6_1_cts.odb). Its
+netlist, timed by the new sessions without a SPEF, reads func SS setup
+60.0 ps and hold -92.5 ps and func FF 246.4 ps and -63.4 ps, against the
+release read-back's 59.1 / -92.5 and 246.4 / -63.4 ps, so the top's
+read-back differed from sign-off for the same reason. With the kit's
+Liberty as shipped, 8,467 of the top's 8,629 register clock pins had an
+arrival in the functional mode and 38 in shift mode; with the mended copy,
+all 8,629.
+
 Not checked
 -----------
 
 The top's final database of this build was not ready, so the top's timing
-sessions, and test-handoff's good, spef and topband cases, were not run.
+sessions on its views, their comparison with a sign-off run of the top, and
+test-handoff's good, spef and topband cases were not run.
