@@ -167,7 +167,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Cells that the repair left as they were stay where they are, so that
+# legalization moves only new and resized cells and no unchanged net loses
+# a pin position
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 connect_supplies $block
 
@@ -187,10 +202,12 @@ restore_tied_gates $released
 # Only changed nets lose their wires, and the router draws them again
 # while every other net keeps its wires.
 set changed [dict create]
+set placed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne $now} {
+    lappend placed $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -208,6 +225,70 @@ foreach net [$block getNets] {
     dict set changed $name 1
   }
 }
+
+# A cell that the round placed or moved can sit under wires of other
+# nets on M1 and M2, which its pins and their access then short or crowd.
+# Those nets are changed too, so that the router's first passes draw them
+# again rather than its later passes ripping up wires near the markers.
+set tile [dbu 2.0]
+set halo [dbu 0.1]
+set low_layers {M1 M2}
+set layers_of [dict create]
+set tiles [dict create]
+dict for {name shapes} $before_shapes {
+  foreach shape $shapes {
+    lassign $shape layer x0 y0 x1 y1
+    if {![dict exists $layers_of $layer]} {
+      set via [[$block getTech] findVia $layer]
+      if {$via eq "NULL"} {
+        set via [$block findVia $layer]
+      }
+      if {$via eq "NULL"} {
+        dict set layers_of $layer [list $layer]
+      } else {
+        dict set layers_of $layer [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      }
+    }
+    set low 0
+    foreach layer_name [dict get $layers_of $layer] {
+      if {$layer_name in $low_layers} {
+        set low 1
+      }
+    }
+    if {!$low} {
+      continue
+    }
+    for {set ix [expr {$x0 / $tile}]} {$ix <= $x1 / $tile} {incr ix} {
+      for {set iy [expr {$y0 / $tile}]} {$iy <= $y1 / $tile} {incr iy} {
+        dict lappend tiles $ix,$iy [list $name $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+}
+set crossed 0
+foreach inst $placed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  for {set ix [expr {$x0 / $tile}]} {$ix <= $x1 / $tile} {incr ix} {
+    for {set iy [expr {$y0 / $tile}]} {$iy <= $y1 / $tile} {incr iy} {
+      if {![dict exists $tiles $ix,$iy]} {
+        continue
+      }
+      foreach entry [dict get $tiles $ix,$iy] {
+        lassign $entry name sx0 sy0 sx1 sy1
+        if {$sx0 <= $x1 && $sx1 >= $x0 && $sy0 <= $y1 && $sy1 >= $y0 && ![dict exists $changed $name]} {
+          dict set changed $name 1
+          incr crossed
+        }
+      }
+    }
+  }
+}
+unset tiles
+
 set unrouted 0
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
@@ -236,7 +317,7 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "eco $mode round $round: [dict size $changed] changed nets ($blocked for pin access), $unrouted unrouted, $added new cells"
+puts "eco $mode round $round: [dict size $changed] changed nets ($crossed under placed cells, $blocked for pin access), $unrouted unrouted, [llength $placed] cells placed or moved, $added new"
 
 # ----------------------------------------------------------------------------
 # Detailed route of the changed nets
@@ -244,10 +325,47 @@ puts "eco $mode round $round: [dict size $changed] changed nets ($blocked for pi
 
 # Nets that keep their wires are read by the router as routed, and its
 # first passes route only the nets without wires
-detailed_route \
-  -droute_end_iter $route_end_iteration($level) \
-  -output_drc      $report_dir/${tag}_drc.rpt \
-  -verbose 1
+#
+# The router can stop with DRT-1231 on a pin whose access points lie
+# outside the part of the die that one of its later passes works on, on a
+# net that kept its wires. That net is routed again as well and the route
+# is repeated, at most twice. A changed net that stops it ends the stage.
+set changed_file [open $report_dir/${tag}_changed_nets.txt w]
+puts $changed_file [join [lsort [dict keys $changed]] \n]
+close $changed_file
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $report_dir/${tag}_route_$attempt.log
+  utl::teeFileBegin $route_log
+  set failed [catch {
+    detailed_route \
+      -droute_end_iter $route_end_iteration($level) \
+      -output_drc      $report_dir/${tag}_drc.rpt \
+      -verbose 1
+  } message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
+  set channel [open $route_log r]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  set retried 0
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    puts "eco $mode round $round: [$net getName] routed again for pin $pin"
+    dict set changed [$net getName] 1
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+    incr retried
+  }
+  if {$retried == 0 || $attempt >= 3} {
+    error "detailed route failed: $message"
+  }
+}
 check_antennas -report_file $report_dir/${tag}_antenna.rpt
 
 set markers 0
@@ -288,6 +406,8 @@ lappend metrics \
   changed_nets   [dict size $changed] \
   unrouted_nets  $unrouted \
   new_cells      $added \
+  placed_cells   [llength $placed] \
+  crossed_nets   $crossed \
   access_nets    $blocked \
   router_markers $markers \
   kept_nets      $kept \

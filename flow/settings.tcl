@@ -272,7 +272,7 @@ set eco_cap_margin          10
 
 # Repair rounds of each mode, each followed by a new extraction. A round
 # whose extracted timing meets the margins ends the stage early.
-set eco_rounds              3
+set eco_rounds              2
 
 # ----------------------------------------------------------------------------
 # Floorplan check
