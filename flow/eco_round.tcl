@@ -300,7 +300,8 @@ foreach name [dict keys $changed] {
 
 # A cell placed beside a pin can leave it without an access point, and
 # the router stops (DRT-1231) when it reaches such a pin on a net that
-# kept its wires. Those nets are routed again as well.
+# kept its wires. Those nets are routed again as well. The pins of the
+# SRAMs and partitions have their access points from the router alone.
 pin_access
 set blocked 0
 foreach net [$block getNets] {
@@ -308,7 +309,13 @@ foreach net [$block getNets] {
     continue
   }
   foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
     if {[llength [$iterm getPrefAccessPoints]] == 0} {
+      if {$blocked < 5} {
+        puts "eco $mode round $round: no access point on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
       dict set changed [$net getName] 1
       odb::dbWire_destroy [$net getWire]
       incr unrouted
