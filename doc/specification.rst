@@ -867,17 +867,51 @@ partition's own insertion delay at that corner, as given by the partition's
 Liberty view, and flat timing sees one balanced tree. The sign-off command
 counts one level's registers in its latency and skew figures, and the project's
 flat timing script therefore measures both targets across the hierarchy, in
-both modes at SS and FF. The partitions' pins set the top's tree target. They
-are reached no earlier than about 305 ps at SS, and 206 ps of each partition's
-own tree lie behind them, so the core tree is planned at 520 ps at SS and 280
-ps at FF in the offset table. The top's clock gates are balanced to the
-latest gate of their tree with chains of delay buffers at their clock inputs.
-A stage is counted at no less than 23 ps, the mean of a chain stage at SS in
-run top_rebuilt, and the stage count is rounded down, so that a gate ends
-below its target rather than above. In run top_rebuilt the first stage,
-measured alone at 8 ps, set too many stages, and the tree ended at 563.6 ps. The rx and tod trees have no insertion target. Their
-registers on port paths are held within the port-skew limit of the sign-off
-command.
+both modes at SS and FF. The core tree is planned at 520 ps at SS and 326 ps
+at FF in the offset table. The partition's own tree is 195.6 to 220.3 ps at SS
+and 115.3 to 135.7 ps at FF, and it is not changed by the top.
+
+The top's core tree is built from the following parts, in this order.
+
+- A planned trunk from the clock multiplexer: a root buffer and buffers at the
+  centres of recursive quarters of the trunk's sinks (the clock gates, the
+  core reset synchronizer and the lockup latch), down to six sinks a buffer.
+- A subtree behind each clock gate, built by the tree builder. A gate whose
+  flops span more than 80 um or that has more than 160 flops has its flops
+  split at the median of the longer side into location clusters of at most 96
+  flops within 60 um, each behind a cluster buffer with a subtree of its own.
+  One subtree over the engine's U gate (525 flops) spread its own flops over
+  71.1 ps at SS, wider than one delay stage can correct.
+- Two branches from the multiplexer, one to the eight partition pins and one to
+  the 24 SRAM clock pins. Each is a tree that halves its pins at the median and
+  puts a node buffer at the centre of each half, with a leaf buffer at each
+  partition pin or bank. No buffer in a branch drives more than 65 um of wire
+  (about 6 ps of wire delay on M5). The partitions and banks stand at one pitch,
+  so every pin of a branch has the same buffers and wire. The branch is mostly
+  cell delay and scales between the corners as the flop tree does.
+- Delay stages (BUFx12) at the input of each gate or cluster, at the root of the
+  flop tree and of each branch, and at each partition or SRAM pin.
+
+Every gate, cluster and trunk flop is a group. The groups are first balanced
+at SS on placement parasitics to the latest group, with a stage counted at no
+less than 23 ps and the count rounded down, so that a group ends below its
+target rather than above. The tree stage then routes the design globally and
+measures every group at SS and FF in one session: the earliest, centre and
+latest arrival of its flops, a partition's flops being its pin's arrival plus
+its own insertion at that corner. Each group is moved by whole stages (23.8 ps
+at SS, 14.3 ps at FF) to the centre that lies nearest both planned arrivals,
+the worse corner counted, and shared stages at a branch root are removed where
+every pin of the branch needs it. The stage repeats this once on the rerouted
+clock nets and reports every group at both corners.
+
+The skew is budgeted as follows. Group centres lie within half a stage of the
+plan (12 ps at SS, 7 ps at FF). A group spreads at most 35 ps of its own at SS
+and 25 ps at FF, and the partition's own tree 24.7 ps and 20.4 ps. The flops
+of both levels then lie within 2 x 12 + 35 = 59 ps at SS and 2 x 7 + 25 = 39
+ps at FF, and the latest flop at SS is at most 520 + 12 + 17.5 = 549.5 ps.
+
+The rx and tod trees have no insertion target. Their registers on port paths
+are held within the port-skew limit of the sign-off command.
 
 10.3 SRAM clock offsets
 -----------------------
@@ -891,9 +925,30 @@ and W pay for the offset, and they start from engine registers with most of a
 cycle to spare. The offsets cost hold on the short paths from an SRAM to a
 flop, and on scan paths near the banks, at FF.
 
-An offset built from buffer delay scales with it. 100 ps at SS is about 54 ps
-at FF (a BUFx12 takes 60.5 ps at SS and 32.6 ps at FF). The offset table
-therefore gives one planned arrival per corner. Its columns are listed below.
+The offset table gives one planned arrival per corner, derived from the tree
+as designed. Every path of the tree is cell stages and wire. The kit has one
+RC set, so wire delay W is the same at both corners, and cell delay at FF is r
+times that at SS. On the routed tree of run top_closure a chain stage takes
+23.8 ps at SS and 14.3 ps at FF, so r = 0.601. The routed flop mean of run
+top_release, 499.6 ps at SS and 313.7 ps at FF, gives the wire part::
+
+    W    = (313.7 - 0.601 x 499.6) / (1 - 0.601) = 33.6 ps
+    T_FF = r (T_SS - W) + W = 0.601 x (520 - 33.6) + 33.6 = 326 ps
+
+The branches and clusters of section 10.2 shorten wires and add none to the
+flop paths, so W stands. An SRAM pin is reached through the same multiplexer
+and differs from a flop's path by 100 ps of buffer stages at SS, which scale by
+r::
+
+    SRAM at FF = 326 - 0.601 x 100 = 266 ps, an offset of -60 ps
+
+The 24 SRAM pins of run top_release, at 410.9 to 441.2 ps at SS, lie within
+-13.6 and +17.0 ps of this line at FF. The scatter came from that run's
+branch, a chain with per-bank wire, which the branch tree and the trims at both
+corners remove. The earlier column, the SS figures scaled by one BUFx12 delay
+ratio (0.539), put the tree at 280 ps and the SRAM pins at 226 ps, and in run
+top_release the SRAM pins arrived up to 69.5 ps after it. The table's columns
+are listed below.
 
 ====================  ==============================================================
 Column                Content
