@@ -867,48 +867,56 @@ partition's own insertion delay at that corner, as given by the partition's
 Liberty view, and flat timing sees one balanced tree. The sign-off command
 counts one level's registers in its latency and skew figures, and the project's
 flat timing script therefore measures both targets across the hierarchy, in
-both modes at SS and FF. The core tree is planned at 520 ps at SS and 326 ps
-at FF in the offset table. The partition's own tree is 195.6 to 220.3 ps at SS
-and 115.3 to 135.7 ps at FF, and it is not changed by the top.
+both modes at SS and FF. The partitions' pins set the top's tree target. A
+branch tree with no buffer driving more than 125 um of wire reaches them no
+earlier than 335 ps at SS, and 194.3 to 220.9 ps of the partition's own tree
+(114.2 to 136.0 ps at FF, mean 205.7 and 121.9 ps) lie behind them, so the
+core tree is planned at 545 ps at SS and 341 ps at FF in the offset table. The
+partition's own tree is not changed by the top.
 
 The top's core tree is built from the following parts, in this order.
 
 - A planned trunk from the clock multiplexer: a root buffer and buffers at the
   centres of recursive quarters of the trunk's sinks (the clock gates, the
   core reset synchronizer and the lockup latch), down to six sinks a buffer.
-- A subtree behind each clock gate, built by the tree builder. A gate whose
-  flops span more than 80 um or that has more than 160 flops has its flops
-  split at the median of the longer side into location clusters of at most 96
-  flops within 60 um, each behind a cluster buffer with a subtree of its own.
-  One subtree over the engine's U gate (525 flops) spread its own flops over
-  71.1 ps at SS, wider than one delay stage can correct.
+- A subtree behind each clock gate, built by the tree builder, whose leaf
+  buffers each drive a sink cluster of at most 20 flops within 50 um. One
+  subtree over the engine's U gate (525 flops) spread its own flops over 71.1
+  ps at SS, wider than one delay stage at the gate can correct, so the sink
+  clusters of a gate are balanced at their leaf buffers.
 - Two branches from the multiplexer, one to the eight partition pins and one to
-  the 24 SRAM clock pins. Each is a tree that halves its pins at the median and
-  puts a node buffer at the centre of each half, with a leaf buffer at each
-  partition pin or bank. No buffer in a branch drives more than 65 um of wire
-  (about 6 ps of wire delay on M5). The partitions and banks stand at one pitch,
-  so every pin of a branch has the same buffers and wire. The branch is mostly
-  cell delay and scales between the corners as the flop tree does.
-- Delay stages (BUFx12) at the input of each gate or cluster, at the root of the
-  flop tree and of each branch, and at each partition or SRAM pin.
+  the 24 SRAM clock pins. Each is a tree of BUFx16f that halves its pins at the
+  median and puts a node buffer at the centre of each half, with a leaf buffer
+  at each bank. No buffer in a branch drives more than 125 um of wire. The
+  partitions and banks stand at one pitch, so every pin of a branch has the
+  same buffers and wire, and the eight partition pins arrive within 2 ps of
+  each other.
+- Delay stages (BUFx12) at the input of each gate and sink cluster, at the root
+  of the flop tree and of each branch, and at each partition or SRAM pin, with
+  one fine stage (BUFx6f, 14.6 ps at SS and 8.0 ps at FF) where it brings a
+  group nearer its plan.
 
-Every gate, cluster and trunk flop is a group. The groups are first balanced
-at SS on placement parasitics to the latest group, with a stage counted at no
+Every gate and trunk flop is a group. The groups are first balanced at SS on
+placement parasitics to the latest group, with a stage counted at no
 less than 23 ps and the count rounded down, so that a group ends below its
 target rather than above. The tree stage then routes the design globally and
 measures every group at SS and FF in one session: the earliest, centre and
 latest arrival of its flops, a partition's flops being its pin's arrival plus
-its own insertion at that corner. Each group is moved by whole stages (23.8 ps
-at SS, 14.3 ps at FF) to the centre that lies nearest both planned arrivals,
-the worse corner counted, and shared stages at a branch root are removed where
-every pin of the branch needs it. The stage repeats this once on the rerouted
+its own insertion at that corner. A gate with more than one sink cluster is
+measured by cluster. Each group is moved by stages (23.8 ps at SS, 14.3 ps at
+FF, and the fine stage) to the centre that lies nearest both planned arrivals,
+the worse corner counted. Stages that every cluster of a gate or every pin of a
+branch wants added or removed are placed at the gate's input or the branch
+root. The stage repeats this once on the rerouted
 clock nets and reports every group at both corners.
 
-The skew is budgeted as follows. Group centres lie within half a stage of the
-plan (12 ps at SS, 7 ps at FF). A group spreads at most 35 ps of its own at SS
-and 25 ps at FF, and the partition's own tree 24.7 ps and 20.4 ps. The flops
-of both levels then lie within 2 x 12 + 35 = 59 ps at SS and 2 x 7 + 25 = 39
-ps at FF, and the latest flop at SS is at most 520 + 12 + 17.5 = 549.5 ps.
+The skew is budgeted as follows. With the fine stage the steps lie at most
+14.6 ps apart at SS and 8 ps at FF. A group whose FF share of wire differs from
+the stages' by m ends within (14.6 + 0.4 m) / 2 of its plan at the worse corner,
+11 ps at SS for m = 15 ps. A gate spreads at most 35 ps of its own at SS and 25
+ps at FF, and the partition's own tree 26.6 ps and 21.8 ps. The flops of both
+levels then lie within 2 x 11 + 35 = 57 ps at SS and 2 x 11 + 25 = 47 ps at FF,
+and the latest flop at SS is at most 545 + 11 + 17.5 = 573.5 ps.
 
 The rx and tod trees have no insertion target. Their registers on port paths
 are held within the port-skew limit of the sign-off command.
@@ -933,17 +941,18 @@ times that at SS. On the routed tree of run top_closure a chain stage takes
 top_release, 499.6 ps at SS and 313.7 ps at FF, gives the wire part::
 
     W    = (313.7 - 0.601 x 499.6) / (1 - 0.601) = 33.6 ps
-    T_FF = r (T_SS - W) + W = 0.601 x (520 - 33.6) + 33.6 = 326 ps
+    T_FF = r (T_SS - W) + W = 0.601 x (545 - 33.6) + 33.6 = 341 ps
 
-The branches and clusters of section 10.2 shorten wires and add none to the
-flop paths, so W stands. An SRAM pin is reached through the same multiplexer
+The branches of section 10.2 carry none of the flops and the sink clusters'
+stages are cells, so W stands. An SRAM pin is reached through the same multiplexer
 and differs from a flop's path by 100 ps of buffer stages at SS, which scale by
 r::
 
-    SRAM at FF = 326 - 0.601 x 100 = 266 ps, an offset of -60 ps
+    SRAM at FF = 341 - 0.601 x 100 = 281 ps, an offset of -60 ps
 
 The 24 SRAM pins of run top_release, at 410.9 to 441.2 ps at SS, lie within
--13.6 and +17.0 ps of this line at FF. The scatter came from that run's
+-13.6 and +17.0 ps of the line 266 + 0.601 (SS - 420) at FF, the same
+derivation at that run's plan of 520 ps. The scatter came from that run's
 branch, a chain with per-bank wire, which the branch tree and the trims at both
 corners remove. The earlier column, the SS figures scaled by one BUFx12 delay
 ratio (0.539), put the tree at 280 ps and the SRAM pins at 226 ps, and in run
