@@ -120,10 +120,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 if {[llength $offset_report] > 0} {
   set channel [open $report_dir/cts_offsets.txt w]
   puts $channel [format "Core tree target %.1f ps at SS, flop mean %.1f ps" $tree_target $tree_mean]
-  puts $channel [format "%-34s %7s %8s %8s %7s %6s  %s" Pin Offset Target Arrival Branch Trims "Path served"]
+  puts $channel [format "%-34s %7s %8s %8s %8s %8s %7s %6s  %s" Pin Offset "SS plan" "SS" "FF plan" "FF" \
+    Branch Trims "Path served"]
   foreach entry $offset_report {
-    lassign $entry name offset target value stages trims path
-    puts $channel [format "%-34s %7.1f %8.1f %8.1f %7d %6d  %s" $name $offset $target $value $stages $trims $path]
+    lassign $entry name offset target value target_ff value_ff stages trims path
+    puts $channel [format "%-34s %7.1f %8.1f %8.1f %8.1f %8.1f %7d %6d  %s" $name $offset $target $value \
+      $target_ff $value_ff $stages $trims $path]
   }
   close $channel
 }
@@ -148,11 +150,43 @@ foreach inst [$block getInsts] {
     incr tree_cells
   }
 }
+# Buffers of the core clock network, from its port through buffers, the
+# clock multiplexer and the gates
+set core_buffers 0
+set core_buffer_area 0.0
+set visited [dict create]
+set pending [list [[$block findBTerm $scan_main_clock] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || [dict exists $visited [$inst getName]]} {
+      continue
+    }
+    if {[string match BUF* $master]} {
+      dict set visited [$inst getName] 1
+      incr core_buffers
+      set core_buffer_area [expr {$core_buffer_area + [master_area [$inst getMaster]]}]
+      lappend pending [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      dict set visited [$inst getName] 1
+      lappend pending [[$inst findITerm GCLK] getNet]
+    } elseif {[string match $clock_mux_cell $master]} {
+      dict set visited [$inst getName] 1
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+
 write_metrics $report_dir/cts.metrics [list \
-  cell_area_um2   [format %.1f $cell_area] \
-  tree_buffers    $tree_cells \
-  hold_buffers    $hold_cells \
-  hold_area_um2   [format %.2f $hold_area] \
-  hold_area_pct   [format %.2f [expr {100.0 * $hold_area / $cell_area}]] \
-  cells           [llength [$block getInsts]] \
+  cell_area_um2          [format %.1f $cell_area] \
+  tree_buffers           $tree_cells \
+  core_clock_buffers     $core_buffers \
+  core_clock_buffer_um2  [format %.2f $core_buffer_area] \
+  hold_buffers           $hold_cells \
+  hold_area_um2          [format %.2f $hold_area] \
+  hold_area_pct          [format %.2f [expr {100.0 * $hold_area / $cell_area}]] \
+  cells                  [llength [$block getInsts]] \
   {*}[vt_mix $block]]

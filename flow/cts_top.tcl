@@ -135,10 +135,11 @@ proc mean_flop_arrival {} {
 
 # One more delay buffer in front of the given input pins, next to the
 # first. Returns the new buffer's input.
-proc delay_stage {iterms name {estimate 1}} {
+proc delay_stage {iterms name {estimate 1} {master ""}} {
   lassign [iterm_location [lindex $iterms 0]] x y
   set pins [lmap iterm $iterms {get_pins [pin_name $iterm]}]
-  insert_buffer -buffer_cell $::offset_buffer -load_pins $pins -location [list $x $y] \
+  set cell [expr {$master eq "" ? $::offset_buffer : $master}]
+  insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
     -buffer_name $name -net_name $name
   if {$estimate} {
     estimate_parasitics -placement
@@ -356,8 +357,7 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Each gate is delayed at its clock input until the mean arrival at its
-# flops meets the latest gate's of the same tree
+# Clock pins below a net, through buffers
 proc gate_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -373,9 +373,9 @@ proc gate_sinks {net} {
   return $sinks
 }
 
-proc gate_mean {inst} {
+proc sinks_mean {net} {
   set arrivals {}
-  foreach iterm [gate_sinks [[$inst findITerm GCLK] getNet]] {
+  foreach iterm [gate_sinks $net] {
     set value [arrival [get_pins [pin_name $iterm]]]
     if {$value ne ""} {
       lappend arrivals $value
@@ -405,13 +405,35 @@ proc gate_root {inst} {
   return ""
 }
 
-# Each gate, and each flop on the trunk itself (the reset synchronizer),
-# is delayed at its clock input until the mean arrival at its flops meets
-# the latest gate's of the same tree. A timing update after every stage
-# took minutes at this size. Every sink short of the target therefore
-# gets one stage first, which measures the stage delay there, and then in
-# each pass the stages that its remaining shortfall needs at that delay.
-# The first stage also takes the gate's load off the trunk's wire and can
+# Leaf buffers below a gate's output, each driving register clock pins
+proc leaf_buffers {net} {
+  set leaves {}
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      set below [leaf_buffers [[$inst findITerm Y] getNet]]
+      if {[lindex $below 1] > 0} {
+        lappend leaves $inst
+      }
+      lappend leaves {*}[lindex $below 0]
+    } else {
+      incr direct
+    }
+  }
+  return [list $leaves $direct]
+}
+
+# Each gate and each flop on the trunk itself (the reset synchronizer) is
+# delayed at its clock input until the mean arrival at its flops meets the
+# latest gate's of the same tree. A timing update after every stage took
+# minutes at this size. Every sink short of the target therefore gets one
+# stage first, which measures the stage delay there, and then in each
+# pass the stages that its remaining shortfall needs at that delay. The
+# first stage also takes the gate's load off the trunk's wire and can
 # measure as little as 8 ps. With that step, run top_rebuilt put up to 40
 # ps too many stages on a gate and lifted the tree 47 ps over its plan, so
 # the step is never taken below one chain stage, the count is rounded
@@ -421,12 +443,83 @@ foreach iterm [$core_root getITerms] {
     set core_mux [[$iterm getInst] getName]
   }
 }
+
+proc entry_mean {inst entry} {
+  if {[dict exists $entry sink]} {
+    return [arrival [get_pins [pin_name [dict get $entry sink]]]]
+  }
+  return [sinks_mean [dict get $entry net]]
+}
+
+proc stage_prefix {kind inst} {
+  return clock_${kind}_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]
+}
+
+proc balance_targets {entries} {
+  set targets [dict create]
+  dict for {inst entry} $entries {
+    set root [dict get $entry root]
+    if {![dict exists $targets $root] || [dict get $targets $root] < [dict get $entry mean]} {
+      dict set targets $root [dict get $entry mean]
+    }
+  }
+  return [list $targets]
+}
+
+proc balance_entries {entries} {
+  global gate_stage_ps offset_tolerance_ps
+  set targets [lindex [balance_targets $entries] 0]
+  set delays 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set added 0
+    dict for {inst entry} $entries {
+      set shortfall [expr {[dict get $targets [dict get $entry root]] - [dict get $entry mean]}]
+      if {$shortfall < $offset_tolerance_ps} {
+        continue
+      }
+      set step [expr {max($gate_stage_ps, [dict get $entry step])}]
+      set count [expr {$pass == 0 ? 1 : int($shortfall / $step + 0.25)}]
+      if {$count == 0} {
+        continue
+      }
+      set name [stage_prefix delay $inst]
+      for {set stage 0} {$stage < $count} {incr stage} {
+        set index [dict get $entry stages]
+        dict set entry input [delay_stage [list [dict get $entry input]] ${name}_$index 0]
+        dict set entry stages [incr index]
+      }
+      dict set entry added $count
+      dict set entries $inst $entry
+      incr added $count
+    }
+    incr delays $added
+    if {$added == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    dict for {inst entry} $entries {
+      set mean [entry_mean $inst $entry]
+      if {[dict get $entry added] > 0 && $mean > [dict get $entry mean]} {
+        dict set entry step [expr {($mean - [dict get $entry mean]) / [dict get $entry added]}]
+      }
+      dict set entry mean $mean
+      dict set entry added 0
+      dict set entries $inst $entry
+    }
+    set means [lmap {inst entry} $entries {dict get $entry mean}]
+    puts [format "  pass %d: %d stages, mean flop arrivals %.1f to %.1f ps" $pass $added \
+      [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+  }
+  return [list $entries $delays]
+}
+
 set entries [dict create]
 foreach inst $gates {
-  set mean [gate_mean $inst]
+  set net [[$inst findITerm GCLK] getNet]
+  set mean [sinks_mean $net]
   if {$mean ne ""} {
     dict set entries $inst [dict create root [gate_root $inst] input [$inst findITerm CLK] \
-      first $mean mean $mean stages 0 step $gate_stage_ps added 0]
+      base [$inst findITerm CLK] net $net first $mean mean $mean stages 0 step $gate_stage_ps added 0]
   }
 }
 foreach sink $trunk_sinks {
@@ -434,69 +527,14 @@ foreach sink $trunk_sinks {
   set inst [$iterm getInst]
   if {![string match ICG* [[$inst getMaster] getName]]} {
     set mean [arrival [get_pins [pin_name $iterm]]]
-    dict set entries $inst [dict create root $core_mux input $iterm sink $iterm \
+    dict set entries $inst [dict create root $core_mux input $iterm base $iterm sink $iterm \
       first $mean mean $mean stages 0 step $gate_stage_ps added 0]
   }
 }
-
-proc entry_mean {inst entry} {
-  if {[dict exists $entry sink]} {
-    return [arrival [get_pins [pin_name [dict get $entry sink]]]]
-  }
-  return [gate_mean $inst]
-}
-
-set targets [dict create]
-dict for {inst entry} $entries {
-  set root [dict get $entry root]
-  if {![dict exists $targets $root] || [dict get $targets $root] < [dict get $entry mean]} {
-    dict set targets $root [dict get $entry mean]
-  }
-}
-dict for {root target} $targets {
+dict for {root target} [lindex [balance_targets $entries] 0] {
   puts [format "Gates of %s: latest mean flop arrival %.1f ps" $root $target]
 }
-set gate_delays 0
-for {set pass 0} {$pass < 4} {incr pass} {
-  set added 0
-  dict for {inst entry} $entries {
-    set shortfall [expr {[dict get $targets [dict get $entry root]] - [dict get $entry mean]}]
-    if {$shortfall < $offset_tolerance_ps} {
-      continue
-    }
-    set step [expr {max($gate_stage_ps, [dict get $entry step])}]
-    set count [expr {$pass == 0 ? 1 : int($shortfall / $step + 0.25)}]
-    if {$count == 0} {
-      continue
-    }
-    set name clock_delay_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]
-    for {set stage 0} {$stage < $count} {incr stage} {
-      set index [dict get $entry stages]
-      dict set entry input [delay_stage [list [dict get $entry input]] ${name}_$index 0]
-      dict set entry stages [incr index]
-    }
-    dict set entry added $count
-    dict set entries $inst $entry
-    incr added $count
-  }
-  incr gate_delays $added
-  if {$added == 0} {
-    break
-  }
-  estimate_parasitics -placement
-  dict for {inst entry} $entries {
-    set mean [entry_mean $inst $entry]
-    if {[dict get $entry added] > 0 && $mean > [dict get $entry mean]} {
-      dict set entry step [expr {($mean - [dict get $entry mean]) / [dict get $entry added]}]
-    }
-    dict set entry mean $mean
-    dict set entry added 0
-    dict set entries $inst $entry
-  }
-  set means [lmap {inst entry} $entries {dict get $entry mean}]
-  puts [format "Gate balancing, pass %d: %d stages, mean flop arrivals %.1f to %.1f ps" $pass $added \
-    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
-}
+lassign [balance_entries $entries] entries gate_delays
 puts "Gate balancing: $gate_delays delay buffers"
 
 set channel [open $report_dir/cts_gates.txt w]
@@ -514,6 +552,73 @@ estimate_parasitics -placement
 # Planned arrivals at the top
 # ----------------------------------------------------------------------------
 
+# A buffer at the far end of a wire, with repeaters spaced evenly along it
+# so that no buffer drives more than one segment. Returns the far buffer's
+# output net. The partition pins lie 419 um of wire from the multiplexer.
+# With 65 um segments of BUFx12f they took 9 stages and 370 ps at SS, and
+# with 100 um of BUFx16f and a leaf buffer at each pin 7 stages and 360
+# ps. Segments of 125 um, with the last node driving the two pins of its
+# pair itself, take 5 stages and 335 ps. A bank keeps its leaf buffer:
+# driven from the node, its three pins came 60 to 90 ps later.
+set branch_buffer      BUFx16f_ASAP7_75t_$primary_tag
+set branch_root_buffer BUFx16f_ASAP7_75t_$primary_tag
+set branch_segment_um  125.0
+
+proc clock_buffer {master name location input} {
+  lassign $location x y
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+proc clock_wire {input from to name} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set segments [expr {max(1, int(ceil($length / $::branch_segment_um - 0.05)))}]
+  set net $input
+  for {set index 1} {$index <= $segments} {incr index} {
+    set fraction [expr {double($index) / $segments}]
+    set location [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+    set suffix [expr {$index == $segments ? "" : "_repeater_$index"}]
+    set net [clock_buffer $::branch_buffer $name$suffix $location $net]
+  }
+  return $net
+}
+
+# Branch tree: a node buffer at the centre of its leaves, then the leaves
+# halved at the median of the longer side. Leaves at one pitch give every
+# leaf the same buffers and the same wire.
+proc branch_node {input from leaves name} {
+  set xs [lmap leaf $leaves {lindex $leaf 1}]
+  set ys [lmap leaf $leaves {lindex $leaf 2}]
+  set centre [list [expr {[tcl::mathop::+ 0.0 {*}$xs] / [llength $xs]}] \
+                   [expr {[tcl::mathop::+ 0.0 {*}$ys] / [llength $ys]}]]
+  if {[llength $leaves] == 1} {
+    lassign $from x y
+    set net $input
+    if {$::branch_leaf_buffers || abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y) > $::branch_segment_um} {
+      set net [clock_wire $input $from $centre $name]
+    }
+    foreach iterm [lindex $leaves 0 0] {
+      $iterm connect $net
+    }
+    return
+  }
+  set net [clock_wire $input $from $centre $name]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $leaves]
+  set middle [expr {[llength $sorted] / 2}]
+  branch_node $net $centre [lrange $sorted 0 [expr {$middle - 1}]] ${name}_0
+  branch_node $net $centre [lrange $sorted $middle end] ${name}_1
+}
+
 if {[dict size $groups] > 0} {
   set root $core_root
   set flop_tree_inputs {}
@@ -524,41 +629,36 @@ if {[dict size $groups] > 0} {
       set root_driver $iterm
     }
   }
-  lassign [iterm_location $root_driver] root_x root_y
+  set root_location [iterm_location $root_driver]
 
-  # A branch from the root for each group: a buffer at the root, and one
-  # leaf buffer for each partition or bank next to its pins. Repeaters go
-  # on the long wires between them.
+  # A branch from the root for each group: a root buffer at the
+  # multiplexer and a tree to one leaf buffer for each partition or bank.
+  # The partition branch was a chain of 132, 217 and 150 um wires on M4 and
+  # M5, whose wire delay (45 and 58 ps at FF on the last two) does not
+  # shrink at FF as cell delay does, so the partitions fell late at FF, and
+  # its 135 to 175 ps of slew at FF set the hold at their desc_ready pins.
+  # A partition's leaf lies just north of its pin, in the top's rows.
+  set leaf_rise_um 2.0
   dict for {group members} $groups {
-    set buffer [odb::dbInst_create $block [$db findMaster $cts_root_buffer] clock_branch_$group]
-    $buffer setLocation [dbu $root_x] [dbu $root_y]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $root
-    set branch [odb::dbNet_create $block ${scan_main_clock}_$group]
-    $branch setSigType CLOCK
-    [$buffer findITerm Y] connect $branch
-
-    set leaves [dict create]
+    set branch [clock_buffer $branch_root_buffer clock_branch_$group $root_location $root]
+    set owners [dict create]
     foreach member $members {
       set iterm [lindex $member 0]
-      dict lappend leaves [lindex [split [[$iterm getInst] getName] /] 0] $iterm
+      dict lappend owners [lindex [split [[$iterm getInst] getName] /] 0] $iterm
     }
-    dict for {owner iterms} $leaves {
+    set leaves {}
+    dict for {owner iterms} $owners {
       set xs [lmap iterm $iterms {lindex [iterm_location $iterm] 0}]
       set ys [lmap iterm $iterms {lindex [iterm_location $iterm] 1}]
-      set name [regsub -all {[^A-Za-z0-9]} $owner _]
-      set leaf [odb::dbInst_create $block [$db findMaster $offset_buffer] clock_leaf_$name]
-      $leaf setLocation [dbu [expr {[tcl::mathop::+ 0.0 {*}$xs] / [llength $xs]}]] \
-                        [dbu [expr {[tcl::mathop::+ 0.0 {*}$ys] / [llength $ys]}]]
-      $leaf setPlacementStatus PLACED
-      [$leaf findITerm A] connect $branch
-      set net [odb::dbNet_create $block ${scan_main_clock}_leaf_$name]
-      $net setSigType CLOCK
-      [$leaf findITerm Y] connect $net
-      foreach iterm $iterms {
-        $iterm connect $net
+      set x [expr {[tcl::mathop::+ 0.0 {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ 0.0 {*}$ys] / [llength $ys]}]
+      if {$group eq "partitions"} {
+        set y [expr {$y + $leaf_rise_um}]
       }
+      lappend leaves [list $iterms $x $y]
     }
+    set branch_leaf_buffers [expr {$group ne "partitions"}]
+    branch_node $branch $root_location $leaves clock_tree_$group
   }
   detailed_placement
   estimate_parasitics -placement
@@ -581,13 +681,13 @@ if {[dict size $groups] > 0} {
   puts [format "Core tree: flops %.1f ps, planned %.1f ps, target %.1f ps" $flop_mean $tree_plan $tree_target]
 
   # Flop tree delayed at its root
-  set stage 0
-  while {[mean_flop_arrival] < $tree_target - $offset_tolerance_ps && $stage < 12} {
-    set flop_tree_inputs [list [delay_stage $flop_tree_inputs clock_delay_flops_$stage]]
-    incr stage
+  set flop_root_stages 0
+  while {[mean_flop_arrival] < $tree_target - $offset_tolerance_ps && $flop_root_stages < 12} {
+    set flop_tree_inputs [list [delay_stage $flop_tree_inputs clock_delay_flops_$flop_root_stages]]
+    incr flop_root_stages
   }
   set tree_mean [mean_flop_arrival]
-  puts [format "Core tree: flops %.1f ps after %d delay stages" $tree_mean $stage]
+  puts [format "Core tree: flops %.1f ps after %d delay stages" $tree_mean $flop_root_stages]
 
   # Each branch delayed at its root until its earliest pin is due
   set branch_stages [dict create]
@@ -633,7 +733,7 @@ if {[dict size $groups] > 0} {
         continue
       }
       set count [expr {$pass == 0 ? 1 : max(1, int($shortfall / [dict get $entry step]))}]
-      set name clock_trim_[regsub -all {[^A-Za-z0-9]} [[$iterm getInst] getName] _]
+      set name [stage_prefix trim [$iterm getInst]]
       for {set stage 0} {$stage < $count} {incr stage} {
         set index [dict get $entry stages]
         dict set entry input [delay_stage [list [dict get $entry input]] ${name}_$index 0]
@@ -657,9 +757,500 @@ if {[dict size $groups] > 0} {
       dict set trims $iterm $entry
     }
   }
-  dict for {iterm entry} $trims {
-    lappend offset_report [list [pin_name $iterm] [dict get $entry offset] [dict get $entry target] \
-      [dict get $entry arrival] [dict get $branch_stages [dict get $entry group]] \
-      [dict get $entry stages] [dict get $entry path]]
+}
+
+# ----------------------------------------------------------------------------
+# Balance at both corners on global-route parasitics
+# ----------------------------------------------------------------------------
+
+# Balanced at SS on placement parasitics alone, routed gate means moved by
+# -56.7 to +8.9 ps and the far partition pin by +38.9 ps (run top_rebuilt),
+# and at FF the SRAM pins came 69.5 ps late against the offset table (run
+# top_release). Every group is therefore measured again at SS and FF with
+# the design globally routed, and moved by whole stages towards both
+# columns of the table: a gate, a cluster or a trunk flop by the centre of
+# its flops, a partition by its pin plus the centre of its own insertion at
+# that corner, an SRAM pin by its own arrival.
+foreach {layer adjustment} $route_adjustment($level) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# The balance needs the clock nets' routes, and the stage global route that
+# follows is the one judged for congestion
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/cts_congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+
+# Late rising arrival at a pin in one corner, in ps
+proc corner_arrival {pin scene} {
+  sta::redirect_string_begin
+  report_arrival -scene $scene [get_full_name $pin]
+  set text [sta::redirect_string_end]
+  if {[regexp "\\($::scan_main_clock \\^\\) r \[^:\]+:(\[-0-9.\]+)" $text -> value]} {
+    return $value
   }
+  return ""
+}
+
+# One BUFx12 chain stage, measured on the routed tree of run top_closure,
+# and a fine stage (BUFx6f driving a chain stage), measured in a session
+# on the partition's tree. The fine stage halves the step, so that a group
+# or pin ends within about 7 ps of its plan at SS rather than 12.
+set stage_step  [dict create SS 23.8 FF 14.3]
+set fine_buffer BUFx6f_ASAP7_75t_$primary_tag
+set fine_step   [dict create SS 14.6 FF 8.0]
+set corners {SS FF}
+
+# Where the flop groups could not be brought down to the plan at SS, the
+# tree target rose, and the FF target rises by the cell share of that rise
+set plan_row [lindex $offsets 0]
+set cell_ratio 0.601
+set plan [dict create SS $tree_target \
+  FF [expr {[dict get $plan_row arrival_ff_ps] + $cell_ratio * ($tree_target - [dict get $plan_row arrival_ss_ps])}]]
+# Above 561 ps at SS a partition's latest flop can pass the 600 ps limit:
+# its own insertion reaches 13.7 ps past its mean, a pin can end 18 ps
+# from its plan, and flat timing reads up to 7 ps more than the Liberty
+# view
+set target_ceiling 561.0
+if {$tree_target > [dict get $plan_row arrival_ss_ps] + $offset_tolerance_ps} {
+  puts [format "Core tree: target raised to %.1f ps at SS and %.1f ps at FF" [dict get $plan SS] [dict get $plan FF]]
+}
+if {$tree_target > $target_ceiling} {
+  puts [format "Warning: core tree target %.1f ps at SS is above %.1f ps" $tree_target $target_ceiling]
+}
+regsub {_ss\.metrics$} $::env(PARTITION_CLOCKS) _ff.metrics partition_clocks_ff
+set insertion [dict create]
+foreach corner $corners file [list $::env(PARTITION_CLOCKS) $partition_clocks_ff] {
+  set metrics [read_metrics $file]
+  if {[dict get $metrics corner] ne $corner} {
+    puts "Error: $file holds corner [dict get $metrics corner], not $corner"
+    exit 1
+  }
+  dict set insertion $corner [list [dict get $metrics ${scan_main_clock}_min_ps] \
+    [dict get $metrics ${scan_main_clock}_max_ps]]
+}
+
+# Groups: kind, pins measured, stage prefix, input without stages, and the
+# class whose shared stages move all its groups. A gate's subtree spreads
+# its own flops (the engine's U and E1 gates over 71 and 64 ps at SS in
+# run top_closure), more than a stage at the gate can correct, so each of
+# the tree builder's sink clusters, the flops of one leaf buffer, is a
+# group of its own, with the gate's stages as its class. A branch is the
+# class of its pins.
+proc flop_pins {pins} {
+  set flops {}
+  foreach iterm $pins {
+    if {![string match DLL* [[[$iterm getInst] getMaster] getName]]} {
+      lappend flops $iterm
+    }
+  }
+  return $flops
+}
+
+proc leaf_pins {leaf} {
+  set pins {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  return [flop_pins $pins]
+}
+
+set balance [dict create]
+set classes [dict create]
+dict for {inst entry} $entries {
+  if {[dict exists $entry sink]} {
+    set flops [flop_pins [list [dict get $entry sink]]]
+    set leaves {}
+  } else {
+    set flops [flop_pins [gate_sinks [dict get $entry net]]]
+    lassign [leaf_buffers [dict get $entry net]] leaves direct
+    if {$direct > 0} {
+      set leaves {}
+    }
+  }
+  if {[llength $flops] == 0} {
+    continue
+  }
+  if {[llength $leaves] < 2} {
+    dict set balance [$inst getName] [dict create kind flops pins $flops prefix [stage_prefix delay $inst] \
+      base [dict get $entry base] class "" target $plan]
+    continue
+  }
+  dict set classes [$inst getName] [dict create base [dict get $entry base] prefix [stage_prefix delay $inst]]
+  foreach leaf $leaves {
+    set pins [leaf_pins $leaf]
+    if {[llength $pins] > 0} {
+      dict set balance [$leaf getName] [dict create kind leaf pins $pins prefix [stage_prefix delay $leaf] \
+        base [$leaf findITerm A] class [$inst getName] target $plan]
+    }
+  }
+}
+dict for {iterm entry} $trims {
+  set group [dict get $entry group]
+  set target [dict create]
+  foreach corner $corners {
+    if {$group eq "partitions"} {
+      dict set target $corner [dict get $plan $corner]
+    } else {
+      set row [offset_row $offsets [pin_name $iterm]]
+      dict set target $corner [dict get $row arrival_[string tolower $corner]_ps]
+    }
+  }
+  dict set balance [pin_name $iterm] [dict create kind $group pins [list $iterm] \
+    prefix [stage_prefix trim [$iterm getInst]] base $iterm \
+    class $group target $target offset [dict get $entry offset] path [dict get $entry path]]
+}
+foreach group [dict keys $groups] {
+  dict set classes $group [dict create base [[$block findInst clock_branch_$group] findITerm A] \
+    prefix clock_delay_$group]
+}
+
+# The resizer makes each stage's name unique by a number, so a chain of
+# stages is found from the pin that it drives, innermost first
+proc stage_chain {base prefix} {
+  set chain {}
+  set iterm $base
+  while {1} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match ${prefix}_* [$driver getName]]} {
+      return $chain
+    }
+    lappend chain $driver
+    set iterm [$driver findITerm A]
+  }
+}
+
+proc fine_count {chain} {
+  set count 0
+  foreach inst $chain {
+    if {[[$inst getMaster] getName] eq $::fine_buffer} {
+      incr count
+    }
+  }
+  return $count
+}
+
+dict for {name group} $balance {
+  dict set balance $name stages [stage_chain [dict get $group base] [dict get $group prefix]]
+}
+dict for {class entry} $classes {
+  dict set classes $class stages [stage_chain [dict get $entry base] [dict get $entry prefix]]
+}
+
+# Earliest, centre and latest arrival of a group's flops at each corner
+proc measure_group {group} {
+  set figures [dict create]
+  foreach corner $::corners {
+    set values {}
+    foreach iterm [dict get $group pins] {
+      set value [corner_arrival [get_pins [pin_name $iterm]] $corner]
+      if {$value ne ""} {
+        lappend values $value
+      }
+    }
+    if {[llength $values] == 0} {
+      return ""
+    }
+    set low  [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    if {[dict get $group kind] eq "partitions"} {
+      lassign [dict get $::insertion $corner] first last
+      set low  [expr {$low + $first}]
+      set high [expr {$high + $last}]
+    }
+    dict set figures $corner [list $low [expr {($low + $high) / 2.0}] $high]
+  }
+  return $figures
+}
+
+# A stage out: its loads join its input net
+proc remove_stage {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+}
+
+# Chain stages and fine stages that bring a group's centre nearest both
+# targets, the worse corner counted. A change is worth a stage only where
+# it gains 2 ps. A negative count takes stages from the group's class.
+proc best_move {figures target chain least} {
+  set fine [fine_count $chain]
+  set full [expr {[llength $chain] - $fine}]
+  set best [list $full $fine]
+  set best_cost ""
+  for {set count $least} {$count <= $full + 8} {incr count} {
+    foreach fines {0 1} {
+      set cost 0.0
+      foreach corner $::corners {
+        set centre [lindex [dict get $figures $corner] 1]
+        set moved [expr {$centre + ($count - $full) * [dict get $::stage_step $corner] \
+          + ($fines - $fine) * [dict get $::fine_step $corner]}]
+        set cost [expr {max($cost, abs($moved - [dict get $target $corner]))}]
+      }
+      set cost [expr {$cost + 2.0 * (abs($count - $full) + abs($fines - $fine))}]
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best [list $count $fines]
+        set best_cost $cost
+      }
+    }
+  }
+  return $best
+}
+
+proc measure_all {} {
+  set measured [dict create]
+  dict for {name group} $::balance {
+    set figures [measure_group $group]
+    if {$figures ne ""} {
+      dict set measured $name $figures
+    }
+  }
+  return $measured
+}
+
+# Spread and latest flop of both levels, and the worst SRAM pin against the
+# table, at one corner
+proc balance_summary {measured corner} {
+  set low ""
+  set high ""
+  set worst ""
+  dict for {name figures} $measured {
+    set group [dict get $::balance $name]
+    lassign [dict get $figures $corner] first centre last
+    if {[dict get $group kind] eq "srams"} {
+      set miss [expr {$centre - [dict get $group target $corner]}]
+      if {$worst eq "" || abs($miss) > abs($worst)} {
+        set worst $miss
+      }
+      continue
+    }
+    set low  [expr {$low eq "" ? $first : min($low, $first)}]
+    set high [expr {$high eq "" ? $last : max($high, $last)}]
+  }
+  return [list $low $high [expr {$high - $low}] $worst]
+}
+
+set balance_passes 2
+for {set pass 0} {$pass <= $balance_passes} {incr pass} {
+  set measured [measure_all]
+  foreach corner $corners {
+    lassign [balance_summary $measured $corner] low high spread worst
+    puts [format "Balance, pass %d, %s: flops of both levels %.1f to %.1f ps (%.1f ps), SRAM pins %+.1f ps against the table" \
+      $pass $corner $low $high $spread $worst]
+  }
+  if {$pass == $balance_passes} {
+    break
+  }
+
+  # Moves of each group, then the shared stages of a class that its
+  # earliest group wants removed
+  set moves [dict create]
+  dict for {name figures} $measured {
+    set group [dict get $balance $name]
+    set class [dict get $group class]
+    set shared [expr {$class eq "" ? 0 : [llength [dict get $classes $class stages]]}]
+    dict set moves $name [best_move $figures [dict get $group target] [dict get $group stages] [expr {-$shared}]]
+  }
+  set removed [dict create]
+  dict for {class entry} $classes {
+    set short 0
+    dict for {name move} $moves {
+      if {[dict get $balance $name class] eq $class} {
+        set short [expr {max($short, -[lindex $move 0])}]
+      }
+    }
+    dict set removed $class [expr {min($short, [llength [dict get $entry stages]])}]
+  }
+  set common [dict create]
+
+  # Where every group of a class wants more stages, they go to the class
+  dict for {name move} $moves {
+    set group [dict get $balance $name]
+    set class [dict get $group class]
+    if {$class eq ""} {
+      continue
+    }
+    set chain [dict get $group stages]
+    set full [expr {max(0, [lindex $move 0] + [dict get $removed $class])}]
+    dict set moves $name [list $full [lindex $move 1]]
+    set more [expr {$full - ([llength $chain] - [fine_count $chain])}]
+    if {![dict exists $common $class] || $more < [dict get $common $class]} {
+      dict set common $class $more
+    }
+  }
+  # Stages are added first and removed after: the resizer stops on a
+  # buffer inserted after a cell was taken out in the same routing update
+  # (EST-0104)
+  set changed 0
+  set doomed {}
+  global_route -start_incremental
+  dict for {class count} $removed {
+    set chain [dict get $classes $class stages]
+    lappend doomed {*}[lrange $chain end-[expr {$count - 1}] end]
+    set chain [lrange $chain 0 end-$count]
+    set shared [expr {[dict exists $common $class] ? max(0, [dict get $common $class]) : 0}]
+    for {set stage 0} {$stage < $shared} {incr stage} {
+      set input [expr {[llength $chain] == 0 ? [dict get $classes $class base] : [[lindex $chain end] findITerm A]}]
+      set input [delay_stage [list $input] [dict get $classes $class prefix]_[llength $chain] 0]
+      lappend chain [$input getInst]
+    }
+    incr changed [expr {$count + $shared}]
+    dict set classes $class stages $chain
+    dict set common $class $shared
+  }
+  dict for {name move} $moves {
+    set group [dict get $balance $name]
+    set chain [dict get $group stages]
+    set class [dict get $group class]
+    lassign $move full fine
+    if {$class ne ""} {
+      set full [expr {$full - [dict get $common $class]}]
+    }
+    set kept {}
+    set fulls {}
+    set fines {}
+    foreach inst $chain {
+      if {[[$inst getMaster] getName] eq $fine_buffer} {
+        lappend fines $inst
+      } else {
+        lappend fulls $inst
+      }
+    }
+    while {[llength $fulls] > $full} {
+      lappend doomed [lindex $fulls end]
+      set fulls [lrange $fulls 0 end-1]
+      incr changed
+    }
+    while {[llength $fines] > $fine} {
+      lappend doomed [lindex $fines end]
+      set fines [lrange $fines 0 end-1]
+      incr changed
+    }
+    foreach inst $chain {
+      if {$inst in $fulls || $inst in $fines} {
+        lappend kept $inst
+      }
+    }
+    set outer [expr {[llength $chain] == 0 ? "" : [lindex $chain end]}]
+    foreach {master count} [list $offset_buffer [expr {$full - [llength $fulls]}] \
+                                 $fine_buffer [expr {$fine - [llength $fines]}]] {
+      for {set stage 0} {$stage < $count} {incr stage} {
+        set input [expr {$outer eq "" ? [dict get $group base] : [$outer findITerm A]}]
+        set input [delay_stage [list $input] [dict get $group prefix]_[llength $chain]_$stage 0 $master]
+        set outer [$input getInst]
+        lappend kept $outer
+        incr changed
+      }
+    }
+    dict set balance $name stages $kept
+  }
+  foreach inst $doomed {
+    remove_stage $inst
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  puts "Balance, pass $pass: $changed stages added or removed"
+  if {$changed == 0} {
+    set measured [measure_all]
+    break
+  }
+}
+
+# Report of every group at both corners
+set tree_target [dict get $plan SS]
+set flop_sum 0.0
+set flop_count 0
+set channel [open $report_dir/cts_balance.txt w]
+# A group's own spread is held to 35 ps at SS and 25 ps at FF
+set spread_limit [dict create SS 35.0 FF 25.0]
+set wide {}
+puts $channel [format "%-56s %-10s %6s  %-23s  %-23s" Group Kind Stages "SS min/centre/max" "FF min/centre/max"]
+dict for {name figures} $measured {
+  set group [dict get $balance $name]
+  set cells {}
+  foreach corner $corners {
+    lassign [dict get $figures $corner] low centre high
+    lappend cells [format "%6.1f %6.1f %6.1f" $low $centre $high]
+    if {[dict get $group kind] in {flops leaf} && $high - $low > [dict get $spread_limit $corner]} {
+      lappend wide [format "%s %.1f ps at %s" $name [expr {$high - $low}] $corner]
+    }
+  }
+  puts $channel [format "%-56s %-10s %6d  %-23s  %-23s" $name [dict get $group kind] \
+    [llength [dict get $group stages]] {*}$cells]
+}
+set gate_range [dict create]
+dict for {name figures} $measured {
+  set group [dict get $balance $name]
+  if {[dict get $group kind] ne "leaf"} {
+    continue
+  }
+  set class [dict get $group class]
+  foreach corner $corners {
+    lassign [dict get $figures $corner] low centre high
+    if {[dict exists $gate_range $class $corner]} {
+      lassign [dict get $gate_range $class $corner] first last
+      set low [expr {min($low, $first)}]
+      set high [expr {max($high, $last)}]
+    }
+    dict set gate_range $class $corner [list $low $high]
+  }
+}
+puts $channel "Gates balanced by sink cluster, own spread at SS and FF:"
+dict for {class ranges} $gate_range {
+  set cells {}
+  foreach corner $corners {
+    lassign [dict get $ranges $corner] low high
+    lappend cells [format "%6.1f to %6.1f (%5.1f)" $low $high [expr {$high - $low}]]
+    if {$high - $low > [dict get $spread_limit $corner]} {
+      lappend wide [format "%s %.1f ps at %s" $class [expr {$high - $low}] $corner]
+    }
+  }
+  puts $channel [format "  %-54s %s  %s" $class {*}$cells]
+}
+puts $channel "Groups over their own spread: [expr {[llength $wide] == 0 ? "none" : [join $wide {, }]}]"
+puts "Groups over their own spread: [llength $wide]"
+foreach corner $corners {
+  lassign [balance_summary $measured $corner] low high spread worst
+  puts $channel [format "%s: flops of both levels %.1f to %.1f ps, spread %.1f ps; SRAM pins %+.1f ps against the table" \
+    $corner $low $high $spread $worst]
+}
+puts $channel "Branch stages: [join [lmap group [dict keys $groups] {list $group [llength [dict get $classes $group stages]]}] {, }]"
+close $channel
+
+foreach iterm [all_registers -clock [get_clocks $scan_main_clock] -edge_triggered -clock_pins] {
+  set value [corner_arrival $iterm SS]
+  if {$value ne ""} {
+    set flop_sum [expr {$flop_sum + $value}]
+    incr flop_count
+  }
+}
+set tree_mean [expr {$flop_sum / max(1, $flop_count)}]
+dict for {name group} $balance {
+  if {[dict get $group kind] in {flops leaf} || ![dict exists $measured $name]} {
+    continue
+  }
+  set figures [dict get $measured $name]
+  lappend offset_report [list $name [dict get $group offset] [dict get $group target SS] \
+    [lindex [dict get $figures SS] 1] [dict get $group target FF] [lindex [dict get $figures FF] 1] \
+    [llength [dict get $classes [dict get $group kind] stages]] [llength [dict get $group stages]] \
+    [dict get $group path]]
 }
