@@ -198,3 +198,65 @@ Flat timing script              Tree                             fails: skew 149
 
 The two rows that fail are open items of release 1.0, listed with their
 figures and attempts in the record of the release run.
+
+4 Review of the core clock tree at both corners
+===============================================
+
+The change of the core clock tree (the branches as trees, sink clusters
+balanced, the balance made at SS and FF on global-route parasitics in the
+tree stage, and the FF column of the offset table derived from the tree) was
+reviewed from the requirements and its plan alone, before it was built. The
+findings, what was done about each and the run that covers it are listed
+below. Run top_clock_corners is the top's tree stage and global route on the
+partition of the baseline build, judged at global route.
+
+======  ====================================  ========  ====================================  ========================
+Item    Failing case                          Severity  Fix                                   Covered by
+======  ====================================  ========  ====================================  ========================
+CR-1    An SRAM pin trimmed in whole stages   high      A fine stage (BUFx6f, 14.6 ps at SS,  run top_clock_corners:
+        of 23.8 / 14.3 ps ends up to 11.9 ps            8.0 ps at FF) halves the step. The    -16.1 ps at SS, -14.6
+        from its plan at one corner, which              routed arrivals are judged on the     ps at FF at global
+        leaves 8 ps of the 20 ps limit for              next full run.                        route; routed not yet
+        the drift from estimate to route.                                                     run
+CR-2    A split gate's clusters hang on one   medium    Dropped with the split: the split     run top_clock_corners
+        planned net of about 227 um, whose              trees put the engine's clusters at    (first attempt, see the
+        wire delay does not scale at FF and             590 to 609 ps at SS before any        run record)
+        brings back the fault of the old                stage, 90 ps over the latest gate
+        partition branch.                               unsplit. The tree builder's sink
+                                                        clusters are balanced at their leaf
+                                                        buffers instead.
+CR-3    Partition flops brought onto the      medium    No change to the plan; the hold is    run top_clock_corners:
+        top's target lose 50 to 90 ps of                measured at global route by class     hold by class and hold
+        hold on the 808 descriptor paths from           and its hold buffers counted.         buffers by source (436
+        the partitions into the top.                                                          against 74, +14.4 ps)
+CR-4    Hold at SRAM inputs and desc_ready    medium    The estimates are restated with the   run top_clock_corners:
+        quoted at group centres, without the            tolerance band; desc_ready is closed  hold at SRAM inputs by
+        tolerance band and OCV.                         by the tree stage's hold repair.      bank and at desc_ready
+CR-5    The top's hold-buffer share is not    medium    Hold buffers reported by source at    run top_clock_corners:
+        derived; the new sources could take             global route against the baseline,    7.67% against 7.40%
+        most of the 2 points left.                      with 9.5% as the point to revisit.
+CR-6    The minimax choice of stages can end  low       The budget is restated with the fine  run top_clock_corners:
+        a group 18.3 ps from its plan, not              stage: at most 11 ps at the worse     spread 62.0 ps at SS
+        12, for a corner mismatch of 15 ps.             corner for a mismatch of 15 ps.       and 61.4 ps at FF
+CR-7    The partition branch needs 10 stages  low       Found in the first attempts (9        run top_clock_corners
+        at 60 um, and arrives later than the            stages, 370 ps). The branch uses 125
+        313 ps it is due.                               um segments of BUFx16f, 5 stages,
+                                                        335 ps, and the tree is planned at
+                                                        545 ps.
+CR-8    Raising the target has no ceiling     low       The FF target moves by 0.601 of the   the tree stage's log
+        and no rule at FF.                              SS move; above 561 ps the stage
+                                                        warns.
+CR-9    Stages below a split gate make its    low       No split gates. A gate's shared       the tree stage's class
+        clock earlier than its flops, so the            stages stay at its clock input.       stages
+        enable's setup shrinks.
+CR-10   The split rule does not follow from   low       Every gate with more than one sink    the tree stage's report
+        the stated spread.                              cluster is balanced by cluster; the   of gates over 35 ps
+                                                        stage names gates over 35 / 25 ps.
+CR-11   The SRAM derate does not scale with   low       No change: the 10% derate is the      none beyond the setup
+        the cells, so the loop figures at SS            sign-off rule for a typical-only      report by unit
+        rest on it.                                     view; the loop figures are marked
+                                                        as estimates.
+CR-12   The arrival basis of the tree stage   low       Both read the late rising arrival     run top_clock_corners:
+        and the offset check may differ by              with the 5% derate; compared at       equal to 0.01 ps on
+        the 5% derate.                                  global route.                         every SRAM pin
+======  ====================================  ========  ====================================  ========================

@@ -907,8 +907,11 @@ measured by cluster. Each group is moved by stages (23.8 ps at SS, 14.3 ps at
 FF, and the fine stage) to the centre that lies nearest both planned arrivals,
 the worse corner counted. Stages that every cluster of a gate or every pin of a
 branch wants added or removed are placed at the gate's input or the branch
-root. The stage repeats this once on the rerouted
-clock nets and reports every group at both corners.
+root. The stage does this twice, routing the changed nets again each time,
+and reports every group at both corners. Hold and setup are then repaired on
+placement parasitics, as before the balance: on global-route parasitics, with
+the changed nets routed again after each move, the hold repair of about 9,900
+endpoints had not ended after 31 minutes.
 
 The skew is budgeted as follows. With the fine stage the steps lie at most
 14.6 ps apart at SS and 8 ps at FF. A group whose FF share of wire differs from

@@ -32,6 +32,7 @@ port_fixed                  95bfc26  wta_port  sign-off PASS   +115.0      0    
 port_release                7347e9c  wta_port  sign-off PASS   +112.3      0            +16.1   0         0      53.082 x 106.380
 top_release                 7347e9c  wta_top   sign-off OPEN   -32.9       -84.6        -19.8   0         0      610.254 x 298.890
 port_views                  354c529  wta_port  sign-off PASS   +112.3      0            +16.1   0         0      53.082 x 106.380
+top_clock_corners           1c6ec12  wta_top   global route    -1.0        -1.0         +10.0   0                610.254 x 298.890
 ==========================  =======  ========  ==============  ==========  ===========  ======  ========  =====  =================
 
 The DRC figure of run port_candidate is its sign-off routing check's
