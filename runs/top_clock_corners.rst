@@ -2,7 +2,7 @@ Core clock tree at both corners
 ===============================
 
 Run top_clock_corners builds the top's clock tree with the flow of commit
-afa9ae8 (offset table of commit 450aff3) and takes it through global route
+1c6ec12 (offset table of commit c1b3e80) and takes it through global route
 (make wta_top-grt THREADS=4), on the placed top and the routed partition of
 the baseline build of commit 354c529. The baseline is that build's own tree
 stage and global route. Both are judged at global route. No detailed route
