@@ -25,6 +25,15 @@ foreach port $test_ports {
 }
 
 # ----------------------------------------------------------------------------
+# Fanout trees by load cluster
+# ----------------------------------------------------------------------------
+
+# The top only, since the partition's wide nets meet the slew limit
+if {$level ne $partition_master} {
+  source [file join [file dirname [info script]] fanout_clusters.tcl]
+}
+
+# ----------------------------------------------------------------------------
 # Design repair and legalization
 # ----------------------------------------------------------------------------
 
