@@ -33,7 +33,7 @@ port_release                7347e9c  wta_port  sign-off PASS   +112.3      0    
 top_release                 7347e9c  wta_top   sign-off OPEN   -32.9       -84.6        -19.8   0         0      610.254 x 298.890
 port_views                  354c529  wta_port  sign-off PASS   +112.3      0            +16.1   0         0      53.082 x 106.380
 top_clock_corners           1c6ec12  wta_top   global route    -1.0        -1.0         +10.0   0                610.254 x 298.890
-top_select_tree             3e0ef78  wta_top   global route    -1.0        -1.0         +9.6    0                610.254 x 298.890
+top_select_tree             d758f5c  wta_top   global route    -1.0        -1.0         +9.6    0                610.254 x 298.890
 ==========================  =======  ========  ==============  ==========  ===========  ======  ========  =====  =================
 
 The DRC figure of run port_candidate is its sign-off routing check's

@@ -12,7 +12,7 @@ of such a net at about half of what global routing reads, so design repair
 at placement leaves it on one buffer.
 
 The placement stage at the top now rebuilds every such tree from its loads'
-places before design repair (flow/fanout_clusters.tcl, commit 3e0ef78).
+places before design repair (flow/fanout_clusters.tcl, commit d758f5c).
 This record judges the change at placement, tree and global route against
 run top_base, and records one variant of it that was not kept.
 
@@ -69,7 +69,7 @@ Run                  Change                                              Kept
 top_base             none (the record "Grant select net and link-head    reference
                      paths at the top", read again below)
 top_select_direct    every root drives its cluster buffers itself        no
-top_select_tree      as listed in section 1 (commit 3e0ef78)             yes
+top_select_tree      as listed in section 1 (commit d758f5c)             yes
 ===================  ==================================================  ==============
 
 The figures were read at SS in a session of their own on each database,
