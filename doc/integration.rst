@@ -311,8 +311,14 @@ ps to the same synchronizer at 411.8 ps.
 
 The top's tree reaches each partition's core_clk pin early by about the
 partition's own insertion, so that flat timing sees one tree. The offset table
-plans the tree at 520 ps at SS and 280 ps at FF, and the SRAM clock pins 100
-ps earlier at SS (420 ps and 226 ps). The tree stage of run top_release took
+of the release run planned the tree at 520 ps at SS and 280 ps at FF, and the
+SRAM clock pins 100 ps earlier at SS (420 ps and 226 ps), with the FF column
+scaled from SS. Since commit c1b3e80 the table plans the tree at 545 ps at SS
+and 341 ps at FF and the SRAM pins at 445 ps and 281 ps, the FF column
+derived from the tree as designed (Ektara-WTA Specification, section 10.3),
+and the tree stage balances to both columns. No routed run has been made
+with it yet, so the figures below are still the release run's. The tree
+stage of run top_release took
 520.6 ps as its target at SS (a flop mean of 520.8 ps) and aimed the partition
 pins at 315.1 ps. The routed partition pins lie 34.2 to 56.3 ps after that aim
 at SS. The routed SRAM pins lie from 9.1 ps before to 21.2 ps after the table
