@@ -421,8 +421,9 @@ lappend metrics \
   moved_nets     [llength $moved]
 write_metrics $report_dir/$tag.metrics $metrics
 
+# The database is written either way, so that a failed round can be read
+write_db $::env(ECO_OUT)
 if {[llength $moved] > 0} {
   puts "Error: [llength $moved] nets that the round did not change lost their wires, listed in ${tag}_moved_nets.txt"
   exit 1
 }
-write_db $::env(ECO_OUT)
