@@ -530,7 +530,8 @@ run and missed, were run only in part, or were not run.
 
 - Slack of the top is open. Setup at SS is -32.9 ps on 9 of 22,492
   endpoints, worst from u_report.slot_valid[2] to host_out_tdata[0], and the
-  next paths run from head_data[197] into u_engine.tag_r (-14.8 ps and
+  next paths run from link 1's head register (head_data[197]) through the
+  arbiter's grant into u_engine.tag_r (-14.8 ps and
   less). Hold at FF is -19.8 ps on 3 endpoints in both modes, from
   u_linkN.desc_ready into the desc_ready pins of u_port4, u_port2 and u_port5
   (-19.8, -15.3 and -0.1 ps). The ECO stage met setup (+6.7 ps) and hold in

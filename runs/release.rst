@@ -80,8 +80,10 @@ The top's sign-off run took 85 minutes and ends in::
 
 Both open checks fail only on items of the pending list, as listed below.
 Of the 9 setup misses, 2 end at host_out_tdata (from u_report.slot_valid[2])
-and 7 at the engine's tag_r and arrival_r intake registers (from the host
-ingress register head_data[197], up to -14.8 ps).
+and 7 at the engine's tag_r and arrival_r intake registers (from link 1's
+head register head_data[197], through the arbiter's grant, up to -14.8 ps;
+an earlier version of this record named it a host ingress register, which
+runs/top_select_ingress.rst corrects).
 Every other check passes, drc, routing, ir, clocks and macros among them.
 
 ::
