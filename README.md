@@ -79,8 +79,8 @@ a typical view, are estimates.
 ## Open
 
 - Top setup at SS, -32.9 ps on 9 endpoints (u_report.slot_valid to
-  host_out_tdata, and the host ingress register into the engine's intake
-  registers), and hold at FF, -19.8 ps on 3 in both modes
+  host_out_tdata, and link 1's head register through the arbiter's grant
+  into the engine's intake registers), and hold at FF, -19.8 ps on 3 in both modes
   (u_linkN.desc_ready into u_port4, u_port2 and u_port5). The ECO met its
   margins in its own timing and lost them when it routed every net again;
   its resizer timed the nets it changed without wires. A trial that gives
@@ -117,9 +117,29 @@ is not signed off.
 The commits after 7347e9c add the release run's records and docs, the
 offset table's routed columns (which no stage reads) and a date fix for the
 ECO stage's copied database (commit 16e326e); the figures above come from
-7347e9c. Later commits make the hand-off read-back time each corner in a
-session of its own with the SPEF applied, and compare it with sign-off's
-slack, which the release run's read-back did not (run port_views).
+7347e9c.
+
+## Since release 1.0
+
+The changes below act on the causes of the release run's misses. None of
+them has been through a release run yet, so no figure in the targets table
+comes from them. Each is judged at the stage named, in the run records
+given.
+
+| Change | Miss it acts on | Judged | Record |
+|---|---|---|---|
+| ECO in rounds: extraction in a session of its own, changed nets alone routed again, unchanged nets' wires checked | top setup and hold after the ECO | partition trials and a top trial, not at sign-off | runs/eco_rounds.rst |
+| High-fanout logic trees rebuilt by load cluster at placement | top slew (grant selects) | global route: select slew 50.2 ps against 245.8 ps, link head into the engine +48.3 ps against +10.1 ps | runs/top_select_tree.rst |
+| Core tree balanced at SS and FF on global-route parasitics, partition and SRAM branches built as trees, FF column of the offset table derived | flat skew, SRAM arrivals, desc_ready hold | global route: spread 62.0 / 61.4 ps against 95.8 / 90.8 ps, SRAM pins -16.1 / -14.6 ps against the table | runs/top_clock_corners.rst |
+| Hand-off read-back one corner a session with the SPEF applied | view timing against sign-off | partition: 12 of 12 figures equal sign-off's; top not yet read | runs/port_views.rst |
+| Stitch order, undated SPEF and GDS, sorted Liberty groups | repeatable builds | three clean partition builds equal at every stage | runs/repeatable_builds.rst |
+| make signoff fails unless each level ends in SIGNOFF PASS, top log in build/signoff/wta_top.log | the release run's SIGNOFF OPEN passing make | not yet run whole | |
+
+Known risks of these changes, from their runs: the latest flop reads
+587.7 ps at global route against the 600 ps limit, setup into the SRAMs
+reads -10.6 ps in a global-route session, hold buffers on partition-to-top
+paths rise from 74 to 436, and the ECO's router stopped with DRT-1231 on
+the partition in each forced trial.
 
 ## Use
 
