@@ -34,6 +34,7 @@ top_release                 7347e9c  wta_top   sign-off OPEN   -32.9       -84.6
 port_views                  354c529  wta_port  sign-off PASS   +112.3      0            +16.1   0         0      53.082 x 106.380
 top_clock_corners           1c6ec12  wta_top   global route    -1.0        -1.0         +10.0   0                610.254 x 298.890
 top_select_tree             d758f5c  wta_top   global route    -1.0        -1.0         +9.6    0                610.254 x 298.890
+top_eco_rounds              8ae3fce  wta_top   ECO round 1     -68.3       not kept     -36.8   0         0      610.254 x 298.890
 ==========================  =======  ========  ==============  ==========  ===========  ======  ========  =====  =================
 
 The DRC figure of run port_candidate is its sign-off routing check's
@@ -61,16 +62,20 @@ release_candidate.rst (the release candidate's make signoff at ebecea9, the
 partition's ECO fault and its rebuild at 95bfc26 as run port_fixed, and the
 ECO trials beside it), release.rst (the release run, make signoff at
 7347e9c, release 1.0, with every miss, its cause and its attempts),
-repeatable_builds.rst (clean partition builds in three folders, equal at
-every stage once the stitch stage no longer orders by address), the two studies of run top_rebuilt's top,
+the two studies of run top_rebuilt's top,
 top_clock_study.rst (where the core tree's latency goes) and
-top_hold_classes.rst (its hold buffers by path class), and
+top_hold_classes.rst (its hold buffers by path class),
 top_clock_rebalance.rst (a re-balance of run top_closure's tree on
-extracted parasitics, projected), and port_views.rst (the hand-off
-read-back's timing traced to sign-off's on the partition).
-extracted parasitics, projected), and top_select_tree.rst (the top's
-high-fanout logic trees rebuilt by load cluster at placement, to global
-route).
+extracted parasitics, projected), and the records made after release 1.0:
+repeatable_builds.rst (clean partition builds in three folders, equal at
+every stage once the stitch stage no longer orders by address),
+port_views.rst (the hand-off read-back's timing traced to sign-off's on the
+partition), top_select_ingress.rst (the grant select and link-head paths,
+and two flow changes not kept), top_select_tree.rst (the top's high-fanout
+logic trees rebuilt by load cluster at placement, to global route),
+top_clock_corners.rst (the core tree balanced at SS and FF in the tree
+stage, to global route) and eco_rounds.rst (the ECO stage in rounds that
+keep the routed design, its cause, and its trials on both levels).
 
 The pictures wta_port_place.png and wta_top_place.png are the placed layouts
 of run placed_f8f7d06, wta_port_final.png the routed partition of run

@@ -128,7 +128,7 @@ given.
 
 | Change | Miss it acts on | Judged | Record |
 |---|---|---|---|
-| ECO in rounds: extraction in a session of its own, changed nets alone routed again, unchanged nets' wires checked | top setup and hold after the ECO | partition trials and a top trial, not at sign-off | runs/eco_rounds.rst |
+| ECO in rounds: extraction in a session of its own, changed nets alone routed again, unchanged nets' wires checked | top setup and hold after the ECO | top trial (run top_eco_rounds): 3,444 changed nets routed to no violations, but 310 of 60,230 unchanged nets redrawn, so the round fails by its rule | runs/eco_rounds.rst |
 | High-fanout logic trees rebuilt by load cluster at placement | top slew (grant selects) | global route: select slew 50.2 ps against 245.8 ps, link head into the engine +48.3 ps against +10.1 ps | runs/top_select_tree.rst |
 | Core tree balanced at SS and FF on global-route parasitics, partition and SRAM branches built as trees, FF column of the offset table derived | flat skew, SRAM arrivals, desc_ready hold | global route: spread 62.0 / 61.4 ps against 95.8 / 90.8 ps, SRAM pins -16.1 / -14.6 ps against the table | runs/top_clock_corners.rst |
 | Hand-off read-back one corner a session with the SPEF applied | view timing against sign-off | partition: 12 of 12 figures equal sign-off's; top not yet read | runs/port_views.rst |
@@ -139,7 +139,9 @@ Known risks of these changes, from their runs: the latest flop reads
 587.7 ps at global route against the 600 ps limit, setup into the SRAMs
 reads -10.6 ps in a global-route session, hold buffers on partition-to-top
 paths rise from 74 to 436, and the ECO's router stopped with DRT-1231 on
-the partition in each forced trial.
+the partition in each forced trial. As committed, the ECO stage would stop
+a top build where its router redraws an unchanged net, as it did in run
+top_eco_rounds, and its round took 72 minutes there.
 
 ## Use
 
