@@ -157,5 +157,8 @@ router's marker passes redraw an unchanged net, as in run top_eco_rounds,
 so the next release run would stop there unless that is cured first. Two
 ways are open and untried: unchanged wires given the FIXED type in their
 encoding, which the router reads as fixed (the net's own wire-type field
-alone is not read), or the nets beside the changed nets' new routes taken
-into the changed set.
+alone is not read), the nets beside the changed nets' new routes taken
+into the changed set, or the router's first pass alone repeated, each time
+with only the changed nets that its markers name unrouted again, so that
+no later pass rips up an unchanged net (about 20 minutes a pass at the top,
+from the first pass of run top_eco_rounds).
