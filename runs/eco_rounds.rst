@@ -157,8 +157,11 @@ router's marker passes redraw an unchanged net, as in run top_eco_rounds,
 so the next release run would stop there unless that is cured first. Two
 ways are open and untried: unchanged wires given the FIXED type in their
 encoding, which the router reads as fixed (the net's own wire-type field
-alone is not read), the nets beside the changed nets' new routes taken
-into the changed set, or the router's first pass alone repeated, each time
-with only the changed nets that its markers name unrouted again, so that
-no later pass rips up an unchanged net (about 20 minutes a pass at the top,
-from the first pass of run top_eco_rounds).
+alone is not read), or the nets beside the changed nets' new routes taken
+into the changed set. A third way was tried on the partition (hold margin
+20 ps, 385 changed nets, 12 threads): the router's first pass alone,
+repeated with only the changed nets that its markers named unrouted again.
+The first pass left 2,166 markers and the repeat drew the same routes
+again, so that the router counted 4,332 (the first pass's markers kept
+beside the same 2,166 found anew). The first pass does not learn from
+earlier markers, and the way was dropped.
