@@ -135,8 +135,11 @@ given.
 | Stitch order, undated SPEF and GDS, sorted Liberty groups | repeatable builds | three clean partition builds equal at every stage | runs/repeatable_builds.rst |
 | make signoff fails unless each level ends in SIGNOFF PASS, top log in build/signoff/wta_top.log | the release run's SIGNOFF OPEN passing make | not yet run whole | |
 
-Known risks of these changes, from their runs: the latest flop reads
-587.7 ps at global route against the 600 ps limit, setup into the SRAMs
+Known risks of these changes, from their runs: the global-route reading
+of the baseline's skew (95.8 / 90.8 ps) fell well short of the routed
+release run's (149.7 / 125.2 ps), so the new tree's figures may not hold
+once routed, the latest flop reads 587.7 ps at global route against the
+600 ps limit, setup into the SRAMs
 reads -10.6 ps in a global-route session, hold buffers on partition-to-top
 paths rise from 74 to 436, and the ECO's router stopped with DRT-1231 on
 the partition in each forced trial. As committed, the ECO stage would stop
