@@ -23,7 +23,7 @@ port_repeat_b   0e48832  wt_repeat_b     4        GDS, views, pictures
 port_repeat_c   0e48832  wt_repeat_c     4        GDS, views, pictures
 ==============  =======  ==============  =======  ========================
 
-Each worktree is a folder of that name in /var/cache, with its build folder
+Each worktree is a folder of that name outside the checkout, with its build folder
 beside it. Run port_repeat_c ran with one more environment variable than
 the other two (RUN_NAME=port_repeat_c), for the reason given in section 3.
 The three runs' view stages ran again at commit a6ac9b9 (section 5).
