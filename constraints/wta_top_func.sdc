@@ -143,6 +143,27 @@ set_max_delay 2560 -ignore_clock_latency -to [get_pins {u_port*/rx_rst_n}]
 set_false_path -hold -to [get_pins {u_port*/rx_rst_n}]
 
 # ----------------------------------------------------------------------------
+# tod_clk to core_clk
+# ----------------------------------------------------------------------------
+
+# Epoch toggle into the scrubber's synchronizer, one core_clk period
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks tod_clk] -to [get_pins {u_scrubber.u_toggle_sync.first_stage*/D}]
+set_false_path -hold -from [get_clocks tod_clk] -to [get_pins {u_scrubber.u_toggle_sync.first_stage*/D}]
+
+# Epoch, loaded only after the synchronized toggle has changed and held for
+# a tod_clk period after it, so it must settle within one core_clk period
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks tod_clk] -to [get_pins {u_scrubber.current*/D}]
+set_false_path -hold -from [get_clocks tod_clk] -to [get_pins {u_scrubber.current*/D}]
+
+# ----------------------------------------------------------------------------
+# core_clk to tod_clk
+# ----------------------------------------------------------------------------
+
+# Clean epochs into the ToD unit's synchronizer, each bit a level of its own
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_tod.u_clean_sync.first_stage*/D}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_tod.u_clean_sync.first_stage*/D}]
+
+# ----------------------------------------------------------------------------
 # Scan chains across domains
 # ----------------------------------------------------------------------------
 

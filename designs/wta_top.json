@@ -22,6 +22,7 @@
     "rtl/wta_link_buffer.v",
     "rtl/wta_peak_update.v",
     "rtl/wta_report.v",
+    "rtl/wta_scrubber.v",
     "rtl/wta_sram_hist.v",
     "rtl/wta_sram_peak.v",
     "rtl/wta_sram_state.v",

@@ -21,6 +21,9 @@ module wta_arbiter (
 
   input          sweep_valid,
   input  [10:0]  sweep_index,
+  input          sweep_scrub,
+  input  [2:0]   sweep_target,
+  input          sweep_age,
   output         sweep_pop,
 
   input          slot_valid,
@@ -38,6 +41,7 @@ module wta_arbiter (
 );
 
   // Requesters 0 to 7 are the links, 8 the registration queue, 9 the sweeper
+  // and the scrubber
   localparam REQUESTERS = 10;
 
   integer k;
@@ -163,8 +167,8 @@ module wta_arbiter (
     tag_mux     = {12{grant[8]}} & reg_data[23:12];
     arrival_mux = 40'd0;
     payload_mux = {32{grant[8]}} & reg_data[55:24];
-    epoch_mux   = 3'd0;
-    flag_mux    = grant[8] & reg_data[58];
+    epoch_mux   = {3{grant[9]}} & sweep_target;
+    flag_mux    = (grant[8] & reg_data[58]) | (grant[9] & sweep_age);
     for (k = 0; k < REQUESTERS; k = k + 1) begin
       index_mux = index_mux | ({11{grant[k]}} & request_index[11*k +: 11]);
     end
@@ -182,7 +186,7 @@ module wta_arbiter (
   assign sweep_pop = grant[9];
 
   assign grant_valid   = |grant;
-  assign grant_kind    = {grant[9], grant[8]};
+  assign grant_kind    = {grant[9], grant[8] | (grant[9] & sweep_scrub)};
   assign grant_index   = index_mux;
   assign grant_tag     = tag_mux;
   assign grant_arrival = arrival_mux;

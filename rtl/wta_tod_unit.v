@@ -8,6 +8,8 @@ module wta_tod_unit (
   input         epoch_rst,
   input         scan_en,
   input  [63:0] tod_ns,
+  input  [7:1]  epoch_clean,
+  output        epoch_toggle,
   output [63:0] time_ns,
   output [31:0] time_ticks,
   output [23:0] time_residue,
@@ -31,6 +33,8 @@ module wta_tod_unit (
   reg  [31:0] ticks;
   reg  [23:0] residue;
   reg  [2:0]  epoch;
+  reg         toggle;
+  reg         pending;
   reg         valid;
   reg  [1:0]  state;
   reg  [9:0]  lag;
@@ -75,6 +79,68 @@ module wta_tod_unit (
 
   assign advance = {1'b0, sample_ns} - {1'b0, bus_ns};
   assign step    = (state == STATE_RESTART) | (|advance[64:4]);
+
+  // --------------------------------------------------------------------------
+  // Epoch
+  // --------------------------------------------------------------------------
+
+  // Each step owes one new epoch, taken as soon as the flow rows hold no
+  // stamp of the epoch that comes next. Steps while one is owed add none,
+  // since no valid time lies between them. time_valid stays low while an
+  // epoch is owed. Only the core reset returns the epoch to 1; a tod reset
+  // forces a restart, which owes an epoch like any other step.
+  wire [7:1] clean_synced;
+  wire [2:0] next_epoch;
+  wire       owed;
+  wire       epoch_take;
+  wire       owed_after;
+  wire       gclk_owed;
+  wire       gclk_epoch;
+
+  wta_sync #(.WIDTH(7)) u_clean_sync (
+    .clk (clk),
+    .d   (epoch_clean),
+    .q   (clean_synced)
+  );
+
+  assign next_epoch = (epoch == 3'd7) ? 3'd1 : epoch + 3'd1;
+  assign owed       = step | pending;
+  assign epoch_take = owed & clean_synced[next_epoch] & ~rst;
+  assign owed_after = owed & ~epoch_take;
+
+  wta_clock_gate u_gate_owed (
+    .clk         (clk),
+    .enable      (owed),
+    .reset       (epoch_rst),
+    .test_enable (scan_en),
+    .gclk        (gclk_owed)
+  );
+
+  always @(posedge gclk_owed) begin
+    if (epoch_rst) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= owed_after;
+    end
+  end
+
+  wta_clock_gate u_gate_epoch (
+    .clk         (clk),
+    .enable      (epoch_take),
+    .reset       (epoch_rst),
+    .test_enable (scan_en),
+    .gclk        (gclk_epoch)
+  );
+
+  always @(posedge gclk_epoch) begin
+    if (epoch_rst) begin
+      epoch  <= 3'd1;
+      toggle <= 1'b0;
+    end else begin
+      epoch  <= next_epoch;
+      toggle <= ~toggle;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Tracking and catch-up
@@ -179,7 +245,7 @@ module wta_tod_unit (
   wire gclk_control;
   wire control_load;
 
-  assign control_load = step | (state != STATE_TRACK);
+  assign control_load = step | (state != STATE_TRACK) | ~valid;
 
   wta_clock_gate u_gate_control (
     .clk         (clk),
@@ -205,7 +271,7 @@ module wta_tod_unit (
           state <= STATE_CATCHUP;
         end else if (following & caught_up) begin
           state <= STATE_TRACK;
-          valid <= 1'b1;
+          valid <= ~owed_after;
         end
       end
     end
@@ -240,41 +306,11 @@ module wta_tod_unit (
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Epoch
-  // --------------------------------------------------------------------------
-
-  // Only the core reset returns the epoch to 1. A tod reset forces a
-  // restart, which advances it like any other step.
-  wire gclk_epoch;
-  wire epoch_load;
-
-  assign epoch_load = step & ~rst;
-
-  wta_clock_gate u_gate_epoch (
-    .clk         (clk),
-    .enable      (epoch_load),
-    .reset       (epoch_rst),
-    .test_enable (scan_en),
-    .gclk        (gclk_epoch)
-  );
-
-  always @(posedge gclk_epoch) begin
-    if (epoch_rst) begin
-      epoch <= 3'd1;
-    end else begin
-      if (epoch == 3'd7) begin
-        epoch <= 3'd1;
-      end else begin
-        epoch <= epoch + 3'd1;
-      end
-    end
-  end
-
   assign time_ns      = bus_ns;
   assign time_ticks   = ticks;
   assign time_residue = residue;
   assign time_epoch   = epoch;
+  assign epoch_toggle = toggle;
   assign time_valid   = valid;
 
 endmodule

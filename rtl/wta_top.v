@@ -127,6 +127,8 @@ module wta_top (
   wire [23:0] time_residue;
   wire [2:0]  time_epoch;
   wire        time_valid;
+  wire [7:1]  epoch_clean;
+  wire        epoch_toggle;
 
   wta_tod_unit u_tod (
     .clk          (tod_clock),
@@ -134,6 +136,8 @@ module wta_top (
     .epoch_rst    (tod_core_rst),
     .scan_en      (scan_en),
     .tod_ns       (tod_ns),
+    .epoch_clean  (epoch_clean),
+    .epoch_toggle (epoch_toggle),
     .time_ns      (time_ns),
     .time_ticks   (time_ticks),
     .time_residue (time_residue),
@@ -549,6 +553,14 @@ module wta_top (
   wire         sweep_valid;
   wire [10:0]  sweep_index;
   wire         sweep_pop;
+  wire         request_valid;
+  wire [10:0]  request_index;
+  wire         request_scrub;
+  wire [2:0]   request_target;
+  wire         request_age;
+  wire         request_pop;
+  wire         note_valid;
+  wire [2:0]   note_epoch;
   wire         slot_valid;
   wire [10:0]  slot_index;
   wire         grant_valid;
@@ -572,9 +584,12 @@ module wta_top (
     .reg_valid     (reg_valid),
     .reg_data      (reg_data),
     .reg_pop       (reg_pop),
-    .sweep_valid   (sweep_valid),
-    .sweep_index   (sweep_index),
-    .sweep_pop     (sweep_pop),
+    .sweep_valid   (request_valid),
+    .sweep_index   (request_index),
+    .sweep_scrub   (request_scrub),
+    .sweep_target  (request_target),
+    .sweep_age     (request_age),
+    .sweep_pop     (request_pop),
     .slot_valid    (slot_valid),
     .slot_index    (slot_index),
     .grant_valid   (grant_valid),
@@ -617,6 +632,8 @@ module wta_top (
     .grant_profile    (grant_profile),
     .slot_valid       (slot_valid),
     .slot_index       (slot_index),
+    .note_valid       (note_valid),
+    .note_epoch       (note_epoch),
     .cfg_profiles     (cfg_profiles),
     .cfg_offset_edges (cfg_offset_edges),
     .cfg_gap_edges    (cfg_gap_edges),
@@ -759,8 +776,27 @@ module wta_top (
   assign read_high = bank4_chain;
 
   // --------------------------------------------------------------------------
-  // Sweeper and report
+  // Scrubber, sweeper and report
   // --------------------------------------------------------------------------
+
+  wta_scrubber u_scrubber (
+    .clk            (core_clock),
+    .rst            (core_rst),
+    .epoch_toggle   (epoch_toggle),
+    .tod_epoch      (time_epoch),
+    .epoch_clean    (epoch_clean),
+    .note_valid     (note_valid),
+    .note_epoch     (note_epoch),
+    .sweep_valid    (sweep_valid),
+    .sweep_index    (sweep_index),
+    .sweep_pop      (sweep_pop),
+    .request_pop    (request_pop),
+    .request_valid  (request_valid),
+    .request_index  (request_index),
+    .request_scrub  (request_scrub),
+    .request_target (request_target),
+    .request_age    (request_age)
+  );
 
   wire [1:0]  rec_done;
   wire        reports_idle;

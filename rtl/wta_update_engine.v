@@ -18,6 +18,8 @@ module wta_update_engine (
   input  [1:0]   grant_profile,
   output         slot_valid,
   output [10:0]  slot_index,
+  output         note_valid,
+  output [2:0]   note_epoch,
 
   input  [191:0] cfg_profiles,
   input  [223:0] cfg_offset_edges,
@@ -47,6 +49,7 @@ module wta_update_engine (
   localparam [1:0] KIND_PACKET   = 2'd0;
   localparam [1:0] KIND_REGISTER = 2'd1;
   localparam [1:0] KIND_SWEEP    = 2'd2;
+  localparam [1:0] KIND_SCRUB    = 2'd3;
 
   // A row is the three words side by side: state 127:0, peak 191:128 and
   // histograms 447:192, as on the bank bus
@@ -64,10 +67,12 @@ module wta_update_engine (
   localparam VRXOV_LSB  = 164;
   localparam NOTIME_LSB = 176;
   localparam PROF_LSB   = 186;
+  localparam SEEN_BIT   = 188;
+  localparam AGED_BIT   = 189;
   localparam HIST_LSB   = 192;
 
   // Fields taken at D, levels, counts and bins
-  localparam [447:0] FIXED_FIELDS = {256'd0, 4'd0, 2'b11, 58'd0, {35{1'b1}}, 40'd0, {53{1'b1}}};
+  localparam [447:0] FIXED_FIELDS = {256'd0, 2'd0, 2'b11, 2'b11, 58'd0, {35{1'b1}}, 40'd0, {53{1'b1}}};
   localparam [447:0] LEVEL_FIELDS = {256'd0, 64'd0, 35'd0, {40{1'b1}}, 53'd0};
   localparam [447:0] COUNT_FIELDS = {256'd0, 6'd0, {58{1'b1}}, 128'd0};
   localparam [447:0] HIST_FIELDS  = {{256{1'b1}}, 192'd0};
@@ -234,6 +239,10 @@ module wta_update_engine (
   // The write of the operation in P meets the read of this grant next cycle
   assign slot_valid = valid_p & ~superseded_p;
   assign slot_index = index_p;
+
+  // Epochs that timed packets may write, for the scrubber
+  assign note_valid = valid_r & (kind_r == KIND_PACKET) & flag_r;
+  assign note_epoch = epoch_r;
 
   // --------------------------------------------------------------------------
   // Valid bits and bank selects
@@ -432,6 +441,9 @@ module wta_update_engine (
   wire        update;
   wire        no_time;
   wire        first;
+  wire        scrub;
+  wire        epoch_clear;
+  wire        age_visit;
   wire [39:0] gap;
   wire        gap_large;
   wire [23:0] gap_clipped;
@@ -441,14 +453,24 @@ module wta_update_engine (
   assign no_time = hit & ~flag_e1;
   assign first   = row_e1[EPOCH_LSB +: 3] != epoch_e1;
 
+  // A scrub carries its target epoch in the epoch field and an ageing
+  // visit in the flag
+  assign scrub       = kind_e1 == KIND_SCRUB;
+  assign epoch_clear = scrub & (row_e1[EPOCH_LSB +: 3] == epoch_e1);
+  assign age_visit   = scrub & flag_e1 & (row_e1[EPOCH_LSB +: 3] != 3'd0);
+
+  // An aged row's arrival is too old for the 40-bit difference
   assign gap         = arrival_e1 - row_e1[LAST_LSB +: 40];
-  assign gap_large   = |gap[39:24];
+  assign gap_large   = (|gap[39:24]) | row_e1[AGED_BIT];
   assign gap_clipped = gap_large ? 24'hffffff : gap[23:0];
 
   // A timed hit stores its own arrival and epoch
   assign written_e1[EPOCH_LSB - 1:0]       = {row_e1[EPOCH_LSB - 1:LAST_LSB + 40], update ? arrival_e1 : row_e1[LAST_LSB +: 40], row_e1[LAST_LSB - 1:0]};
-  assign written_e1[EPOCH_LSB +: 3]        = update ? epoch_e1 : row_e1[EPOCH_LSB +: 3];
-  assign written_e1[447:EPOCH_LSB + 3]     = row_e1[447:EPOCH_LSB + 3];
+  assign written_e1[EPOCH_LSB +: 3]        = update ? epoch_e1 : {3{~epoch_clear}} & row_e1[EPOCH_LSB +: 3];
+  assign written_e1[SEEN_BIT - 1:EPOCH_LSB + 3] = row_e1[SEEN_BIT - 1:EPOCH_LSB + 3];
+  assign written_e1[SEEN_BIT]              = ~update & (age_visit | row_e1[SEEN_BIT]);
+  assign written_e1[AGED_BIT]              = ~update & ((age_visit & row_e1[SEEN_BIT]) | row_e1[AGED_BIT]);
+  assign written_e1[447:AGED_BIT + 1]      = row_e1[447:AGED_BIT + 1];
 
   reg [2:0] gap_bin;
 
@@ -676,7 +698,7 @@ module wta_update_engine (
     no_time_p    <= no_time_u;
     count_take_p <= near_u & (kind_p != KIND_SWEEP);
     count_keep_p <= ~near_u;
-    row_p        <= {hist_out, 4'd0, row_u[PROF_LSB +: 2], count_u, row_u[127:VRX_LSB + 20], vrx_level, cb_level, row_u[CB_LSB - 1:0]};
+    row_p        <= {hist_out, 2'd0, row_u[AGED_BIT:SEEN_BIT], row_u[PROF_LSB +: 2], count_u, row_u[127:VRX_LSB + 20], vrx_level, cb_level, row_u[CB_LSB - 1:0]};
   end
 
   // --------------------------------------------------------------------------

@@ -110,6 +110,16 @@ modes  = ["func"]
 reason = "raw reset pins, each taken by a two-stage wta_sync in wta_clock_reset, the core reset also in the tod domain for the epoch register"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_scrubber.u_toggle_sync.d", "u_tod.u_clean_sync.d"]
+reason = "the ToD unit's epoch toggle into the core domain, and the scrubber's clean epochs into the tod domain, each bit a level of its own"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tod.epoch*"]
+reason = "the epoch, loaded by the scrubber only when the synchronized toggle changes, and held for at least one tod_clk period after it"
+
+[[crossing]]
 scheme = "other"
 from   = ["scan_in*"]
 to     = ["u_port*.scan_in*"]
