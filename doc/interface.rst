@@ -200,12 +200,19 @@ new time with the previous one. An advance d of 0 to 15 ns adds 900 x d to the
 residue, and a residue of 10,000,000 or more is reduced by 10,000,000 with a
 carry into the ticks. Any other change, a larger advance or any step back, is a
 time step, and so is the first cycle after a tod reset. On a step time_valid
-falls, the epoch advances (1 to 7, then 1 again), and a sequential divider
-re-derives ticks and residue for the time captured at the step. The unit then
-catches up with the time that has passed since, up to 15 ns a cycle by the rule
-above, and raises time_valid. A step during the re-derivation starts it again
-and advances the epoch again. The epoch register is set to 1 by the core reset
-and is not cleared by the tod reset.
+falls, a new epoch is owed, and a sequential divider re-derives ticks and
+residue for the time captured at the step. The unit then catches up with the
+time that has passed since, up to 15 ns a cycle by the rule above. A step
+during the re-derivation starts it again and owes another epoch.
+
+The owed epoch is the next value (1 to 7, then 1 again), and the unit takes it
+as soon as no flow row holds that value (section 7). A step while an epoch is
+still owed owes no further one, since no valid time lies between the two.
+time_valid rises once the epoch is taken and the unit has caught up. When the
+next value is still held, the engine first sets it to 0 in every row, which
+takes one pass over the 2,048 indices, about 2,100 core cycles with the engine
+idle and at most about 330,000 under full load. The epoch register is set to 1
+by the core reset and is not cleared by the tod reset.
 
 4 Descriptor link
 =================
@@ -430,7 +437,7 @@ Bits        Field             Meaning
 108:93      cb_rate           bucket drain rate, level units per ns with 16 fraction
                               bits
 124:109     vrx_rate          buffer drain rate, in the same units
-127:125     epoch             epoch of last_arrival, 0 when no arrival is stored yet
+127:125     epoch             epoch of last_arrival, 0 when no arrival is stored
 ==========  ================  ==========================================================
 
 The peak word is listed below.
@@ -447,8 +454,21 @@ Bits        Field             Meaning
 57:48       no_time           packets without valid time, saturating at 1023
 59:58       profile           selects the profile register that gives cb_limit and
                               vrx_full
-63:60       zero
+60          seen              an ageing visit has found the stored arrival
+61          aged              a later ageing visit has found it, so it is at least
+                              2^24 ns old
+63:62       zero
 ==========  ================  ==========================================================
+
+Two background operations keep every stored arrival usable. Before the ToD
+unit takes an epoch value again (section 3), every row that holds it has its
+epoch set to 0, so a row never meets a packet of a later time base with the
+same value. The ageing visits take one index every 2^14 core cycles, so each
+row is visited once in 2^25 cycles. A visit sets seen on a row whose epoch is
+not 0, and sets aged when seen is already set. A timed packet clears both. An
+aged row has been silent for at least 2^25 core cycles (33.5 ms at 1 GHz) and
+at most about 2^26, far less than the 2^40 ns at which last_arrival wraps.
+Flow records carry bits 63:60 of the peak word as 0.
 
 The histogram word is listed below. Every bin is a 16-bit count that saturates
 at 65,535.
@@ -466,10 +486,10 @@ Bits        Field             Meaning
 8.1 Operations
 --------------
 
-Three kinds of operation change a row: a packet (PKT) from a port's descriptor,
-a registration (REG) from the host and a sweep (SWEEP) from the sweeper. Each
-reads the row as left by every operation on the same index granted before it,
-and writes the whole row back.
+Four kinds of operation change a row: a packet (PKT) from a port's descriptor,
+a registration (REG) from the host, a sweep (SWEEP) from the sweeper and a
+scrub (SCRUB) from the scrubber. Each reads the row as left by every operation
+on the same index granted before it, and writes the whole row back.
 
 A REG with enable 1 writes the state word with valid 1, the new tag, both
 levels 0, last_arrival 0, both rates and epoch 0. It writes the peak word with
@@ -481,7 +501,12 @@ A SWEEP of a valid row emits a flow record of the row as it stands. It writes
 the row back with cb_peak, vrx_peak, cb_over, vrx_over, no_time and every bin
 at 0, and keeps the profile, the tag, valid, both levels, both rates,
 last_arrival and the epoch. A SWEEP of an invalid row emits nothing and leaves
-the row zero.
+the row zero. It keeps seen and aged as well.
+
+A SCRUB either clears an epoch or is an ageing visit (section 7). A clearing
+SCRUB sets the epoch to 0 when the row holds its target epoch. An ageing visit
+sets seen when the row's epoch is not 0, and aged when seen was already set.
+Nothing else changes.
 
 8.2 Packets
 -----------
@@ -495,12 +520,14 @@ matches.
 2. No valid time. When v is 0, no_time increases by 1, and nothing else
    changes.
 3. New epoch. When the row's epoch differs from e, which includes epoch 0 after
-   a registration, the packet is a first packet. last_arrival becomes a and the
+   a registration or a clearing SCRUB, the packet is a first packet. last_arrival becomes a and the
    epoch e. Each level L becomes min(L + 256, 2^20 - 1), without a drain. The
    offset bin of o increases by 1, and the gap histogram is unchanged.
-4. Normal. The gap is g = (a - last_arrival) mod 2^40. Each level L with rate r
-   becomes L' as below, the gap bin of g and the offset bin of o increase by 1,
-   and last_arrival becomes a.
+4. Normal. The gap is g = (a - last_arrival) mod 2^40, taken as 2^24 or more
+   when the row is aged. Each level L with rate r becomes L' as below, the gap
+   bin of g and the offset bin of o increase by 1, and last_arrival becomes a.
+
+Rules 3 and 4 clear seen and aged.
 
 In the normal case the drain and the new level are::
 
@@ -603,8 +630,9 @@ Two indices, one bank           No effect on the result. An operation whose read
                                 cycles earlier in its bank waits, and another
                                 requester may be granted in that cycle.
 Different requesters            Round robin among the eight links, the registration   top saturation, ordering
-                                queue and the sweeper. The order is free, and every
-                                waiting requester is granted within 80 cycles.
+                                queue and the sweeper with the scrubber. The order
+                                is free, and every waiting requester is granted
+                                within 80 cycles.
 One flow on several ports       Applied in grant order, which may differ from         top hazards, saturation,
                                 arrival order. A negative gap reads as 2^40 less its  ordering
                                 size, which drains the levels fully and puts the gap
@@ -626,6 +654,23 @@ Time step, flow on two ports    A packet whose epoch differs from its row's is a
                                 first packet, so packets of one flow that straddle a
                                 step on two ports restart the gap at each change of
                                 epoch. The order is free.
+Time steps, silent flow         A row last written in an earlier time base has its    top epoch_wrap
+                                epoch set to 0 before the ToD unit takes that value
+                                again, so the flow's next packet is a first packet,
+                                however many time steps or tod resets lie between
+                                (section 3).
+Silent flow, old arrival        An ageing visit marks the row aged within about 2^26  top arrival_wrap
+                                core cycles of its last timed packet, and its next
+                                packet takes the gap as 2^24 ns or more (section
+                                8.2).
+SCRUB and other operations      A SCRUB is applied in grant order like any other      top epoch_wrap, tod
+                                operation. It shares the sweeper's requester, and
+                                the two take turns while both wait.
+Time steps, descriptor held     A descriptor stamped in epoch v and granted after     not covered
+                                its rows were cleared is a first packet. One held in
+                                its port or link while the ToD unit takes seven
+                                epochs meets rows of the new time base that carry v,
+                                and its gap is then taken across the two.
 Sweep, host_out stall           At most two flow records are outstanding, then the    top host_stall
                                 sweeper waits. Packets go on and count in the
                                 closing interval until their flow's sweep. No record

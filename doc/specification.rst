@@ -346,13 +346,16 @@ wta_bank (8)          one wta_sram_state (fakeram_256x128), one wta_sram_peak
                       (fakeram_256x64) and one wta_sram_hist (fakeram7_256x256)
 wta_sweeper           the interval counter, interval_mark and a read-and-clear operation
                       for each index at each interval
+wta_scrubber          clean epoch values for the ToD unit, epoch-clearing passes and
+                      ageing visits, on the sweeper's arbiter requester
 wta_report            flow, port and interval records onto host_out, with backpressure
 ====================  ====================================================================
 
 A flow's bank is index[2:0] and its row is index[10:3]. The state word holds
 the tag, the valid bit, the last arrival, the bucket and buffer levels, the two
-drain rates and the epoch. The peak word holds peaks, violation counts and the
-flow's profile, and the histogram word the two 8-bin histograms.
+drain rates and the epoch. The peak word holds peaks, violation counts, the
+flow's profile and the two ageing bits, and the histogram word the two 8-bin
+histograms.
 
 6.2 Time of day unit
 --------------------
@@ -363,9 +366,10 @@ beside it without a divider in the normal case. The PTP unit advances tod_ns by
 residue. A PTP unit that corrects its frequency with advances of 7 or 9 ns
 therefore causes no drift. A larger or backward change is a time step. The unit
 then re-derives ticks and residue with a restoring divider (four quotient bits
-a round, 17 rounds), catches up with the time that has passed since, and
-advances the epoch, while time_valid is low. The exact rules are given in
-Ektara-WTA Interface, section 3.
+a round, 17 rounds), catches up with the time that has passed since, and takes
+a new epoch, while time_valid is low. It takes the next epoch value only once
+wta_scrubber reports that no row holds it (section 6.10). The exact rules are
+given in Ektara-WTA Interface, section 3.
 
 6.3 Links and arbiter
 ---------------------
@@ -377,7 +381,8 @@ the head goes to wta_report, which always has room for one record per port.
 Only the sweeper ever waits for host_out.
 
 wta_arbiter grants one operation per cycle from ten requesters, the eight link
-heads, the registration queue and the sweeper, in round-robin order. It passes
+heads, the registration queue and the sweeper, in round-robin order. The
+sweeper's requester also carries the scrubber's operations. It passes
 over a request that fails the bank-slot rule of section 6.5 and grants another
 instead, and leaves a bubble only when all waiting requests need that bank. The
 round-robin pointer stays on a blocked requester, and while it waits no other
@@ -387,8 +392,8 @@ within seven cycles, and every requester within 80 cycles.
 6.4 Update pipeline
 -------------------
 
-Registration, read-and-clear and packet updates are all operations of one
-pipeline, and their order per flow is the grant order. The stages are listed
+Registration, read-and-clear, scrub and packet updates are all operations of
+one pipeline, and their order per flow is the grant order. The stages are listed
 below, counted from the grant. Acceptance to write-back is 7 cycles, within the
 limit of 8.
 
@@ -510,6 +515,45 @@ The ordering rules of the pipeline are model-checked in Murphi, in a message
 model of the operations on one flow and a cycle model of the pipeline at two
 flows in one bank. The models, their results and what they leave out are
 described in Ektara-WTA Model Checking.
+
+6.10 Epoch clearing and ageing
+------------------------------
+
+A flow row keeps a 3-bit epoch and a 40-bit arrival, and both would come round
+again for a flow that stays silent long enough. wta_scrubber keeps either from
+being trusted past its range.
+
+It keeps one clean bit for each epoch value 1 to 7, set when no row holds that
+value. A timed packet granted with epoch v clears bit v, and the ToD unit takes
+value v only while bit v is set. The scrubber follows the ToD unit's epoch by a
+toggle and, whenever the value that comes next is not clean, runs a pass of
+SCRUB operations over indices 0 to 2047 that set that epoch to 0 in every row
+holding it. At the end of the pass the bit is set again, unless a timed packet
+with that epoch was granted during the pass, in which case the pass is run
+again. Only the next value is cleared, so the previous epoch's descriptors still
+in flight after a step keep their gap.
+
+The crossings are a toggle with the epoch as held data into core_clk, and the
+seven clean bits as levels into tod_clk, each through a two-stage wta_sync. The
+epoch is held for at least one tod_clk period after its toggle changes, and is
+loaded within four core_clk cycles of the toggle.
+
+Ageing visits go one index every 2^14 core cycles, counted from the previous
+visit's grant, so a full pass takes at least 2^25 cycles. The first visit after
+a timed packet sets the row's seen bit and the next sets aged, and the engine
+then takes the gap of the row's next packet as 2^24 ns or more. A row is
+therefore aged after at least 2^25 and at most about 2^26 core cycles of
+silence, between 33 ms and 67 ms at 1 GHz, against the 2^40 ns (18.3 minutes)
+at which the stored arrival wraps.
+
+The scrubber shares the sweeper's requester, and the two take turns while both
+wait, so a clearing pass takes about 2,100 cycles with the engine idle and at
+most 2,048 x 160 cycles under full load. An ageing visit takes one grant in
+16,384 cycles, which leaves the engine rate of section 6.8 as it is. A
+descriptor that waits in its port or link while the ToD unit takes seven
+epochs would meet rows of the new time base that carry its epoch value. Nothing
+prevents that, and no bench run covers it (Ektara-WTA Interface, section 9.2).
+The Murphi models of section 6.9 do not include SCRUB operations.
 
 7 Floorplan
 ===========
