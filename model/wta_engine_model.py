@@ -108,6 +108,8 @@ class Row:
     vrx_over: int = 0
     no_time: int = 0
     profile: int = 0
+    seen: int = 0
+    aged: int = 0
     offset_bins: list = field(default_factory=lambda: [0] * BINS)
     gap_bins: list = field(default_factory=lambda: [0] * BINS)
 
@@ -226,6 +228,14 @@ class Engine:
         row.clear_interval()
         return record
 
+    def scrub(self, index, target=0, age=False):
+        row = self.rows[index]
+        if target and row.epoch == target:
+            row.epoch = 0
+        if age and row.epoch:
+            row.aged |= row.seen
+            row.seen = 1
+
     def packet(self, operation):
         row = self.rows[operation.index]
         if not row.valid or row.tag != operation.tag:
@@ -243,6 +253,8 @@ class Engine:
         else:
             kind = "normal"
             gap = (operation.arrival - row.last_arrival) & ARRIVAL_MASK
+            if row.aged:
+                gap = GAP_ALL
             if gap >= GAP_ALL:
                 row.cb_level = LEVEL_ONE
                 row.vrx_level = LEVEL_ONE
@@ -253,6 +265,8 @@ class Engine:
             row.gap_bins[gap_index] = min(row.gap_bins[gap_index] + 1, BIN_MAX)
         row.last_arrival = operation.arrival & ARRIVAL_MASK
         row.epoch = operation.epoch
+        row.seen = 0
+        row.aged = 0
         cb_whole = row.cb_level >> 8
         vrx_whole = row.vrx_level >> 8
         row.cb_peak = max(row.cb_peak, cb_whole)
