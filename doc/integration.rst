@@ -366,7 +366,8 @@ The chip must meet the budgets listed below at the top's ports, as the
 committed constraints wta_top_func.sdc and wta_top_shift.sdc set them. They
 count from the mean clock arrival at the registers of the clock named, every
 minimum delay is 0, the inputs are driven by a BUFx4 and every output drives
-10 fF.
+10 fF. The top has no register on rxN_clk, and the budget of the MAC streams
+counts from the rxN_clk edge at the top port.
 
 ===============================================================  ==========  ========  ========  ======
 Ports                                                            Clock       Input     Output    Mode

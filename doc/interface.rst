@@ -598,10 +598,13 @@ core reset, descriptor on link  desc_valid falls with the partition's synchroniz
                                 queue, and desc_ready falls with the top's. The two
                                 synchronizers may resolve a cycle apart, and no
                                 transfer takes place in either order.
-core reset, frame in the FIFO   A frame that ends while the FIFO's write side is      port core_reset,
-                                held in reset is lost and not counted.                reset_sweep, top core_reset
-tod reset, time copy            Stamps are invalid from the reset until the first     port tod_reset,
-                                snapshot with valid time after it (section 10).       reset_sweep, top tod
+core reset, frame in the FIFO   A frame whose FIFO word is written while the FIFO's   port core_reset,
+                                write side is held in reset is lost and not counted   reset_sweep, top core_reset
+                                (Ektara-WTA Specification, section 3.3).
+tod reset, time copy            Stamps become invalid within the time that section    port tod_reset,
+                                10 gives after tod_rst_n falls, and stay invalid      reset_sweep, top tod
+                                until the first snapshot with valid time after the
+                                release.
 Resets at random phases         Each reset acts as section 10 states, whatever the    port reset_all,
                                 others do.                                            reset_sweep, top resets
 Access after a reset            interval_mark is ignored until the partition's        port core_reset and
@@ -713,15 +716,18 @@ Reset         At the ports
 ============  ============================================================================
 rxN_rst_n     The beats of port N are ignored during the reset and until the port is armed
               again (section 2.1). The first beat after the partition's synchronized
-              release is never a start of packet. A frame that begins within 4 rx cycles
-              of the release may be lost, while every later frame that follows an idle
-              cycle or an end of frame is parsed. Frames in the port's FIFO are lost and
-              not counted. The port's first packets after release carry time_valid 0 until
-              its next valid snapshot, within about 40 ns.
-tod_rst_n     tod_ns is ignored during the reset, and the first cycle after release is a
-              time step. Each port's time is invalid during the reset and becomes valid
-              again, with the next epoch, at the first snapshot with valid time after the
-              ToD unit has re-derived the ticks.
+              release is never a start of packet. A frame whose first beat is on one of
+              the first 4 rx_clk edges that sample rx_rst_n high may be lost, while every
+              later frame that follows an idle cycle or an end of frame is parsed. Frames
+              in the port's FIFO are lost and not counted. The port's first packets after
+              release carry time_valid 0 until its next valid snapshot, within about
+              40 ns.
+tod_rst_n     tod_ns may still be taken, as section 3 states, at the first two tod_clk
+              edges that sample tod_rst_n low, and is ignored from the third such edge
+              until the release. The first cycle after release is a time step. Each
+              port's time becomes invalid at most 35 ns after tod_rst_n falls and becomes
+              valid again, with a new epoch, at the first snapshot with valid time after
+              the ToD unit has re-derived the ticks.
 core_rst_n    host_in_tready, host_out_tvalid, every desc_valid and every desc_ready are
               low during the reset. host_in_tready and every desc_ready rise after the
               260th core_clk edge that samples core_rst_n high (the 261st when the

@@ -173,25 +173,30 @@ reset carry time_valid 0.
 A tod reset restarts the ToD unit, which treats its first cycle out of reset as
 a time step. time_valid stays low while the divider re-derives the media ticks,
 and the epoch advances. In each partition the snapshot side is reset with valid
-0, and the reset, synchronized into rx_clk, holds the rx side with its time
-invalid and its last-toggle register following the synchronized toggle. Each
-port's time becomes valid again at the first snapshot with valid time after the
-reset, with the new epoch. The first packet of each flow in the new epoch is
-taken as a first packet, without a gap.
+0, and the partition's tod-side synchronized reset, passed through a second
+synchronizer into rx_clk, holds the rx side with its time invalid and its
+last-toggle register following the synchronized toggle. Each port's time
+becomes valid again at the first snapshot with valid time after the reset, with
+the new epoch. The first packet of each flow in the new epoch is taken as a
+first packet, without a gap.
 
 A core reset restarts all core units of both levels and the write side of each
-partition's FIFO. Parsing goes on, but a frame that ends while the FIFO's write
-side is in reset is dropped uncounted. After release the init pass zeroes all
-2,048 flow rows in 256 cycles. Until it ends, desc_ready and host_in_tready
-stay low. Frames that arrive meanwhile wait in the descriptor queues and are
-counted as dropped descriptors if a queue fills. A record in progress on
-host_out is cut off without tlast, and a host packet in progress on host_in is
-lost. The chip's DMA engine is expected to be reset with the core. The epoch
-register restarts at 1, and all flows must be registered again.
+partition's FIFO. Parsing goes on, but a frame whose FIFO word is written while
+the write side is in reset is lost uncounted. The word is written at the second
+rx_clk edge after the one that samples the frame's last beat. After release the
+init pass zeroes all 2,048 flow rows in 256 cycles. Until it ends, desc_ready
+and host_in_tready stay low. Frames that arrive meanwhile wait in the
+descriptor queues and are counted as dropped descriptors if a queue fills. A
+record in progress on host_out is cut off without tlast, and a host packet in
+progress on host_in is lost. The chip's DMA engine is expected to be reset with
+the core. The epoch register restarts at 1, and all flows must be registered
+again.
 
 No port accepts a transfer while the logic behind it is in reset. The beats of
-a port in rx reset are ignored, tod_ns is ignored during a tod reset, and
-desc_valid, desc_ready and host_in_tready are low during a core reset.
+a port in rx reset are ignored, and desc_valid, desc_ready and host_in_tready
+are low during a core reset. The ToD unit may still take tod_ns at the first
+two tod_clk edges that sample tod_rst_n low, as Ektara-WTA Interface, section
+3, states, and ignores it from the third such edge until the release.
 
 4 Modes
 =======
