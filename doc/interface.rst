@@ -84,8 +84,10 @@ scan_out        out   4       north   scan_clk    chain outputs
 ==============  ====  ======  ======  ==========  ==================================================
 
 wta_port has one parameter, QUEUE_DEPTH, the number of packet descriptors that
-it can queue, which is 16. The top does not override it. The partition uses
-bits 39:0 of time_ns only.
+it can queue, which is 16. The top does not override it. The queue holds
+QUEUE_DEPTH descriptors and one more waits in the link output register, so a
+good frame's descriptor is dropped when QUEUE_DEPTH + 1 are held. The partition
+uses bits 39:0 of time_ns only.
 
 2 MAC stream and frames
 =======================
@@ -125,13 +127,13 @@ Class     Rule
 ========  ============================================================================
 error     the MAC flags the frame (rx_tuser high on its last beat), or a cycle with
           rx_tvalid low ends the frame early, or rx_tkeep is not 0xFF on a beat other
-          than the last or not a run of ones from bit 0 on the last beat, or an IPv4
-          frame has an IHL below 5 or ends before its protocol field, or an IPv4 UDP
-          frame ends before the last byte of its RTP header
-non-RTP   not an error, and the frame ends before its EtherType, or the EtherType is
-          not 0x0800, or the protocol is not 17, or the frame is an IPv4 fragment
-          (more-fragments flag set or a nonzero fragment offset), or the RTP version
-          is not 2
+          than the last, or is 0x00 or not a run of ones from bit 0 on the last beat,
+          or an IPv4 frame has an IHL below 5 or ends before its protocol field, or an
+          IPv4 UDP frame ends before the last byte of the 12-byte fixed RTP header
+non-RTP   not an error, and the frame ends before the last byte of its EtherType, or
+          the EtherType is not 0x0800, or the protocol is not 17, or the frame is an
+          IPv4 fragment (more-fragments flag set or a nonzero fragment offset), or the
+          RTP version is not 2
 good      every other frame
 ========  ============================================================================
 
@@ -162,9 +164,10 @@ reflection and without a final inversion. For each key bit i in that order,
 feedback = crc[31] XOR key[i], and crc becomes (crc << 1) XOR (0x04C11DB7 if
 feedback is 1). The index is crc[10:0] and the tag crc[22:11].
 
-The arrival of a packet is the low 40 bits of the port's nanosecond time in the
-rx cycle of its first beat. Its RTP offset is the RTP timestamp less the
-media-tick time of the same cycle, modulo 2^32, read as a signed 32-bit number.
+The arrival of a packet is the low 40 bits of the port's nanosecond time as it
+stands after the rx_clk edge that samples the packet's first beat. Its RTP
+offset is the RTP timestamp less the port's media-tick time at the same
+instant, modulo 2^32, read as a signed 32-bit number.
 The port's time lies between 0.96 ns behind and 1.6 ns ahead of the time of
 day at the top's tod_ns pins, within one rx cycle. A partition's own time bus
 pins carry the top's sample of tod_ns from one tod_clk cycle before the edge
@@ -306,8 +309,10 @@ opcode, is discarded up to and including its tlast beat, and the host error
 count is incremented. A REGISTER packet builds the flow key of section 2.4 from
 its fields, hashes it into an index and a tag, and queues a registration
 (enable 1) or a removal (enable 0). host_in_tready is low during core reset and
-the init pass, and while two registrations wait in the registration queue or
-its hash.
+the init pass. A registration waits from the edge that accepts its last beat
+until its grant. host_in_tready is a register. It falls one cycle after two
+registrations are waiting and rises one cycle after fewer than two are, so one
+more beat can be accepted after the second registration's last beat.
 
 5.2 Registers
 -------------
@@ -369,7 +374,8 @@ Beat    Bits            Field
 ======  ==============  ============================================================
 
 A flow record is sent for each valid row that a sweep reads, and none for an
-invalid row. The port record is one beat, listed below.
+invalid row. The flow records of one sweep leave in index order. The port
+record is one beat, listed below.
 
 ======  ==============  ============================================================
 Beat    Bits            Field
@@ -404,16 +410,20 @@ It saturates at 65,535.
 -------------
 
 The interval counter counts core cycles from the end of the init pass and from
-each interval_mark. The interval has expired when the count reaches
-interval_cycles. The next mark is issued when the interval has expired, the
-previous sweep has finished, and every port record and the interval record of
-the previous interval have been loaded into the host_out output register. A
-mark issued later than the expiry sets the extended bit of its interval
-record. A sweep takes at least about
-9,200 cycles (Ektara-WTA Specification, section 6.7), and a shorter interval is
-always extended. With interval_cycles at 0 no mark is issued. A new value of
-interval_cycles applies to the interval in progress, and a value below the
-cycles already counted ends it at once.
+each interval_mark, and the cycle in which interval_mark is high is the first
+cycle of the new interval. The interval has expired when the count reaches
+interval_cycles. The expiry is judged in each cycle with the value that
+interval_cycles holds in that cycle. The mark follows in the next cycle when,
+in the cycle of the expiry, the previous sweep has finished and every port
+record and the interval record of the previous interval have been loaded into
+the host_out output register. Otherwise the mark waits for them and sets the
+extended bit of its interval record. A sweep takes at least about 9,200 cycles
+(Ektara-WTA Specification, section 6.7), and a shorter interval is always
+extended. With interval_cycles at 0 no mark is issued. A new value of
+interval_cycles applies to the interval in progress. A value below the cycles
+already counted ends it at once, with the extended bit set only if the mark
+must then wait. A value raised after the interval has expired, while its mark
+waits, moves the mark to the new expiry, and the extended bit is set.
 
 At each mark every partition sends its counter report, which becomes a port
 record, and the sweeper reads and clears indices 0 to 2047 in order. The sweep

@@ -312,12 +312,13 @@ fixed latency of 2 cycles and no stall. The index is CRC[10:0] and the tag
 CRC[22:11]. The host ingress at the top uses a second instance for flow
 registration.
 
-wta_desc_queue holds QUEUE_DEPTH packet descriptors and one counter report. A
-good frame's descriptor is dropped and counted when the queue is full. The
-queue counts good, error and non-RTP frames, dropped descriptors and RTP marker
-bits in 16-bit saturating counters. At interval_mark it copies the counters
-into the report register, clears them, and sends the report on the link ahead
-of the queued packets.
+wta_desc_queue holds QUEUE_DEPTH packet descriptors and one counter report, and
+one more descriptor waits in the link output register. A good frame's
+descriptor is dropped and counted when the queue is full, which is when
+QUEUE_DEPTH + 1 descriptors are held. The queue counts good, error and non-RTP
+frames, dropped descriptors and RTP marker bits in 16-bit saturating counters.
+At interval_mark it copies the counters into the report register, clears them,
+and sends the report on the link ahead of the queued packets.
 
 The link output register drives desc_valid and desc_data. It loads the next
 descriptor, or clears desc_valid, in each cycle in which desc_ready is high or
