@@ -36,14 +36,14 @@ proc session {script args} {
 # does the last one, which only times. Otherwise it repairs and routes the
 # changed nets, and its database is the next round's input.
 set current $input
-for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
+for {set round 1} {$round <= $eco_rounds($level) + 1} {incr round} {
   set spef $build_dir/eco_${mode}_$round.spef
   session extract.tcl EXTRACT_DB $current EXTRACT_SPEF $spef
 
   set repaired $build_dir/eco_${mode}_$round.odb
   file delete $repaired
   session eco_round.tcl ECO_MODE $mode ECO_ROUND $round ECO_IN $current ECO_SPEF $spef \
-    ECO_OUT $repaired ECO_REPAIR [expr {$round <= $eco_rounds}]
+    ECO_OUT $repaired ECO_REPAIR [expr {$round <= $eco_rounds($level)}]
   file delete $spef
 
   if {![file exists $repaired]} {
@@ -57,4 +57,4 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
 # gets the current date, since make compares it with the stage's inputs.
 file copy -force $current $output
 file mtime $output [clock seconds]
-puts "eco $mode: [expr {$round > $eco_rounds + 1 ? $eco_rounds + 1 : $round}] rounds, output from [file tail $current]"
+puts "eco $mode: [expr {$round > $eco_rounds($level) + 1 ? $eco_rounds($level) + 1 : $round}] rounds, output from [file tail $current]"

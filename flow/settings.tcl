@@ -271,8 +271,10 @@ set eco_slew_margin         10
 set eco_cap_margin          10
 
 # Repair rounds of each mode, each followed by a new extraction. A round
-# whose extracted timing meets the margins ends the stage early.
-set eco_rounds              2
+# whose extracted timing meets the margins ends the stage early. A top
+# round routes for about an hour, so the top gets one.
+set eco_rounds(wta_port)    2
+set eco_rounds(wta_top)     1
 
 # ----------------------------------------------------------------------------
 # Floorplan check
