@@ -15,6 +15,7 @@ module wta_top_tb;
   localparam int     MODE_MISS     = 3;
   localparam int     MODE_ORDER    = 4;
   localparam int     MODE_FULL     = 5;
+  localparam int     MODE_WRAP     = 6;
   localparam int     TIME_INVALID  = 0;
   localparam int     TIME_VALID    = 1;
   localparam int     TIME_EITHER   = 2;
@@ -296,6 +297,19 @@ module wta_top_tb;
     return (time_ps * 9) / 100000000;
   endfunction
 
+  // A time of day near 2^54 ns overflows a count of picoseconds, so flows that
+  // run there take their time in whole nanoseconds and a fraction
+  function automatic longint wrap_ns(input longint t);
+    return tod_edge_value + 8 + ((t - tod_edge_ps) * 8) / (2 * tod_half_ps);
+  endfunction
+
+  function automatic longint wrap_ticks(input longint t);
+    longint fraction_ps, units;
+    fraction_ps = (((t - tod_edge_ps) * 8000) / (2 * tod_half_ps)) % 1000;
+    units = wrap_ns(t) * 9;
+    return units / 100000 + ((units % 100000) * 1000 + fraction_ps * 9) / 100000000;
+  endfunction
+
   // ==========================================================================
   // Packet and frame logs
   // ==========================================================================
@@ -319,6 +333,21 @@ module wta_top_tb;
     bit     marker;
     int     certainty;
   } frame_t;
+
+  // flows silent across time steps: their records summed from the first packet
+  int     wr_records  [FLOWS_MAX];
+  longint wr_last_ps  [FLOWS_MAX];
+  bit     wr_armed    [FLOWS_MAX];
+  int     wr_offset   [FLOWS_MAX][8];
+  int     wr_gap      [FLOWS_MAX][8];
+  int     wr_no_time  [FLOWS_MAX];
+  int     wr_cb_peak  [FLOWS_MAX];
+  int     wr_vrx_peak [FLOWS_MAX];
+  int     wr_cb_over  [FLOWS_MAX];
+  int     wr_vrx_over [FLOWS_MAX];
+  int     wr_holding  [FLOWS_MAX];
+  longint wr_sop_ps   [FLOWS_MAX];
+  longint wr_arrival  [FLOWS_MAX];
 
   packet_t stream_log [FLOWS_MAX][PORTS][$];
   packet_t seq_log    [FLOWS_MAX][$];
@@ -537,6 +566,11 @@ module wta_top_tb;
       job.flow = any_flow_of(p);
     if (job.flow == -2)
       job.flow = -1;
+    if (job.flow >= 0 && fl_mode[job.flow] == MODE_WRAP) begin
+      ticks = wrap_ticks(sop);
+      wr_sop_ps[job.flow]  = sop;
+      wr_arrival[job.flow] = wrap_ns(sop);
+    end
 
     bin = job.bin;
     if (bin < 0 && job.flow >= 0) begin
@@ -570,7 +604,8 @@ module wta_top_tb;
 
     if (frame_class != CLASS_GOOD || job.flow < 0)
       return;
-    if (fl_mode[job.flow] == MODE_MISS || fl_mode[job.flow] == MODE_ORDER || fl_mode[job.flow] == MODE_FULL)
+    if (fl_mode[job.flow] == MODE_MISS || fl_mode[job.flow] == MODE_ORDER || fl_mode[job.flow] == MODE_FULL ||
+        fl_mode[job.flow] == MODE_WRAP)
       return;
 
     // offset bins that a stamp anywhere in the accuracy window can give
@@ -1247,6 +1282,8 @@ module wta_top_tb;
       message = order_record(f);
     else if (fl_mode[f] == MODE_FULL)
       message = full_record(f);
+    else if (fl_mode[f] == MODE_WRAP)
+      message = wrap_record(f);
     else
       message = "record of a flow that is never registered";
     if (message == "" && drift_check)
@@ -2697,6 +2734,306 @@ module wta_top_tb;
     flush_and_check(300);
   endtask
 
+  // ---- flows silent across seven time steps ----------------------------------
+  // The epoch takes seven values, so a row last written seven steps ago holds
+  // the epoch of the time base now running. Each flow sends one packet, stays
+  // silent through seven steps of one kind and sends a second. The second is a
+  // first packet (Ektara-WTA Interface, section 8.2, rule 3), with no gap binned
+  // and no drain.
+  localparam longint WRAP_TOD_NS       = 64'd23923613663669889;
+  localparam int     WRAP_RETRIES      = 3;
+  localparam int     OFFSET_RESET [7]  = '{-1000, -100, -10, 0, 10, 100, 1000};
+  localparam int     GAP_RESET    [7]  = '{1000, 2000, 5000, 10000, 20000, 50000, 100000};
+
+  // the bench's copy of the bin edges after a core reset
+  function automatic void edges_at_reset();
+    for (int k = 0; k < 7; k++) begin
+      cfg_offset_edge[k] = 32'(OFFSET_RESET[k]);
+      cfg_gap_edge[k]    = 24'(GAP_RESET[k]);
+    end
+  endfunction
+
+  function automatic string wrap_record(input int f);
+    wr_records[f]++;
+    wr_last_ps[f] = now_ps();
+    if (!wr_armed[f])
+      return (rec_peak_word[57:0] == '0 && rec_hist_word == '0) ? "" :
+             $sformatf("peaks %h and bins %h before its first packet", rec_peak_word, rec_hist_word);
+    if (rec_offset[4] != 0)
+      wr_holding[f]++;
+    for (int b = 0; b < 8; b++) begin
+      wr_offset[f][b] += rec_offset[b];
+      wr_gap[f][b]    += rec_gap[b];
+    end
+    wr_no_time[f]  += rec_no_time;
+    wr_cb_over[f]  += rec_cb_over;
+    wr_vrx_over[f] += rec_vrx_over;
+    if (rec_cb_peak > wr_cb_peak[f])
+      wr_cb_peak[f] = rec_cb_peak;
+    if (rec_vrx_peak > wr_vrx_peak[f])
+      wr_vrx_peak[f] = rec_vrx_peak;
+    return "";
+  endfunction
+
+  function automatic void wrap_arm(input int f);
+    wr_armed[f] = 1;
+    for (int b = 0; b < 8; b++) begin
+      wr_offset[f][b] = 0;
+      wr_gap[f][b]    = 0;
+    end
+    wr_no_time[f]  = 0;
+    wr_cb_peak[f]  = 0;
+    wr_vrx_peak[f] = 0;
+    wr_cb_over[f]  = 0;
+    wr_vrx_over[f] = 0;
+    wr_holding[f]  = 0;
+  endfunction
+
+  // one good frame of the flow on port 0; returns its start of packet
+  task automatic wrap_send(input int f, output longint sop);
+    wr_sop_ps[f] = -1;
+    port_jobs[0].push_back('{flow: f, kind: FRAME_GOOD, idle_after: 2, bin: 4, marker: 0});
+    wait (wr_sop_ps[f] >= 0);
+    sop = wr_sop_ps[f];
+  endtask
+
+  task automatic wrap_wait_record(input int f, input longint after_ps);
+    longint limit;
+    limit = now_ps() + 60000000;
+    while (wr_last_ps[f] <= after_ps && now_ps() < limit)
+      #20;
+    if (wr_last_ps[f] <= after_ps)
+      fail($sformatf("no record of flow %0d (index %0d) within 60 us", f, fl_index[f]));
+  endtask
+
+  task automatic wrap_until(input longint at_ps);
+    if (at_ps > now_ps())
+      #(real'(at_ps - now_ps()) / 1000.0);
+  endtask
+
+  // the flow's records against two packets of valid time and their rules
+  function automatic void wrap_check(input int f, input string name, input int gap_bin,
+                                     input int peak, input int over, input int no_time);
+    string what;
+    what = (gap_bin < 0) ? "every gap bin 0" : $sformatf("gap bin %0d = 1 and every other 0", gap_bin);
+    for (int b = 0; b < 8; b++)
+      if (wr_gap[f][b] != ((b == gap_bin) ? 1 : 0))
+        fail($sformatf("%s: flow %0d gap bin %0d = %0d, expected %s; gap bins %p", name, f, b,
+                       wr_gap[f][b], what, wr_gap[f]));
+    for (int b = 0; b < 8; b++)
+      if (wr_offset[f][b] != ((b == 4) ? 2 : 0))
+        fail($sformatf("%s: flow %0d offset bins %p, expected bin 4 = 2 and every other 0", name, f,
+                       wr_offset[f]));
+    if (wr_cb_peak[f] != peak || wr_vrx_peak[f] != peak)
+      fail($sformatf("%s: flow %0d peaks cb %0d vrx %0d, expected %0d", name, f, wr_cb_peak[f],
+                     wr_vrx_peak[f], peak));
+    if (wr_cb_over[f] != over || wr_vrx_over[f] != over)
+      fail($sformatf("%s: flow %0d over counts cb %0d vrx %0d, expected %0d", name, f, wr_cb_over[f],
+                     wr_vrx_over[f], over));
+    if (wr_no_time[f] != no_time)
+      fail($sformatf("%s: flow %0d no_time %0d, expected %0d", name, f, wr_no_time[f], no_time));
+    $display("%s: flow %0d (index %0d) offset %p gap %p peaks cb %0d vrx %0d over cb %0d vrx %0d no_time %0d in %0d record(s)",
+             name, f, fl_index[f], wr_offset[f], wr_gap[f], wr_cb_peak[f], wr_vrx_peak[f], wr_cb_over[f],
+             wr_vrx_over[f], wr_no_time[f], wr_holding[f]);
+  endfunction
+
+  // Kind 0 steps forward by 200 to 300 us, kind 1 by 20 to 200 ns or back by
+  // up to 500 ns, and kind 2 is a tod reset of the minimum length.
+  task automatic wrap_part(input int f, input int kind, input int peak, input int over);
+    string  name;
+    longint first_ps, last_step_ps, second_ps, first_ns, second_ns, attempt_ps;
+    int     invalid;
+    case (kind)
+      0:       name = "epoch_wrap, seven forward steps";
+      1:       name = "epoch_wrap, seven small steps";
+      default: name = "epoch_wrap, seven tod resets";
+    endcase
+
+    // both packets fall between two sweeps of the flow
+    wrap_wait_record(f, now_ps());
+    wrap_arm(f);
+    wrap_send(f, first_ps);
+    first_ns = wr_arrival[f];
+
+    for (int n = 0; n < 7; n++) begin
+      longint delta;
+      wrap_until(first_ps + 1000000 + longint'(n) * 1500000);
+      if (kind == 2) begin
+        tod_reset_start();
+        #64;
+        tod_reset_end();
+      end else begin
+        if (kind == 0)
+          delta = longint'($urandom_range(200000, 300000));
+        else if ($urandom_range(0, 1) == 0)
+          delta = longint'($urandom_range(20, 200));
+        else
+          delta = -longint'($urandom_range(1, 500));
+        @(negedge tod_clk);
+        #0.001;
+        tod_step(longint'(tod_ns) + delta);
+      end
+      last_step_ps = now_ps();
+    end
+
+    // A packet without valid time leaves the row as it was (rule 2), so one
+    // sent before time_valid rises is sent again after the flow's next record.
+    invalid = 0;
+    attempt_ps = last_step_ps + 1500000 - rx_half_ps[0];
+    forever begin
+      wrap_until(attempt_ps);
+      wrap_send(f, second_ps);
+      second_ns = wr_arrival[f];
+      wrap_wait_record(f, second_ps + lat_packet_ps);
+      if (wr_no_time[f] == invalid || wr_offset[f][4] >= 2 || invalid >= WRAP_RETRIES)
+        break;
+      invalid++;
+      $display("%s: the packet %0d ns after the last step had no valid time, sent again", name,
+               (second_ps - last_step_ps) / 1000);
+      attempt_ps = now_ps();
+    end
+    $display("%s: arrivals %0d and %0d ns, %0d ns apart across the steps, the second %0d ns after the last step",
+             name, first_ns, second_ns, (second_ns - first_ns) & 64'hFF_FFFF_FFFF,
+             (second_ps - last_step_ps) / 1000);
+    wrap_check(f, name, -1, peak, over, invalid);
+    wr_armed[f] = 0;
+  endtask
+
+  task automatic epoch_wrap_parts();
+    int flows [3];
+    watchdog_ns = now_ps() / 1000 + 200000;
+
+    // three flows on port 0, taken in the order of their sweeps
+    for (int n = 0; n < 3; n++)
+      flows[n] = add_flow(MODE_WRAP, 8'h01, -1, 4, 0);
+    flows.sort() with (fl_index[item]);
+    fl_profile[flows[2]]  = 1;
+    fl_cb_rate[flows[2]]  = 4096;
+    fl_vrx_rate[flows[2]] = 2048;
+
+    // A larger interval_cycles that arrives once the interval in progress has
+    // expired under the old value leaves its extended bit set, so the marks
+    // are stopped first and the new value written after the sweep in flight.
+    rx_clocks(1);
+    if (cfg_interval != 0) begin
+      config_write(0, 0);
+      wait_host_idle();
+      wait_intervals(interval_times.size() + 1, 20000);
+    end
+    config_write(0, 14000);
+
+    // bin edges at their reset values, limits of 1 for the drained flow
+    config_write(2, 32'h0001_0001);
+    for (int k = 0; k < 7; k++) begin
+      if (cfg_offset_edge[k] != 32'(OFFSET_RESET[k]))
+        config_write(8 + k, longint'(OFFSET_RESET[k]) & 64'hFFFF_FFFF);
+      if (cfg_gap_edge[k] != 24'(GAP_RESET[k]))
+        config_write(16 + k, GAP_RESET[k]);
+    end
+    wait_host_idle();
+
+    // the time of day of the fault's first packet
+    @(negedge tod_clk);
+    #0.001;
+    tod_step(WRAP_TOD_NS - 20000);
+    wait_settled();
+    foreach (flows[n])
+      register_flow(flows[n], 1);
+    wait_host_idle();
+    #(real'(lat_register_ps) / 1000.0);
+
+    // Zero rates leave the levels counting packets. The third flow drains at
+    // rates that empty its bucket within the 11.5 us between its packets, so a
+    // drain across the resets shows in its peaks and over counts too.
+    for (int kind = 0; kind < 3; kind++)
+      wrap_part(flows[kind], kind, 2, (kind == 2) ? 1 : 0);
+  endtask
+
+  task automatic run_epoch_wrap();
+    setup_clocks(1280, 1);
+    flow_count = 0;
+    edges_at_reset();
+    power_up();
+  endtask
+
+  // ---- a stored arrival older than 2^40 ns ------------------------------------
+  // The white-box top (wta_top_backdoor_tb) carries out the requests below,
+  // since the sign-off bench keeps out of the design.
+  localparam int BACKDOOR_AGE_FORCE   = 1;
+  localparam int BACKDOOR_AGE_RELEASE = 2;
+  localparam int BACKDOOR_WRITE       = 3;
+  localparam int BACKDOOR_READ        = 4;
+
+  int          backdoor_request = 0;
+  int          backdoor_done    = 0;
+  int          backdoor_op      = 0;
+  int          backdoor_index   = 0;
+  logic [39:0] backdoor_value   = '0;
+
+  task automatic backdoor(input int op, input int index, input logic [39:0] value);
+    int done;
+    done = backdoor_done;
+    backdoor_op    = op;
+    backdoor_index = index;
+    backdoor_value = value;
+    backdoor_request++;
+    #10;
+    if (backdoor_done == done)
+      fail({"run ", test, " needs the white-box top wta_top_backdoor_tb to reach the design"});
+  endtask
+
+  // The row is given the arrival of a packet sent 2^40 + 500 ns before the
+  // second. Two passes of the scrubber, paced by age_due held high, age it,
+  // so the second packet reads a gap of at least 2^24 ns (rule 4).
+  task automatic run_arrival_wrap();
+    int          f;
+    longint      first_ps, second_ps, plan_ps, first_ns;
+    logic [39:0] stored;
+    watchdog_ns = 100000;
+    setup_clocks(1280, 1);
+    flow_count = 0;
+    edges_at_reset();
+    f = add_flow(MODE_WRAP, 8'h01, -1, 4, 0);
+    power_up();
+    wait_settled();
+    register_flow(f, 1);
+    wait_host_idle();
+    #(real'(lat_register_ps) / 1000.0);
+
+    wrap_arm(f);
+    wrap_send(f, first_ps);
+    first_ns = wr_arrival[f];
+    #2000;
+    backdoor(BACKDOOR_AGE_FORCE, fl_index[f], '0);
+    repeat (20000)
+      @(posedge core_clk);
+    backdoor(BACKDOOR_AGE_RELEASE, fl_index[f], '0);
+    #200;
+
+    // the write is read back, since an operation in flight on the row would
+    // write its own copy over it
+    plan_ps = now_ps() + 2000000;
+    stored = 40'(wrap_ns(now_ps()) + (plan_ps - now_ps()) / 1000 - 500);
+    backdoor(BACKDOOR_WRITE, fl_index[f], stored);
+    #1000;
+    backdoor(BACKDOOR_READ, fl_index[f], '0);
+    if (backdoor_value != stored)
+      fail($sformatf("arrival_wrap: the row of index %0d holds last_arrival %0d, written %0d",
+                     fl_index[f], backdoor_value, stored));
+    wrap_until(plan_ps);
+    wrap_send(f, second_ps);
+    $display("arrival_wrap: arrivals %0d and %0d ns, last_arrival %0d written between them, %0d ns before the second modulo 2^40",
+             first_ns, wr_arrival[f], stored,
+             (wr_arrival[f] - longint'(stored)) & 64'hFF_FFFF_FFFF);
+    #2000;
+
+    // an interval_cycles below the count so far ends the interval at once
+    config_write(0, 14000);
+    wrap_wait_record(f, second_ps + lat_packet_ps);
+    wrap_check(f, "arrival_wrap", 7, 1, 0, 0);
+    wr_armed[f] = 0;
+  endtask
+
   // ---- core reset alone -----------------------------------------------------
   task automatic reregister();
     sequence_pause(8'hFF, 1);
@@ -3221,20 +3558,27 @@ module wta_top_tb;
     $display("run %s, seed %0d, core_clk %0.3f ns", test, seed, core_period_ns);
 
     case (test)
-      "workload":   run_workload();
-      "saturation": run_saturation();
-      "bank_stall": run_bank_stall();
-      "hazards":    run_hazards();
-      "host_stall": run_host_stall();
-      "rx_reset":   run_rx_reset();
-      "tod":        run_tod();
-      "core_reset": run_core_reset();
-      "init":       run_core_reset();
-      "resets":     run_resets();
-      "drift":      run_drift();
-      "ordering":   run_ordering();
-      default:      fail({"unknown run ", test});
+      "workload":     run_workload();
+      "saturation":   run_saturation();
+      "bank_stall":   run_bank_stall();
+      "hazards":      run_hazards();
+      "host_stall":   run_host_stall();
+      "rx_reset":     run_rx_reset();
+      "tod":          run_tod();
+      "core_reset":   run_core_reset();
+      "init":         run_core_reset();
+      "resets":       run_resets();
+      "drift":        run_drift();
+      "ordering":     run_ordering();
+      "epoch_wrap":   run_epoch_wrap();
+      "arrival_wrap": run_arrival_wrap();
+      default:        fail({"unknown run ", test});
     endcase
+
+    // flows silent through seven steps of each kind, once the tod run's own
+    // flows are checked
+    if (test == "tod" || test == "epoch_wrap")
+      epoch_wrap_parts();
 
     $display("%0d flow records, %0d intervals, %0d host errors, %0d descriptors dropped",
              flow_records, sweep_number - 1, host_errors_seen, dropped_total);
