@@ -487,12 +487,41 @@ test-check-floorplan: $(BUILD)/wta_port/5_place.odb $(PLACED_DIR)/wta_port.lef \
 	@echo "test-check-floorplan: PASS ($(CHECK_TEST_ITEMS) and chains fail on broken inputs)"
 
 # ----------------------------------------------------------------------------
+# White-box bench
+# ----------------------------------------------------------------------------
+
+# Runs of the top bench that reach inside the design, which the sign-off bench
+# may not. They take the project's SRAM models and cells of their function.
+BACKDOOR_DIR  := $(BUILD)/tests/backdoor
+BACKDOOR_RUNS := arrival_wrap
+BACKDOOR_SRC  := scripts/signoff/fakeram_models.v tb/wta_cells_sim.v $(RTL_wta_top) \
+                 tb/wta_top_tb.sv tb/wta_top_backdoor_tb.sv
+
+.PHONY: bench-backdoor
+
+bench-backdoor:
+	@mkdir -p $(BACKDOOR_DIR)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
+	  --top-module wta_top_backdoor_tb --Mdir $(BACKDOOR_DIR)/obj -o bench $(BACKDOOR_SRC) \
+	  > $(BACKDOOR_DIR)/build.log 2>&1 \
+	  || { tail -n 40 $(BACKDOOR_DIR)/build.log; echo "bench-backdoor: FAIL, build"; exit 1; }
+	@for run in $(BACKDOOR_RUNS); do \
+	  $(BACKDOOR_DIR)/obj/bench +test=$$run +seed=1 +period_ns=1 > $(BACKDOOR_DIR)/$$run.log 2>&1; \
+	  if [ "$$(grep -v '^- ' $(BACKDOOR_DIR)/$$run.log | tail -n 1)" != "BENCH PASS" ] \
+	     || grep -q "BENCH FAIL" $(BACKDOOR_DIR)/$$run.log; then \
+	    tail -n 20 $(BACKDOOR_DIR)/$$run.log; echo "bench-backdoor: FAIL, run $$run"; exit 1; \
+	  fi; \
+	done
+	@echo "bench-backdoor: PASS ($(BACKDOOR_RUNS))"
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 # Every part runs, and ci fails at the end if any part failed
 CI_CHECKS ?= lock,design,bench,mutants,coverage
-CI_PARTS  := ci-signoff ci-flow ci-early test-check-floorplan test-check-macros
+CI_PARTS  := ci-signoff ci-flow ci-early test-check-floorplan test-check-macros bench-backdoor
 
 .PHONY: ci ci-signoff ci-early
 
