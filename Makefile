@@ -492,6 +492,9 @@ test-check-floorplan: $(BUILD)/wta_port/5_place.odb $(PLACED_DIR)/wta_port.lef \
 
 # Runs of the top bench that reach inside the design, which the sign-off bench
 # may not. They take the project's SRAM models and cells of their function.
+# The C++ is built without optimization: the bench's main process becomes one
+# function of about 180,000 lines, which takes minutes at -O1 and the runs are
+# short.
 BACKDOOR_DIR  := $(BUILD)/tests/backdoor
 BACKDOOR_RUNS := arrival_wrap
 BACKDOOR_SRC  := scripts/signoff/fakeram_models.v tb/wta_cells_sim.v $(RTL_wta_top) \
@@ -503,6 +506,7 @@ bench-backdoor:
 	@mkdir -p $(BACKDOOR_DIR)
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	  --top-module wta_top_backdoor_tb --Mdir $(BACKDOOR_DIR)/obj -o bench $(BACKDOOR_SRC) \
 	  > $(BACKDOOR_DIR)/build.log 2>&1 \
 	  || { tail -n 40 $(BACKDOOR_DIR)/build.log; echo "bench-backdoor: FAIL, build"; exit 1; }
