@@ -1045,6 +1045,9 @@ core reset into the FIFO write side          core_clk    rx_clk      1.0 ns
 Time copy toggle                             tod_clk     rx_clk      2.56 ns
 Time copy snapshot, loaded after the toggle  tod_clk     rx_clk      2.56 ns
 tod reset into the time copy's rx side       tod_clk     rx_clk      2.56 ns
+Epoch toggle into the scrubber               tod_clk     core_clk    1.0 ns
+Epoch, loaded after the toggle               tod_clk     core_clk    1.0 ns
+Clean epoch bits into the ToD unit           core_clk    tod_clk     1.0 ns
 ===========================================  ==========  ==========  ========
 
 The data of a crossing is bounded so that it settles before the synchronized
@@ -1178,7 +1181,9 @@ host_stall      host_out stalled during sweeps under line-rate traffic, for long
 rx_reset        rx resets alone in mid-traffic on each port
 tod             time steps forward and back, advances of 7 and 9 ns, and tod resets,
                 against the model's offsets and epochs, with the epoch taken
-                through 7 and back to 1
+                through 7 and back to 1; then flows silent through seven large
+                steps, seven small steps and seven tod resets, whose next packet
+                must be a first packet (also alone as +test=epoch_wrap)
 core_reset      core resets in mid-traffic, with a flow of tag 0 that would hit a
                 stale zero row if valid were ignored
 resets          every reset at the minimum length from a random start state, alone and
@@ -1190,6 +1195,12 @@ ordering        bursts on all eight ports with backlogged queues, so that the li
                 granted in strict rotation and each Murphi case meets its grant
                 distance, with registrations, a removal, a time step and a sweep
 ==============  ======================================================================
+
+A white-box top (tb/wta_top_backdoor_tb.sv, make bench-backdoor, in CI) runs
+the bench with access inside the design, which the sign-off bench does not
+have. Its run arrival_wrap writes a last_arrival 2^40 ns plus 500 ns old into
+a flow's row, drives the ageing visits at full rate for two passes, and checks
+that the next packet counts its gap in bin 7 with both levels at 256.
 
 The locked goals read the two figures. engine_mpps is the number of accepted
 operations per microsecond of core_clk while all queues are backlogged, and it
@@ -1239,7 +1250,10 @@ The RTL of both levels is frozen at commit 510d877. Its last change gave
 host_out_tlast a reset, after the four-state simulation found the output
 unknown from the end of reset. From the freeze on, an RTL change needs a reason
 from a sign-off report, a review or a failing test, and its commit names that
-reason. Coverage of lines and branches is held at 90% or more at both levels in
+reason. The top's RTL has changed once since, at commit eedb0d1, which adds
+wta_scrubber (section 6.10) because a flow silent through seven time steps
+read a gap across time bases, as the tod run's epoch_wrap part shows on the
+frozen RTL. The partition's RTL is as frozen. Coverage of lines and branches is held at 90% or more at both levels in
 CI.
 
 13 Size
