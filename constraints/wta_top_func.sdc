@@ -150,10 +150,10 @@ set_false_path -hold -to [get_pins {u_port*/rx_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks tod_clk] -to [get_pins {u_scrubber.u_toggle_sync.first_stage*/D}]
 set_false_path -hold -from [get_clocks tod_clk] -to [get_pins {u_scrubber.u_toggle_sync.first_stage*/D}]
 
-# Epoch, loaded only after the synchronized toggle has changed and held for
-# a tod_clk period after it, so it must settle within one core_clk period
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks tod_clk] -to [get_pins {u_scrubber.current*/D}]
-set_false_path -hold -from [get_clocks tod_clk] -to [get_pins {u_scrubber.current*/D}]
+# Next epoch, loaded only after the synchronized toggle has changed and held
+# for a tod_clk period after it, so it must settle within one core_clk period
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks tod_clk] -to [get_pins {u_scrubber.next*/D}]
+set_false_path -hold -from [get_clocks tod_clk] -to [get_pins {u_scrubber.next*/D}]
 
 # ----------------------------------------------------------------------------
 # core_clk to tod_clk

@@ -531,18 +531,21 @@ being trusted past its range.
 
 It keeps one clean bit for each epoch value 1 to 7, set when no row holds that
 value. A timed packet granted with epoch v clears bit v, and the ToD unit takes
-value v only while bit v is set. The scrubber follows the ToD unit's epoch by a
-toggle and, whenever the value that comes next is not clean, runs a pass of
+value v only while bit v is set. The ToD unit sends the value that will come
+after its epoch with a toggle and, whenever that value is not clean, the
+scrubber runs a pass of
 SCRUB operations over indices 0 to 2047 that set that epoch to 0 in every row
 holding it. At the end of the pass the bit is set again, unless a timed packet
 with that epoch was granted during the pass, in which case the pass is run
 again. Only the next value is cleared, so the previous epoch's descriptors still
 in flight after a step keep their gap.
 
-The crossings are a toggle with the epoch as held data into core_clk, and the
-seven clean bits as levels into tod_clk, each through a two-stage wta_sync. The
-epoch is held for at least one tod_clk period after its toggle changes, and is
-loaded within four core_clk cycles of the toggle.
+The crossings are a toggle with the next value as held data into core_clk,
+and the seven clean bits as levels into tod_clk, each through a two-stage
+wta_sync. The next value comes from a register of its own, so that the time
+bus keeps its repeater chain as its only load. It is held for at least one
+tod_clk period after its toggle changes, and is loaded within four core_clk
+cycles of the toggle.
 
 Ageing visits go one index every 2^14 core cycles, counted from the previous
 visit's grant, so a full pass takes at least 2^25 cycles. The first visit after
@@ -1046,7 +1049,7 @@ Time copy toggle                             tod_clk     rx_clk      2.56 ns
 Time copy snapshot, loaded after the toggle  tod_clk     rx_clk      2.56 ns
 tod reset into the time copy's rx side       tod_clk     rx_clk      2.56 ns
 Epoch toggle into the scrubber               tod_clk     core_clk    1.0 ns
-Epoch, loaded after the toggle               tod_clk     core_clk    1.0 ns
+Next epoch, loaded after the toggle          tod_clk     core_clk    1.0 ns
 Clean epoch bits into the ToD unit           core_clk    tod_clk     1.0 ns
 ===========================================  ==========  ==========  ========
 

@@ -7,7 +7,7 @@ module wta_scrubber (
   input         rst,
 
   input         epoch_toggle,
-  input  [2:0]  tod_epoch,
+  input  [2:0]  tod_upcoming,
   output [7:1]  epoch_clean,
 
   input         note_valid,
@@ -28,16 +28,15 @@ module wta_scrubber (
   localparam [10:0] LAST_INDEX = 11'd2047;
 
   // --------------------------------------------------------------------------
-  // Current epoch from the ToD unit
+  // Next epoch of the ToD unit
   // --------------------------------------------------------------------------
 
-  // The ToD unit flips epoch_toggle with each new epoch and holds the epoch
-  // for at least one tod_clk cycle, so it is stable when the synchronized
-  // toggle loads it here.
+  // The ToD unit flips epoch_toggle with each new epoch and holds the value
+  // that comes after it for at least one tod_clk cycle, so it is stable when
+  // the synchronized toggle loads it here.
   wire       toggle_synced;
   reg        toggle_seen;
-  reg  [2:0] current;
-  wire [2:0] next;
+  reg  [2:0] next;
 
   wta_sync u_toggle_sync (
     .clk (clk),
@@ -48,14 +47,12 @@ module wta_scrubber (
   always @(posedge clk) begin
     if (rst) begin
       toggle_seen <= 1'b0;
-      current     <= 3'd1;
+      next        <= 3'd2;
     end else if (toggle_synced != toggle_seen) begin
       toggle_seen <= toggle_synced;
-      current     <= tod_epoch;
+      next        <= tod_upcoming;
     end
   end
-
-  assign next = (current == 3'd7) ? 3'd1 : current + 3'd1;
 
   // --------------------------------------------------------------------------
   // Clean epochs and the clearing pass

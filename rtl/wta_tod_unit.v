@@ -10,6 +10,7 @@ module wta_tod_unit (
   input  [63:0] tod_ns,
   input  [7:1]  epoch_clean,
   output        epoch_toggle,
+  output [2:0]  epoch_upcoming,
   output [63:0] time_ns,
   output [31:0] time_ticks,
   output [23:0] time_residue,
@@ -34,6 +35,7 @@ module wta_tod_unit (
   reg  [23:0] residue;
   reg  [2:0]  epoch;
   reg         toggle;
+  reg  [2:0]  upcoming;
   reg         pending;
   reg         valid;
   reg  [1:0]  state;
@@ -124,6 +126,9 @@ module wta_tod_unit (
     end
   end
 
+  // The scrubber gets the value that comes after the new epoch from a
+  // register of its own, so that the time bus keeps the repeater chain as
+  // its only load
   wta_clock_gate u_gate_epoch (
     .clk         (clk),
     .enable      (epoch_take),
@@ -134,11 +139,13 @@ module wta_tod_unit (
 
   always @(posedge gclk_epoch) begin
     if (epoch_rst) begin
-      epoch  <= 3'd1;
-      toggle <= 1'b0;
+      epoch    <= 3'd1;
+      upcoming <= 3'd2;
+      toggle   <= 1'b0;
     end else begin
-      epoch  <= next_epoch;
-      toggle <= ~toggle;
+      epoch    <= next_epoch;
+      upcoming <= (next_epoch == 3'd7) ? 3'd1 : next_epoch + 3'd1;
+      toggle   <= ~toggle;
     end
   end
 
@@ -311,6 +318,7 @@ module wta_tod_unit (
   assign time_residue = residue;
   assign time_epoch   = epoch;
   assign epoch_toggle = toggle;
+  assign epoch_upcoming = upcoming;
   assign time_valid   = valid;
 
 endmodule

@@ -129,6 +129,7 @@ module wta_top (
   wire        time_valid;
   wire [7:1]  epoch_clean;
   wire        epoch_toggle;
+  wire [2:0]  epoch_upcoming;
 
   wta_tod_unit u_tod (
     .clk          (tod_clock),
@@ -138,6 +139,7 @@ module wta_top (
     .tod_ns       (tod_ns),
     .epoch_clean  (epoch_clean),
     .epoch_toggle (epoch_toggle),
+    .epoch_upcoming (epoch_upcoming),
     .time_ns      (time_ns),
     .time_ticks   (time_ticks),
     .time_residue (time_residue),
@@ -783,7 +785,7 @@ module wta_top (
     .clk            (core_clock),
     .rst            (core_rst),
     .epoch_toggle   (epoch_toggle),
-    .tod_epoch      (time_epoch),
+    .tod_upcoming   (epoch_upcoming),
     .epoch_clean    (epoch_clean),
     .note_valid     (note_valid),
     .note_epoch     (note_epoch),

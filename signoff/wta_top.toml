@@ -116,8 +116,8 @@ reason = "the ToD unit's epoch toggle into the core domain, and the scrubber's c
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_tod.epoch*"]
-reason = "the epoch, loaded by the scrubber only when the synchronized toggle changes, and held for at least one tod_clk period after it"
+from   = ["u_tod.upcoming*"]
+reason = "the next epoch value, loaded by the scrubber only when the synchronized toggle changes, and held for at least one tod_clk period after it"
 
 [[crossing]]
 scheme = "other"
