@@ -15,12 +15,14 @@ set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 set released [release_tied_gates $block]
 
-# The time bus repeaters were kept fixed and from the placer's buffer
-# removal. Repair may now insert ahead of them or resize them.
+# The time bus repeaters and the nets into them were kept fixed and from
+# the placer's buffer removal. Repair may now insert ahead of them or
+# resize them.
 foreach inst [$block getInsts] {
   if {[string match time_repeater_* [$inst getName]]} {
     $inst setDoNotTouch 0
     $inst setPlacementStatus PLACED
+    [[$inst findITerm A] getNet] setDoNotTouch 0
   }
 }
 

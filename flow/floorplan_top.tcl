@@ -286,6 +286,7 @@ proc free_place {x_wanted} {
 
 set repeaters 0
 set repeater_insts {}
+set bus_nets {}
 foreach mterm [$port_master getMTerms] {
   set pin [$mterm getName]
   if {![string match time_* $pin]} {
@@ -322,6 +323,7 @@ foreach mterm [$port_master getMTerms] {
     set net $tap
     incr repeaters
   }
+  lappend bus_nets $bus
 }
 
 # Their supply pins are joined before they are kept from changes
@@ -330,6 +332,12 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 foreach repeater $repeater_insts {
   $repeater setDoNotTouch 1
+}
+
+# The resizer cannot buffer a net with a dont-touch load (RSZ-3006), so the
+# nets from the ToD unit into each chain are kept as they are too
+foreach bus $bus_nets {
+  $bus setDoNotTouch 1
 }
 puts "Time bus: $repeaters repeaters"
 

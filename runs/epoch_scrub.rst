@@ -1,0 +1,98 @@
+Epoch clearing and arrival ageing
+=================================
+
+A flow row keeps the epoch of its last timed packet in 3 bits, and the ToD
+unit's epoch goes 1 to 7 and then 1 again. A flow that stayed silent while
+the time of day stepped seven times (or seven tod resets came) found its old
+epoch value current again, and its next packet was taken as a normal packet
+with a gap measured across two time bases. The stored 40-bit arrival had the
+same fault at its own wrap, 2^40 ns after the flow's last packet. This record
+gives the tests that show the fault, the mend, and the runs that followed.
+
+1. The fault on the frozen RTL
+------------------------------
+
+The top bench's tod run gained three parts at its end, also run alone as
++test=epoch_wrap: three flows on port 0 send one frame, stay silent through
+seven large forward steps (200 to 300 us), seven small steps (20 to 200 ns
+forward or up to 500 ns back) or seven tod resets, 1.5 us apart, and send a
+second frame. On commit c8fc89c, the last with the frozen RTL, the run
+ends::
+
+   ERROR: epoch_wrap, seven forward steps: flow 2 gap bin 7 = 1, expected every gap bin 0
+   ERROR: epoch_wrap, seven small steps: flow 0 gap bin 4 = 1, expected every gap bin 0
+   ERROR: epoch_wrap, seven tod resets: flow 1 gap bin 4 = 1, expected every gap bin 0
+   ERROR: epoch_wrap, seven tod resets: flow 1 peaks cb 1 vrx 1, expected 2
+   ERROR: epoch_wrap, seven tod resets: flow 1 over counts cb 0 vrx 0, expected 1
+   BENCH FAIL: 5 errors
+
+The gaps read were 1,744,126 ns, 10,989 ns and 11,566 ns, each between the
+two frames across the steps. The white-box run arrival_wrap writes a
+last_arrival 2^40 ns plus 500 ns old into the flow's row. Built on that RTL
+(without the ageing that it drives), it reads a 501 ns gap: gap bin 0 = 1
+and peaks of 2 where 1 is expected.
+
+2. The mend
+-----------
+
+A new unit, wta_scrubber (Ektara-WTA Specification, section 6.10), keeps a
+clean bit for each epoch value. A timed packet granted with epoch v clears
+bit v, and the ToD unit takes value v at a step only while bit v is set. It
+owes the epoch and holds time_valid low until then. When the value that
+comes next is not clean, the scrubber runs a pass of SCRUB operations over
+the 2,048 indices that sets that epoch to 0 in every row, and sets the bit
+again unless a packet of that epoch came during the pass. For the stored
+arrival, ageing visits go one index every 2^14 core cycles. The first visit
+after a timed packet sets the peak word's seen bit, the next sets aged, and
+an aged row's next packet takes its gap as 2^24 ns or more, which rule 4
+gives for any gap in that range. Commits eedb0d1 (RTL, constraints and
+crossings), 40446e2 and e4439ed (documents) and 9b6ac64 (reference model).
+
+The first top build stopped in global placement::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'time_repeater_0_time_epoch_1/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net time_epoch\[1\]
+
+The scrubber had taken the epoch from the time bus, whose first load is a
+dont-touch repeater of the chain over the partitions. A second register of
+the same value would be merged with the epoch register in synthesis, so the
+ToD unit registers the value after the new epoch for the scrubber, which is
+the scrubber's target (commit fca19af).
+
+3. Results on the RTL
+---------------------
+
+The figures below were read on commit fca19af unless named otherwise.
+
+================================  =================================================
+Check                             Result
+================================  =================================================
+Top bench (sign-off bench check)  25 of 25 items, every run BENCH PASS, 43 s in all
+epoch_wrap parts                  all gap bins 0, offset bin 4 = 2, peaks 2, over
+                                  counts 1 on the reset part
+Wait for time_valid (epoch_wrap   the frame 1.5 us after the last step found no
+alone, bench view)                valid time and was taken at about 3.98 us
+arrival_wrap (make                gap bin 7 = 1, peaks 1; fails with the ageing
+bench-backdoor)                   left out
+Coverage and mutants (eedb0d1,    both pass; one new survivor, the reset value of
+before the new runs)              the scrubber's turn flag (section 4)
+Four-state simulation, top RTL    35 control signals known 480 ns after reset
+Early sign-off, top synthesis     lock, constrained, exceptions and sdc pass
+================================  =================================================
+
+4. Not covered and left open
+----------------------------
+
+- A descriptor held in its port or link while the ToD unit takes seven
+  epochs meets rows of the new time base with its epoch value. No bench run
+  makes that happen.
+- A timed packet of the next epoch value that reaches the engine within the
+  two tod_clk cycles of the clean bits' synchronizer, just as the ToD unit
+  takes that value, can leave a row with that value behind. Only such a
+  descriptor, stamped six epochs earlier, can do that.
+- The Murphi models do not include SCRUB operations.
+- The reset value of the scrubber's turn flag decides only which of a sweep
+  and a scrub waiting together goes first, which no output shows, so its
+  mutant survives.
+- Crossings are judged only on a final netlist, so the two new crossings
+  have not been through sign-off's crossing check yet.
