@@ -774,6 +774,19 @@ if {[dict size $groups] > 0} {
 foreach {layer adjustment} $route_adjustment($level) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The balance's incremental route stopped with GRT-0183 (heap underflow in
+# the 3D maze route) on a gated clock net that had the tree builder's
+# non-default rule, so the top's clock nets are routed with the default
+# rule from here on
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "Non-default rules taken off $cleared clock nets"
+
 # The balance needs the clock nets' routes, and the stage global route that
 # follows is the one judged for congestion
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/cts_congestion.rpt -allow_congestion
