@@ -774,19 +774,6 @@ if {[dict size $groups] > 0} {
 foreach {layer adjustment} $route_adjustment($level) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# The balance's incremental route stopped with GRT-0183 (heap underflow in
-# the 3D maze route) on a gated clock net that had the tree builder's
-# non-default rule, so the top's clock nets are routed with the default
-# rule from here on
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr cleared
-  }
-}
-puts "Non-default rules taken off $cleared clock nets"
-
 # The balance needs the clock nets' routes, and the stage global route that
 # follows is the one judged for congestion
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/cts_congestion.rpt -allow_congestion
@@ -1111,10 +1098,11 @@ for {set pass 0} {$pass <= $balance_passes} {incr pass} {
   }
   # Stages are added first and removed after: the resizer stops on a
   # buffer inserted after a cell was taken out in the same routing update
-  # (EST-0104)
+  # (EST-0104). Each pass ends in a full global route, since the
+  # incremental one stopped with GRT-0183 (heap underflow in the 3D maze
+  # route) on a gated clock net.
   set changed 0
   set doomed {}
-  global_route -start_incremental
   dict for {class count} $removed {
     set chain [dict get $classes $class stages]
     lappend doomed {*}[lrange $chain end-[expr {$count - 1}] end]
@@ -1179,7 +1167,7 @@ for {set pass 0} {$pass <= $balance_passes} {incr pass} {
     remove_stage $inst
   }
   detailed_placement
-  global_route -end_incremental -allow_congestion
+  global_route -congestion_iterations 100 -allow_congestion
   estimate_parasitics -global_routing
   puts "Balance, pass $pass: $changed stages added or removed"
   if {$changed == 0} {
