@@ -106,3 +106,16 @@ set_false_path -hold -from [get_ports {core_rst_n tod_rst_n}] -to [get_pins {u_c
 # Resets into the partitions, one scan_clk period
 set_max_delay 10000 -ignore_clock_latency -to [get_pins {u_port*/core_rst_n u_port*/tod_rst_n u_port*/rx_rst_n}]
 set_false_path -hold -to [get_pins {u_port*/core_rst_n u_port*/tod_rst_n u_port*/rx_rst_n}]
+
+# ----------------------------------------------------------------------------
+# Synchronizer data inputs
+# ----------------------------------------------------------------------------
+
+# scan_en is high in this mode, so every scan flop takes SI and never D.
+# The epoch crossings between the ToD unit and the scrubber join the tod and
+# core trees, whose arrivals lie hundreds of ps apart, so their D hold checks
+# read misses on inputs that are not selected (the shift stage of run
+# top_scrub put 22 hold buffers on one of them). The shift select script
+# proves on the netlist that each of these flops takes SI whenever scan_en
+# is high.
+set_false_path -hold -to [get_pins {u_tod.u_clean_sync.first_stage*/D u_scrubber.u_toggle_sync.first_stage*/D u_scrubber.next*/D}]
