@@ -50,32 +50,56 @@ report_timing_by_clock $report_dir/grt_raw_hold.txt min
 # Slew and capacitance are repaired with the routed wires in every run.
 # Setup and hold are repaired again only where global routing lost them.
 # Moved and new cells are rerouted incrementally.
-global_route -start_incremental
-repair_design
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-  repair_timing -setup -skip_gate_cloning -setup_margin 0
-  set existing [dict create]
-  foreach inst [$block getInsts] {
-    dict set existing [$inst getName] 1
-  }
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin [expr {$cts_hold_margin($level) / 2.0}] \
-    -max_buffer_percent $hold_buffer_percent
-  set_dont_use $hold_cells
-  set hold_index 0
-  foreach inst [$block getInsts] {
-    if {![dict exists $existing [$inst getName]]} {
-      while {[$block findInst $hold_buffer_prefix$hold_index] ne "NULL"} {
-        incr hold_index
+proc repair_steps {} {
+  global block hold_cells cts_hold_margin level hold_buffer_percent hold_buffer_prefix
+  repair_design
+  if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+    repair_timing -setup -skip_gate_cloning -setup_margin 0
+    set existing [dict create]
+    foreach inst [$block getInsts] {
+      dict set existing [$inst getName] 1
+    }
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin [expr {$cts_hold_margin($level) / 2.0}] \
+      -max_buffer_percent $hold_buffer_percent
+    set_dont_use $hold_cells
+    set hold_index 0
+    foreach inst [$block getInsts] {
+      if {![dict exists $existing [$inst getName]]} {
+        while {[$block findInst $hold_buffer_prefix$hold_index] ne "NULL"} {
+          incr hold_index
+        }
+        $inst rename $hold_buffer_prefix$hold_index
       }
-      $inst rename $hold_buffer_prefix$hold_index
     }
   }
 }
-detailed_placement
-connect_supplies $block
-restore_tied_gates $released
-global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_incremental.rpt
+
+# The incremental route can stop inside the repair with GRT-0229 (an edge
+# usage of 65533, a wrapped count). The repair then goes on with placement
+# estimates, and the whole design is routed again.
+set restored 0
+set incremental_failed [catch {
+  global_route -start_incremental
+  repair_steps
+  detailed_placement
+  connect_supplies $block
+  restore_tied_gates $released
+  set restored 1
+  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_incremental.rpt
+} message]
+if {$incremental_failed} {
+  puts "Incremental repair stopped ($message), repaired on placement estimates and routed again"
+  if {$restored} {
+    set released [release_tied_gates $block]
+  }
+  estimate_parasitics -placement
+  repair_steps
+  detailed_placement
+  connect_supplies $block
+  restore_tied_gates $released
+  global_route -congestion_iterations 100 -congestion_report_file $report_dir/grt_congestion_incremental.rpt -allow_congestion
+}
 set released [release_tied_gates $block]
 estimate_parasitics -global_routing
 
