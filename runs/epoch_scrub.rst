@@ -57,7 +57,11 @@ The scrubber had taken the epoch from the time bus, whose first load is a
 dont-touch repeater of the chain over the partitions. A second register of
 the same value would be merged with the epoch register in synthesis, so the
 ToD unit registers the value after the new epoch for the scrubber, which is
-the scrubber's target (commit fca19af).
+the scrubber's target (commit fca19af). Global placement then stopped the
+same way, because the ToD unit's own next-epoch logic loads the epoch as
+well, and with more of it the resizer chose to buffer the net. The nets from
+the ToD unit into each repeater chain are now held like the repeaters until
+the gates session releases both (commit 133b174).
 
 3. Results on the RTL
 ---------------------
@@ -80,7 +84,51 @@ Four-state simulation, top RTL    35 control signals known 480 ns after reset
 Early sign-off, top synthesis     lock, constrained, exceptions and sdc pass
 ================================  =================================================
 
-4. Not covered and left open
+4. Layout runs
+--------------
+
+The partition's RTL is unchanged. Run port_scrub rebuilt it with the flow
+inputs of commit 1d4e6f3 and signed it off again::
+
+   SIGNOFF PASS wta_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+with setup +111.7 ps at SS and hold +16.0 ps at FF (the release run read
++112.3 ps and +16.1 ps). Its route took 3,946 s on 8 threads, and its ECO
+met the margins in its first timing round in both modes.
+
+Run top_scrub builds the top on port_scrub's views with the flow of
+commit af56380. Besides the RSZ-3006 stop of section 2, its tree stage
+stopped in the second balance pass::
+
+   [ERROR GRT-0183] Net clock_delay_clkbuf_3_1__f_u_link3_gclk_head_0_027025: heap underflow during 3D maze routing.
+   [WARNING EST-0165] Exception during parasitic update: GRT-0183.
+   [ERROR EST-0104] inconsistent parasitics state
+
+The heap underflow is a fault of the incremental global route's 3D maze
+step. Taking the non-default rules off the 182 clock nets of the gates
+session, a cure seen on this machine's tools, let the passes run, but the
+balance then did not converge. Each pass now ends in a full global route,
+and the clock nets keep their rules (commit af56380). The balance still
+does not converge as it did in run top_clock_corners:
+
+==========================  ==================  ==================
+Balance at global route     top_clock_corners   top_scrub
+==========================  ==================  ==================
+Pass 0, SS / FF spread      74.5 / 68.5 ps      68.8 / 51.2 ps
+Last pass, SS / FF spread   48.3 / 50.1 ps      88.5 / 70.8 ps
+Latest flop at SS           579.7 ps            615.7 ps
+SRAM pins against table     +13.4 / -14.3 ps    +10.2 / -9.3 ps
+Groups over own spread      1                   7
+==========================  ==================  ==================
+
+The groups over their own spread are the engine's gated subtrees of stages
+E2, U and P (76.6, 58.2 and 37.8 ps at SS), whose leaves the gates session
+built. A balance that moves whole groups cannot close a spread inside one,
+and the latest leaves of E2 set the 615.7 ps, beyond the 600 ps insertion
+limit of the flat timing script. The cause of the wider subtrees against
+run top_clock_corners was not found in this run.
+
+5. Not covered and left open
 ----------------------------
 
 - A descriptor held in its port or link while the ToD unit takes seven

@@ -74,8 +74,10 @@ partition), top_select_ingress.rst (the grant select and link-head paths,
 and two flow changes not kept), top_select_tree.rst (the top's high-fanout
 logic trees rebuilt by load cluster at placement, to global route),
 top_clock_corners.rst (the core tree balanced at SS and FF in the tree
-stage, to global route) and eco_rounds.rst (the ECO stage in rounds that
-keep the routed design, its cause, and its trials on both levels).
+stage, to global route), eco_rounds.rst (the ECO stage in rounds that
+keep the routed design, its cause, and its trials on both levels) and
+epoch_scrub.rst (the scrubber's tests, the partition signed off again as
+run port_scrub, and the top with the scrubber as run top_scrub).
 
 The pictures wta_port_place.png and wta_top_place.png are the placed layouts
 of run placed_f8f7d06, wta_port_final.png the routed partition of run
