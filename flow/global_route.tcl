@@ -89,16 +89,20 @@ set incremental_failed [catch {
   global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_incremental.rpt
 } message]
 if {$incremental_failed} {
-  puts "Incremental repair stopped ($message), repaired on placement estimates and routed again"
+  puts "Incremental repair stopped ($message), repaired on placement estimates and global-route parasitics, routed again after each"
   if {$restored} {
     set released [release_tied_gates $block]
   }
-  estimate_parasitics -placement
-  repair_steps
-  detailed_placement
-  connect_supplies $block
+  foreach source {placement global_routing} {
+    estimate_parasitics -$source
+    repair_steps
+    detailed_placement
+    connect_supplies $block
+    restore_tied_gates $released
+    global_route -congestion_iterations 100 -congestion_report_file $report_dir/grt_congestion_incremental.rpt -allow_congestion
+    set released [release_tied_gates $block]
+  }
   restore_tied_gates $released
-  global_route -congestion_iterations 100 -congestion_report_file $report_dir/grt_congestion_incremental.rpt -allow_congestion
 }
 set released [release_tied_gates $block]
 estimate_parasitics -global_routing
