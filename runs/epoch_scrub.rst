@@ -96,8 +96,9 @@ with setup +111.7 ps at SS and hold +16.0 ps at FF (the release run read
 +112.3 ps and +16.1 ps). Its route took 3,946 s on 8 threads, and its ECO
 met the margins in its first timing round in both modes.
 
-Run top_scrub builds the top on port_scrub's views with the flow of
-commit af56380. Besides the RSZ-3006 stop of section 2, its tree stage
+Run top_scrub builds the top on port_scrub's views. It reached global
+route with the flow of commit 9356458, after four stops that the commits
+named below cure. Besides the RSZ-3006 stop of section 2, its tree stage
 stopped in the second balance pass::
 
    [ERROR GRT-0183] Net clock_delay_clkbuf_3_1__f_u_link3_gclk_head_0_027025: heap underflow during 3D maze routing.
@@ -127,6 +128,38 @@ built. A balance that moves whole groups cannot close a spread inside one,
 and the latest leaves of E2 set the 615.7 ps, beyond the 600 ps insertion
 limit of the flat timing script. The cause of the wider subtrees against
 run top_clock_corners was not found in this run.
+
+The shift stage then padded the clean bits' crossing into the ToD unit
+with 22 hold buffers (about 850 ps), since in shift mode both trees carry
+scan_clk and arrive far apart, and left the functional crossing 46.0 ps
+inside its 1.0 ns bound at global route. The shift constraints now take the
+hold check off the D pins of the crossings' first flops, which take SI
+while scan_en is high (commit ae40408, proved by the shift select script
+once a final netlist exists). With that, the global-route stage stopped in
+its setup repair::
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (628, 471) usage=65533 limit=3400
+
+an edge usage that has wrapped below zero in the incremental route. The
+stage now repairs on placement estimates and then on the parasitics of a
+full route, routing the whole top again after each (commits 9206961 and
+9356458). The global-route figures are listed below.
+
+==========================  ==========================  ==========================
+Global route, top           af56380, incremental        9356458, after GRT-0229
+                            repair                      and two full routes
+==========================  ==========================  ==========================
+Setup at SS                 -5.5 ps (7 endpoints)       -8.7 ps (25 endpoints)
+Hold at SS / FF             +36.9 / +8.4 ps             +27.5 / -0.9 ps (7)
+Setup at FF                 +187.3 ps                   +182.9 ps
+tod_clk hold at FF          +18.9 ps                    +19.1 ps
+Overflow                    0                           0
+Stage time                  1,485 s                     1,204 s
+==========================  ==========================  ==========================
+
+The top was not routed further in this session: detailed route, the ECO,
+the final stage, sign-off and the project's scripts have not run on the
+top with the scrubber.
 
 5. Not covered and left open
 ----------------------------

@@ -35,6 +35,8 @@ port_views                  354c529  wta_port  sign-off PASS   +112.3      0    
 top_clock_corners           1c6ec12  wta_top   global route    -1.0        -1.0         +10.0   0                610.254 x 298.890
 top_select_tree             d758f5c  wta_top   global route    -1.0        -1.0         +9.6    0                610.254 x 298.890
 top_eco_rounds              8ae3fce  wta_top   ECO round 1     -68.3       not kept     -36.8   0         0      610.254 x 298.890
+port_scrub                  1d4e6f3  wta_port  sign-off PASS   +111.7      0            +16.0   0         0      53.082 x 106.380
+top_scrub                   9356458  wta_top   global route    -8.7        -47.4        -0.9    0                610.254 x 298.890
 ==========================  =======  ========  ==============  ==========  ===========  ======  ========  =====  =================
 
 The DRC figure of run port_candidate is its sign-off routing check's

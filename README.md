@@ -16,7 +16,11 @@ off. The top is not: its sign-off run ends in SIGNOFF OPEN, with setup, hold
 and slew misses on the pending list, and the flat timing and targets scripts
 fail. Each miss is listed below with its figure and cause, after three
 recorded attempts. The RTL is frozen at commit 510d877 (Ektara-WTA
-Specification, section 12.6).
+Specification, section 12.6), except for the top's scrubber, added at commit
+eedb0d1 so that no gap or drain is computed across a time step or across
+the wrap of a stored arrival (section Since release 1.0). The top has not
+been laid out and signed off with the scrubber yet, so the top's figures
+below are those of release 1.0's RTL.
 
 ## Targets and results
 
@@ -75,6 +79,17 @@ a typical view, are estimates.
   timing sessions on the partition's views read sign-off's setup and hold
   in both modes at SS, TT and FF to 0.1 ps (run port_views).
 - Size: both levels lie within the locked ceilings.
+- Flows that stay silent while the time of day steps, and stored arrivals
+  older than the 40-bit wrap: the scrubber clears a stored epoch before the
+  ToD unit takes its value again and ages stored arrivals (Ektara-WTA
+  Specification, section 6.10). The tod run's epoch_wrap parts (seven large
+  steps, seven small steps, seven tod resets) and the white-box run
+  arrival_wrap fail on the frozen RTL and pass on commit fca19af, as do the
+  other runs, the mutant bars and coverage (99.7% of lines, 98.8% of
+  branches at the top) in CI (runs/epoch_scrub.rst).
+- The partition, rebuilt with the current flow (run port_scrub, flow inputs
+  of commit 1d4e6f3, its RTL unchanged), signs off again: setup +111.7 ps
+  at SS, hold +16.0 ps at FF.
 
 ## Open
 
@@ -98,7 +113,18 @@ a typical view, are estimates.
   81.7 ps and 79.6 ps (runs/top_clock_rebalance.rst), not yet in the flow.
 - Mutant survivors that no output shows: at the partition, the reset value
   of the time copy's tod-side toggle; at the top, the report unit's send
-  guard, which the sweeper's credits make redundant.
+  guard, which the sweeper's credits make redundant, and the reset value of
+  the scrubber's turn flag, which only orders a sweep and a scrub that wait
+  together.
+- The top with the scrubber has not been laid out to the end and signed
+  off: run top_scrub (commit 9356458) reached global route with setup
+  -8.7 ps at SS and hold -0.9 ps at FF, and detailed route, ECO, sign-off
+  and the scripts have not run on it. Its two new clock-domain crossings
+  and the new shift-mode hold exception are judged only once a final
+  netlist exists.
+- A descriptor held in its port or link while the ToD unit takes seven
+  epochs meets rows of the new time base that carry its epoch value. No
+  bench run covers it (Ektara-WTA Interface, section 9.2).
 
 The attempts on each miss and their causes are in runs/release.rst.
 
@@ -128,12 +154,14 @@ given.
 
 | Change | Miss it acts on | Judged | Record |
 |---|---|---|---|
-| ECO in rounds: extraction in a session of its own, changed nets alone routed again, unchanged nets' wires checked | top setup and hold after the ECO | top trial (run top_eco_rounds): 3,444 changed nets routed to no violations, but 310 of 60,230 unchanged nets redrawn, so the round fails by its rule | runs/eco_rounds.rst |
+| ECO in rounds: extraction in a session of its own, changed nets alone routed again, unchanged nets' wires compared | top setup and hold after the ECO | top trial (run top_eco_rounds): 3,444 changed nets routed to no violations, 310 of 60,230 unchanged nets redrawn by the router's repair passes; such nets are now listed and timed by the next round, and the top gets one repair round | runs/eco_rounds.rst |
 | High-fanout logic trees rebuilt by load cluster at placement | top slew (grant selects) | global route: select slew 50.2 ps against 245.8 ps, link head into the engine +48.3 ps against +10.1 ps | runs/top_select_tree.rst |
 | Core tree balanced at SS and FF on global-route parasitics, partition and SRAM branches built as trees, FF column of the offset table derived | flat skew, SRAM arrivals, desc_ready hold | global route: spread 62.0 / 61.4 ps against 95.8 / 90.8 ps, SRAM pins -16.1 / -14.6 ps against the table | runs/top_clock_corners.rst |
 | Hand-off read-back one corner a session with the SPEF applied | view timing against sign-off | partition: 12 of 12 figures equal sign-off's; top not yet read | runs/port_views.rst |
 | Stitch order, undated SPEF and GDS, sorted Liberty groups | repeatable builds | three clean partition builds equal at every stage | runs/repeatable_builds.rst |
 | make signoff fails unless each level ends in SIGNOFF PASS, top log in build/signoff/wta_top.log | the release run's SIGNOFF OPEN passing make | not yet run whole | |
+| Scrubber (RTL of the top, commits eedb0d1 and fca19af) | flows silent through time steps, stored arrivals past their wrap | benches, coverage and mutants in CI; partition signed off again (run port_scrub) | runs/epoch_scrub.rst |
+| Time bus nets into the repeater chains held until the tree stage; the balance passes, and a global-route repair that the incremental route stops, end in full global routes; no shift-mode hold check at the D pins of the epoch crossings' first flops | the top build's stops (RSZ-3006, GRT-0183, GRT-0229) and 22 shift hold buffers on one crossing | top to global route (run top_scrub): setup -8.7 ps at SS on 25 endpoints, hold -0.9 ps at FF on 7, no overflow | runs/epoch_scrub.rst |
 
 Known risks of these changes, from their runs: the global-route reading
 of the baseline's skew (95.8 / 90.8 ps) fell well short of the routed
@@ -142,9 +170,11 @@ once routed, the latest flop reads 587.7 ps at global route against the
 600 ps limit, setup into the SRAMs
 reads -10.6 ps in a global-route session, hold buffers on partition-to-top
 paths rise from 74 to 436, and the ECO's router stopped with DRT-1231 on
-the partition in each forced trial. As committed, the ECO stage would stop
-a top build where its router redraws an unchanged net, as it did in run
-top_eco_rounds, and its round took 72 minutes there.
+the partition in each forced trial. A top ECO round took 72 minutes in run
+top_eco_rounds. In run top_scrub, with the scrubber, the balance did not
+converge as in run top_clock_corners: 88.5 / 70.8 ps of spread and a latest
+flop of 615.7 ps at global route, set by the engine's gated subtrees of
+stages E2, U and P (runs/epoch_scrub.rst).
 
 ## Use
 
@@ -158,6 +188,7 @@ for `make model`, rumur.
 | `make ci` | the test command: benches, mutants and coverage of both levels, the partition from synthesis through placement, early sign-off of both levels, and the floorplan and macro checks with their bad-input tests |
 | `make wta_port wta_top` | each level from synthesis to GDS, with pictures (the partition first, with its views) |
 | `make model` | both Murphi models |
+| `make bench-backdoor` | the top bench's white-box runs (arrival_wrap), which reach inside the design; part of `make ci` |
 | `signoff run signoff/wta_port.toml` | the full sign-off of a level, once its final database exists |
 | `make signoff-scripts` | the project's own sign-off scripts (scan shift, four-state simulation, flat timing, shift select, targets) on the latest database of both levels (Ektara-WTA Sign-off Scripts, section 2) |
 | `make test-signoff-scripts` | each of those scripts on a working and a broken input |
