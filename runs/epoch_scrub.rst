@@ -157,7 +157,7 @@ Overflow                    0                           0
 Stage time                  1,485 s                     1,204 s
 ==========================  ==========================  ==========================
 
-The top was not routed further in this session: detailed route, the ECO,
+Run top_scrub ends at global route: detailed route, the ECO,
 the final stage, sign-off and the project's scripts have not run on the
 top with the scrubber.
 
