@@ -49,6 +49,38 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -clk_nets [join $gated " "]
 
+# Branch buffers
+# The tree builder drives up to 16 leaf buffers, spread over 90 um, from
+# one BUFx12f. At global route that left 85 to 105 ps of slew at the leaf
+# inputs of the engine's U gate and its far leaves 40 ps behind the near
+# ones (run top_scrub), so a branch of eight leaves or more gets a BUFx24.
+set branch_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_$primary_tag]
+set branch_count 0
+proc buffer_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+set pending [lmap name $gated {$block findNet $name}]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach inst [buffer_loads $net] {
+    set output [[$inst findITerm Y] getNet]
+    set below [buffer_loads $output]
+    if {[llength $below] >= 8} {
+      $inst swapMaster $branch_master
+      incr branch_count
+    }
+    lappend pending $output
+  }
+}
+puts "Branch buffers of the gates' subtrees resized to [$branch_master getName]: $branch_count"
+
 detailed_placement
 restore_tied_gates $released
 write_db $build_dir/6_0_gates.odb

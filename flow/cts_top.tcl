@@ -873,16 +873,26 @@ dict for {inst entry} $entries {
   }
   if {[llength $leaves] < 2} {
     dict set balance [$inst getName] [dict create kind flops pins $flops prefix [stage_prefix delay $inst] \
-      base [dict get $entry base] class "" target $plan]
+      base [dict get $entry base] loads [list [dict get $entry base]] class "" target $plan]
     continue
   }
   dict set classes [$inst getName] [dict create base [dict get $entry base] prefix [stage_prefix delay $inst]]
+  # The tree builder can hang a few flops on a branch buffer beside the
+  # leaf buffers that it drives. Stages at such a buffer's input delayed
+  # every leaf below it (three stages for one flop on the engine's E2 gate
+  # in run top_scrub, 70 ps on nine leaves), so they go in front of its own
+  # flops.
   foreach leaf $leaves {
     set pins [leaf_pins $leaf]
-    if {[llength $pins] > 0} {
-      dict set balance [$leaf getName] [dict create kind leaf pins $pins prefix [stage_prefix delay $leaf] \
-        base [$leaf findITerm A] class [$inst getName] target $plan]
+    if {[llength $pins] == 0} {
+      continue
     }
+    set loads [list [$leaf findITerm A]]
+    if {[llength [lindex [leaf_buffers [[$leaf findITerm Y] getNet]] 0]] > 0} {
+      set loads $pins
+    }
+    dict set balance [$leaf getName] [dict create kind leaf pins $pins prefix [stage_prefix delay $leaf] \
+      base [lindex $loads 0] loads $loads class [$inst getName] target $plan]
   }
 }
 dict for {iterm entry} $trims {
@@ -897,7 +907,7 @@ dict for {iterm entry} $trims {
     }
   }
   dict set balance [pin_name $iterm] [dict create kind $group pins [list $iterm] \
-    prefix [stage_prefix trim [$iterm getInst]] base $iterm \
+    prefix [stage_prefix trim [$iterm getInst]] base $iterm loads [list $iterm] \
     class $group target $target offset [dict get $entry offset] path [dict get $entry path]]
 }
 foreach group [dict keys $groups] {
@@ -1154,8 +1164,8 @@ for {set pass 0} {$pass <= $balance_passes} {incr pass} {
     foreach {master count} [list $offset_buffer [expr {$full - [llength $fulls]}] \
                                  $fine_buffer [expr {$fine - [llength $fines]}]] {
       for {set stage 0} {$stage < $count} {incr stage} {
-        set input [expr {$outer eq "" ? [dict get $group base] : [$outer findITerm A]}]
-        set input [delay_stage [list $input] [dict get $group prefix]_[llength $chain]_$stage 0 $master]
+        set loads [expr {$outer eq "" ? [dict get $group loads] : [list [$outer findITerm A]]}]
+        set input [delay_stage $loads [dict get $group prefix]_[llength $chain]_$stage 0 $master]
         set outer [$input getInst]
         lappend kept $outer
         incr changed
