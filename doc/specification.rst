@@ -502,15 +502,15 @@ packet granted before its sweep counts in the closing interval.
 
 At one operation per cycle the engine takes 1,000 Mpps, against 298 Mpps for
 eight ports of minimum frames. The worst legal pattern sends all ports' flows
-to one bank, where the engine runs at 500 Mpps. Eight queues of 8 entries cover
-that pattern, and the locked goals are an engine rate of at least 894 Mpps in
+to one bank, where the engine runs at 500 Mpps. Eight queues of 8 entries would
+cover that pattern, and the locked goals are an engine rate of at least 894 Mpps in
 the saturation run and no dropped descriptor in the workload run.
 
 QUEUE_DEPTH is the only parameter of wta_port, and the top instantiates the
-partitions without overriding it. The requirements accept 4 to 16 entries, and
-8 are planned. The depth is set once, from the first synthesis count, to the
-depth nearest the size estimate among those at which the workload and
-bank_stall runs of the top bench drop no descriptor. A remaining difference
+partitions without overriding it. The requirements accept 4 to 16 entries. The
+depth is set once, from the first synthesis count, to the depth nearest the size
+estimate among those at which the workload and bank_stall runs of the top bench
+drop no descriptor. Section 13.1 records that choice, 16 entries. A remaining difference
 from the estimate is corrected in the planned size, never by adding or removing
 function.
 
