@@ -1066,6 +1066,11 @@ for {set pass 0} {$pass <= $balance_passes} {incr pass} {
     puts [format "Balance, pass %d, %s: flops of both levels %.1f to %.1f ps (%.1f ps), SRAM pins %+.1f ps against the table" \
       $pass $corner $low $high $spread $worst]
   }
+  set latest [lsort -real -decreasing -index 1 [lmap {name figures} $measured {
+    list $name [lindex [dict get $figures SS] 2] [llength [dict get $balance $name stages]]}]]
+  foreach row [lrange $latest 0 4] {
+    puts [format "  latest at SS: %-50s %6.1f ps, %d stages" {*}$row]
+  }
   if {$pass == $balance_passes} {
     break
   }
