@@ -4,8 +4,9 @@
 
 -- Each of the three groups of row fields holds a version: the number of later
 -- granted operations that changed that group, so the newest state is 0. The
--- fields taken at D (rates, last arrival) form one group, the levels and
--- bins another and the peak word the third. Tag, valid and epoch are values.
+-- fields taken at D (rates, last arrival, seen and aged) form one group, the
+-- levels and bins another and the peak word the third. Tag, valid and epoch
+-- are values.
 
 -- Two ops in flight, one link entry and one sweep credit are the smallest
 -- sizes at which operations meet on the row. An op then never expects a
@@ -17,13 +18,18 @@ const
   OLD     : FLIGHT;
   PHANTOM : FLIGHT + 1;
 
+  -- The clearing passes take epoch 1. Packets carry 1 or 2, so the row can
+  -- hold the target, another epoch or 0.
+  TARGET  : 1;
+
 type
   Version : 0..PHANTOM;
   Tag     : 0..1;
   Epoch   : 0..2;
   Group   : enum { FIELDS, LEVELS, PEAKS };
-  Kind    : enum { PACKET, REGISTER, REMOVE, SWEEP };
+  Kind    : enum { PACKET, REGISTER, REMOVE, SWEEP, SCRUB };
   Phase   : enum { RUNNING, MARKED, SWEEPING };
+  Pass    : enum { PASS_IDLE, ROW_PENDING, ROW_DONE };
   Count   : 0..FLIGHT;
 
   Row : record
@@ -45,10 +51,12 @@ type
     entry : array [0..LINK-1] of Entry;
   end;
 
+  -- As on the grant bus, a scrub carries its target epoch in epoch and an
+  -- ageing visit in flag, which is the time-valid bit of a packet.
   Op : record
     kind       : Kind;
     tag        : Tag;
-    time_valid : boolean;
+    flag       : boolean;
     epoch      : Epoch;
     matched    : boolean;
     has_data   : boolean;
@@ -93,11 +101,16 @@ var
   credits         : 0..CREDITS;
   phase           : Phase;
 
+  -- scrubber
+  clean     : boolean;
+  pass      : Pass;
+  rewritten : boolean;
+
 -- ----------------------------------------------------------------------------
 -- Reference: one operation applied to a row, in grant order
 -- ----------------------------------------------------------------------------
 
-function changes(row : Row; kind : Kind; tag : Tag; time_valid : boolean;
+function changes(row : Row; kind : Kind; tag : Tag; flag : boolean;
                  g : Group) : boolean;
 begin
   switch kind
@@ -105,28 +118,30 @@ begin
     if !(row.valid & row.tag = tag) then
       return false;
     end;
-    return g = PEAKS | time_valid;
+    return g = PEAKS | flag;
   case REGISTER, REMOVE:
     return true;
   case SWEEP:
     return g != FIELDS;
+  case SCRUB:
+    return flag & g = FIELDS & row.epoch != 0;
   end;
 end;
 
-function apply(row : Row; kind : Kind; tag : Tag; time_valid : boolean;
+function apply(row : Row; kind : Kind; tag : Tag; flag : boolean;
                epoch : Epoch; own : array [Group] of Version) : Row;
 var
   next : Row;
 begin
   next := row;
   for g : Group do
-    if changes(row, kind, tag, time_valid, g) then
+    if changes(row, kind, tag, flag, g) then
       next.group[g] := own[g];
     end;
   end;
   switch kind
   case PACKET:
-    if row.valid & row.tag = tag & time_valid then
+    if row.valid & row.tag = tag & flag then
       next.epoch := epoch;
     end;
   case REGISTER:
@@ -138,6 +153,10 @@ begin
     next.tag   := 0;
     next.epoch := 0;
   case SWEEP:
+  case SCRUB:
+    if !flag & row.epoch = epoch then
+      next.epoch := 0;
+    end;
   end;
   return next;
 end;
@@ -194,8 +213,9 @@ end;
 
 function engine_result(op : Op) : Row;
 var
-  out : Row;
-  hit : boolean;
+  out       : Row;
+  hit       : boolean;
+  age_visit : boolean;
 begin
   out := op.input;
   hit := op.input.valid & op.input.tag = op.tag;
@@ -203,7 +223,7 @@ begin
   case PACKET:
     if hit then
       out.group[PEAKS] := op.own[PEAKS];
-      if op.time_valid then
+      if op.flag then
         out.group[FIELDS] := op.own[FIELDS];
         out.group[LEVELS] := op.own[LEVELS];
         out.epoch         := op.epoch;
@@ -222,6 +242,15 @@ begin
   case SWEEP:
     out.group[LEVELS] := op.own[LEVELS];
     out.group[PEAKS]  := op.own[PEAKS];
+  case SCRUB:
+    -- an ageing visit has target 0, so its clear never changes the row
+    age_visit := op.flag & op.input.epoch != 0;
+    if op.input.epoch = op.epoch then
+      out.epoch := 0;
+    end;
+    if age_visit then
+      out.group[FIELDS] := op.own[FIELDS];
+    end;
   end;
   return out;
 end;
@@ -230,15 +259,15 @@ end;
 -- Arbiter
 -- ----------------------------------------------------------------------------
 
-procedure grant(kind : Kind; tag : Tag; time_valid : boolean; epoch : Epoch);
+procedure grant(kind : Kind; tag : Tag; flag : boolean; epoch : Epoch);
 var
   op : Op;
 begin
   undefine op;
-  op.kind       := kind;
-  op.tag        := tag;
-  op.time_valid := time_valid;
-  op.epoch      := epoch;
+  op.kind  := kind;
+  op.tag   := tag;
+  op.flag  := flag;
+  op.epoch := epoch;
 
   -- the op matches when an older op has not yet written back
   op.matched  := op_count > 0;
@@ -247,7 +276,7 @@ begin
   op.computed := false;
 
   for g : Group do
-    if changes(reference, kind, tag, time_valid, g) then
+    if changes(reference, kind, tag, flag, g) then
       op.own[g] := 0;
     else
       op.own[g] := PHANTOM;
@@ -259,7 +288,15 @@ begin
     end;
   end;
   op.before := reference;
-  reference := apply(reference, kind, tag, time_valid, epoch, op.own);
+  reference := apply(reference, kind, tag, flag, epoch, op.own);
+
+  -- a timed packet, hit or miss, notes its epoch to the scrubber
+  if kind = PACKET & flag & epoch = TARGET then
+    clean := false;
+    if pass != PASS_IDLE then
+      rewritten := true;
+    end;
+  end;
 
   ops[op_count] := op;
   op_count := op_count + 1;
@@ -280,6 +317,43 @@ begin
   end;
   undefine link.entry[LINK - 1];
   link.count := link.count - 1;
+end;
+
+-- Scrubs of one kind on one row are thousands of cycles apart, so at most
+-- one of each kind is in flight.
+function scrub_in_flight(age : boolean) : boolean;
+begin
+  for i := 0 to FLIGHT - 1 do
+    if i < op_count then
+      if ops[i].kind = SCRUB & ops[i].flag = age then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- Model bound: scrubs and sweeps do not meet here. The interval mark waits
+-- while a scrub is in flight or a clearing pass runs, and a scrub is
+-- granted only after the previous interval's reports have left.
+function reports_at_rest() : boolean;
+begin
+  return phase = RUNNING & !port_expected & !interval_record;
+end;
+
+function scrub_ready(age : boolean) : boolean;
+begin
+  return op_count < FLIGHT & reports_at_rest() & !scrub_in_flight(age);
+end;
+
+-- the grant of the pass's last index
+procedure end_pass();
+begin
+  if !rewritten then
+    clean := true;
+  end;
+  pass      := PASS_IDLE;
+  rewritten := false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -358,6 +432,29 @@ rule "grant sweep"
 begin
   grant(SWEEP, 0, true, 1);
   sweep_valid := false;
+end;
+
+-- The row's scrub may be the last of its pass, which then ends at that
+-- grant.
+ruleset last : boolean do
+  rule "grant scrub"
+    scrub_ready(false) & pass = ROW_PENDING
+  ==>
+  begin
+    grant(SCRUB, 0, false, TARGET);
+    if last then
+      end_pass();
+    else
+      pass := ROW_DONE;
+    end;
+  end;
+end;
+
+rule "grant ageing visit"
+  scrub_ready(true)
+==>
+begin
+  grant(SCRUB, 0, true, 0);
 end;
 
 -- ----------------------------------------------------------------------------
@@ -440,10 +537,23 @@ end;
 rule "write back"
   op_count > 0 & ops[0].computed
 ==>
+var
+  kept : Row;
 begin
   alias op : ops[0] do
-    assert op.result = apply(op.before, op.kind, op.tag, op.time_valid,
+    assert op.result = apply(op.before, op.kind, op.tag, op.flag,
                              op.epoch, op.own) "write-back differs from the reference";
+
+    if op.kind = SCRUB then
+      kept := op.result;
+      if op.flag then
+        kept.group[FIELDS] := op.before.group[FIELDS];
+      else
+        assert op.result.epoch != op.epoch "scrub left its target epoch";
+        kept.epoch := op.before.epoch;
+      end;
+      assert kept = op.before "scrub changed another field";
+    end;
 
     if op.kind = SWEEP then
       if flow_records = CREDITS then
@@ -515,7 +625,8 @@ end;
 
 -- The mark waits for every record of the previous interval to leave.
 rule "interval mark"
-  phase = RUNNING & !interval_record & !port_expected
+  reports_at_rest() & pass = PASS_IDLE & !scrub_in_flight(false)
+  & !scrub_in_flight(true)
 ==>
 begin
   if report_pending then
@@ -544,15 +655,42 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
+-- Rules: scrubber
+-- ----------------------------------------------------------------------------
+
+-- A pass starts whenever the target is not clean, as when the ToD unit
+-- announces it as its next epoch. The scrubs of the other indices change
+-- nothing here and are not modelled, except the last one.
+rule "clearing pass starts"
+  pass = PASS_IDLE & !clean & reports_at_rest()
+==>
+begin
+  pass      := ROW_PENDING;
+  rewritten := false;
+end;
+
+rule "clearing pass ends"
+  pass = ROW_DONE
+==>
+begin
+  end_pass();
+end;
+
+-- ----------------------------------------------------------------------------
 -- Properties
 -- ----------------------------------------------------------------------------
 
 invariant "bank differs from the reference with nothing in flight"
   (op_count = 0 & access_count = 0) -> bank = reference;
 
+-- The reference is the row that every later grant will see.
+invariant "row holds an epoch that the scrubber reports clean"
+  clean -> reference.epoch != TARGET;
+
 liveness "every operation and record can drain"
   op_count = 0 & access_count = 0 & flow_records = 0 & !interval_record
-  & !sweep_valid & !host_valid & link.count = 0 & !port_record;
+  & !sweep_valid & !host_valid & link.count = 0 & !port_record
+  & pass = PASS_IDLE;
 
 -- ----------------------------------------------------------------------------
 -- Start
@@ -586,4 +724,8 @@ begin
   interval_record := false;
   credits         := CREDITS;
   phase           := RUNNING;
+
+  clean     := true;
+  pass      := PASS_IDLE;
+  rewritten := false;
 end;
