@@ -3,20 +3,23 @@
 -- ----------------------------------------------------------------------------
 
 -- Row fields fall into three groups: the fields taken at D (rates, last
--- arrival), the levels and bins, and the peak word. Each group holds a
--- version, named by its row and by how many later grants changed that group
--- of that row, so the newest is 0. Tag, valid and epoch are kept as values.
+-- arrival, seen and aged), the levels and bins, and the peak word. Each
+-- group holds a version, named by its row and by how many later grants
+-- changed that group of that row, so the newest is 0. Tag, valid and epoch
+-- are kept as values.
 
 -- At most IN_FLIGHT ops are granted into R to W at once. Four take the state
 -- count past 11 million and the run past the five-minute limit. The version
 -- that an op expects is then never older than IN_FLIGHT - 1, so OLD stands
--- for every older version without hiding a stale one.
+-- for every older version without hiding a stale one. A scrub shares R to W
+-- with at most one other op, which keeps the run inside the limit.
 const
-  LAST_SLOT  : 10;
-  MATCH_SPAN : 6;
-  IN_FLIGHT  : 3;
-  OLD        : IN_FLIGHT;
-  PHANTOM    : OLD + 1;
+  LAST_SLOT       : 10;
+  MATCH_SPAN      : 6;
+  IN_FLIGHT       : 3;
+  SCRUB_IN_FLIGHT : 2;
+  OLD             : IN_FLIGHT;
+  PHANTOM         : OLD + 1;
 
 type
   Index    : 0..1;
@@ -24,7 +27,7 @@ type
   Epoch    : 0..1;
   Slot     : 1..LAST_SLOT;
   Distance : 0..MATCH_SPAN;
-  Kind     : enum { PACKET, REGISTER, REMOVE, SWEEP };
+  Kind     : enum { PACKET, REGISTER, REMOVE, SWEEP, SCRUB };
   Group    : enum { FIELDS, LEVELS, PEAKS };
 
   Version : record
@@ -51,13 +54,15 @@ type
   end;
 
   -- Slot 1 is R, 2 D, 3 E1, 4 E2, 5 U, 6 P, 7 W. Slots 8 to 10 keep the
-  -- results of ops that have left W for the forwarding tables.
+  -- results of ops that have left W for the forwarding tables. As on the
+  -- grant bus, a scrub carries its target in epoch.
   Op : record
     busy       : boolean;
     kind       : Kind;
     index      : Index;
     tag        : Tag;
-    time_valid : boolean;
+    flag       : boolean;
+    epoch      : Epoch;
     own        : array [Group] of Version;
     match      : Distance;
     superseded : boolean;
@@ -73,9 +78,12 @@ type
   -- Row 0 holds the flow, which a packet of another tag collides with. The
   -- neighbour is a flow of another tag in row 1 of the same bank, so its
   -- packets miss and write their row unchanged. A packet that hit there
-  -- would double the state count.
+  -- would double the state count. Packets write epoch 1, which is also the
+  -- target of the scrub. An ageing visit forms its row in the same E1
+  -- register as the scrub and is left to the message model.
   Request : enum { IDLE, PACKET_FLOW, PACKET_COLLIDER, PACKET_NO_TIME,
-                   REGISTER_FLOW, REMOVE_FLOW, SWEEP_FLOW, PACKET_NEIGHBOUR };
+                   REGISTER_FLOW, REMOVE_FLOW, SWEEP_FLOW, SCRUB_FLOW,
+                   PACKET_NEIGHBOUR };
 
 var
   pipe   : array [Slot] of Op;
@@ -86,7 +94,7 @@ var
 -- Reference: one operation applied to a row, in grant order
 -- ----------------------------------------------------------------------------
 
-function changes(row : Row; kind : Kind; tag : Tag; time_valid : boolean;
+function changes(row : Row; kind : Kind; tag : Tag; flag : boolean;
                  g : Group) : boolean;
 begin
   switch kind
@@ -94,33 +102,35 @@ begin
     if !(row.fields.valid & row.fields.tag = tag) then
       return false;
     end;
-    return g = PEAKS | time_valid;
+    return g = PEAKS | flag;
   case REGISTER, REMOVE:
     return true;
   case SWEEP:
     return g != FIELDS;
+  case SCRUB:
+    return false;
   end;
 end;
 
-function apply(row : Row; kind : Kind; tag : Tag; time_valid : boolean;
-               own : array [Group] of Version) : Row;
+function apply(row : Row; kind : Kind; tag : Tag; flag : boolean;
+               epoch : Epoch; own : array [Group] of Version) : Row;
 var
   next : Row;
 begin
   next := row;
-  if changes(row, kind, tag, time_valid, FIELDS) then
+  if changes(row, kind, tag, flag, FIELDS) then
     next.fields.value := own[FIELDS];
   end;
-  if changes(row, kind, tag, time_valid, LEVELS) then
+  if changes(row, kind, tag, flag, LEVELS) then
     next.levels := own[LEVELS];
   end;
-  if changes(row, kind, tag, time_valid, PEAKS) then
+  if changes(row, kind, tag, flag, PEAKS) then
     next.peaks := own[PEAKS];
   end;
   switch kind
   case PACKET:
-    if row.fields.valid & row.fields.tag = tag & time_valid then
-      next.fields.epoch := 1;
+    if row.fields.valid & row.fields.tag = tag & flag then
+      next.fields.epoch := epoch;
     end;
   case REGISTER:
     next.fields.valid := true;
@@ -131,6 +141,10 @@ begin
     next.fields.tag   := 0;
     next.fields.epoch := 0;
   case SWEEP:
+  case SCRUB:
+    if row.fields.epoch = epoch then
+      next.fields.epoch := 0;
+    end;
   end;
   return next;
 end;
@@ -152,9 +166,9 @@ begin
   out := op.fields;
   switch op.kind
   case PACKET:
-    if hit(op) & op.time_valid then
+    if hit(op) & op.flag then
       out.value := op.own[FIELDS];
-      out.epoch := 1;
+      out.epoch := op.epoch;
     end;
   case REGISTER:
     out.valid := true;
@@ -167,6 +181,10 @@ begin
     out.epoch := 0;
     out.value := op.own[FIELDS];
   case SWEEP:
+  case SCRUB:
+    if op.fields.epoch = op.epoch then
+      out.epoch := 0;
+    end;
   end;
   return out;
 end;
@@ -176,7 +194,7 @@ function levels_result(op : Op) : Version;
 begin
   switch op.kind
   case PACKET:
-    if hit(op) & op.time_valid then
+    if hit(op) & op.flag then
       return op.own[LEVELS];
     end;
   case REGISTER, REMOVE, SWEEP:
@@ -269,6 +287,7 @@ end;
 function eligible(request : Request) : boolean;
 var
   count : 0..LAST_SLOT;
+  scrub : boolean;
 begin
   if request = IDLE then
     return true;
@@ -276,13 +295,27 @@ begin
 
   -- model bound
   count := 0;
+  scrub := request = SCRUB_FLOW;
   for s := 1 to 6 do
     if pipe[s].busy then
       count := count + 1;
+      if pipe[s].kind = SCRUB then
+        scrub := true;
+      end;
     end;
   end;
-  if count >= IN_FLIGHT then
+  if count >= IN_FLIGHT | (scrub & count >= SCRUB_IN_FLIGHT) then
     return false;
+  end;
+
+  -- A clearing pass takes the indices in order, so its scrubs in one bank
+  -- are at least 8 grants apart.
+  if request = SCRUB_FLOW then
+    for s := 1 to 7 do
+      if pipe[s].busy & pipe[s].kind = SCRUB then
+        return false;
+      end;
+    end;
   end;
 
   return !(pipe[6].busy & !pipe[6].superseded
@@ -292,10 +325,11 @@ end;
 procedure grant(request : Request; var op : Op);
 begin
   undefine op;
-  op.busy       := true;
-  op.index      := request_index(request);
-  op.tag        := 0;
-  op.time_valid := true;
+  op.busy  := true;
+  op.index := request_index(request);
+  op.tag   := 0;
+  op.flag  := true;
+  op.epoch := 1;
   switch request
   case PACKET_FLOW:
     op.kind := PACKET;
@@ -303,14 +337,17 @@ begin
     op.kind := PACKET;
     op.tag  := 1;
   case PACKET_NO_TIME:
-    op.kind       := PACKET;
-    op.time_valid := false;
+    op.kind := PACKET;
+    op.flag := false;
   case REGISTER_FLOW:
     op.kind := REGISTER;
   case REMOVE_FLOW:
     op.kind := REMOVE;
   case SWEEP_FLOW:
     op.kind := SWEEP;
+  case SCRUB_FLOW:
+    op.kind := SCRUB;
+    op.flag := false;
   end;
 
   -- index match against R to P, youngest last
@@ -326,7 +363,7 @@ begin
   -- reference
   for g : Group do
     op.own[g].row := op.index;
-    if changes(shadow[op.index], op.kind, op.tag, op.time_valid, g) then
+    if changes(shadow[op.index], op.kind, op.tag, op.flag, g) then
       age_group(op.index, g);
       op.own[g].age := 0;
     else
@@ -335,7 +372,7 @@ begin
   end;
   op.before := shadow[op.index];
   shadow[op.index] := apply(shadow[op.index], op.kind, op.tag,
-                            op.time_valid, op.own);
+                            op.flag, op.epoch, op.own);
 end;
 
 -- ----------------------------------------------------------------------------
@@ -365,6 +402,7 @@ procedure cycle(request : Request);
 var
   op          : Op;
   written     : Row;
+  kept        : Row;
   bank_fields : Fields;
   distance    : Distance;
 begin
@@ -434,14 +472,20 @@ begin
     pipe[6].peaks_out := peaks_result(pipe[6]);
   end;
 
-  -- W: write-back and sweep record
+  -- W: write-back, sweep record and scrub
   if pipe[7].busy then
     alias op7 : pipe[7] do
       written.fields := fields_written(op7);
       written.levels := op7.levels_out;
       written.peaks  := op7.peaks_out;
-      assert written = apply(op7.before, op7.kind, op7.tag, op7.time_valid,
-                             op7.own) "write-back differs from the reference";
+      assert written = apply(op7.before, op7.kind, op7.tag, op7.flag,
+                             op7.epoch, op7.own) "write-back differs from the reference";
+      if op7.kind = SCRUB then
+        assert written.fields.epoch != op7.epoch "scrub left its target epoch";
+        kept := written;
+        kept.fields.epoch := op7.before.fields.epoch;
+        assert kept = op7.before "scrub changed another field";
+      end;
       if op7.kind = SWEEP then
         assert op7.fields = op7.before.fields
              & op7.levels_in = op7.before.levels
@@ -482,7 +526,8 @@ begin
   if pipe[9].busy then
     undefine pipe[9].kind;
     undefine pipe[9].tag;
-    undefine pipe[9].time_valid;
+    undefine pipe[9].flag;
+    undefine pipe[9].epoch;
     undefine pipe[9].own;
     undefine pipe[9].fields;
   end;
