@@ -14,53 +14,78 @@ models before the engine RTL exists, and are run by rumur.
   carries packets of the registered flow (time valid or not, epoch 1 or 2) and
   of a colliding flow with another tag on the same index, and the port's
   counter reports. The host sends registrations and removals, and the sweeper
-  sends one sweep per interval. The arbiter, the engine, the bank port,
-  wta_report and the sweeper exchange messages (grant, read request, read
-  data, forward, write, flow record, credit, port record, interval mark), in any
-  order that the units allow. A message that its receiver does not expect in
-  its state is an error.
+  sends one sweep per interval. The scrubber sends ageing visits and the
+  clearing passes of epoch 1 (Ektara-WTA Specification, section 6.10). A pass
+  starts whenever epoch 1 is not clean, scrubs the row once, ends at the grant
+  of its last index, which may be the row's own scrub, and sets the clean bit
+  unless a timed packet of epoch 1 was granted during it. The arbiter, the
+  engine, the bank port, wta_report and the sweeper exchange messages (grant,
+  read request, read data, forward, write, flow record, credit, port record,
+  interval mark), in any order that the units allow. A message that its
+  receiver does not expect in its state is an error.
 - wta_pipeline is a cycle model of stages A to W of Ektara-WTA Specification,
   section 6.4, at two rows of one bank. It has the registered index match,
   the bank-slot rule of the arbiter, dropped writes, the fields taken at D,
   the last-results table at E2 and the distance-1 and distance-2 forwards at U
   and P, each with the registers that it reads. The arbiter grants any eligible
-  request or a bubble in each cycle.
+  request or a bubble in each cycle, and the requests include a clearing scrub
+  of epoch 1 on the flow's row.
 
 The data are abstract in both models. The fields of a row fall into three
 groups, each forwarded by its own path: the fields taken at D (rates, last
-arrival), the levels and bins, and the peak word. Each group holds a version,
-which counts the later granted operations that changed it, so the newest state
-has version 0. Valid, tag and epoch are kept as values, because the tag check
-and the first-packet rule depend on them. A reference row is updated at each
-grant in grant order, and each operation keeps the reference row from before
-it. Versions saturate at one more than the oldest that an operation in flight
-can expect, so a stale version is never merged with the expected one.
+arrival, seen and aged), the levels and bins, and the peak word. Each group
+holds a version, which counts the later granted operations that changed it, so
+the newest state has version 0. Valid, tag and epoch are kept as values,
+because the tag check, the first-packet rule and the scrubs depend on them. A
+reference row is updated at each grant in grant order, and each operation
+keeps the reference row from before it. Versions saturate at one more than the
+oldest that an operation in flight can expect, so a stale version is never
+merged with the expected one.
+
+The seen and aged bits are stored in the peak word, but the engine takes them
+at D and forms them in E1 with the epoch, so they belong to the first group. An
+ageing visit changes that group when the row's epoch is not 0. A clearing
+scrub changes only the epoch value, and both kinds of scrub pass the levels,
+bins and peaks through U and P unchanged. As on the grant bus, a scrub carries
+its target epoch in the epoch field and the ageing visit in the flag, and an
+ageing visit has target 0.
 
 2 Results
 =========
 
 The results of make model on the committed models are listed below. Both
-verifiers were generated with two threads and compiled with -O2 -mcx16.
+verifiers were generated with two threads and compiled with -O2 -mcx16. The
+run times were measured while other jobs kept 12 to 15 of the machine's 15
+cores busy. Under that load the models without scrubs took 74 s and 151 s, for
+the 4,039,602 and 3,429,338 states that they explore.
 
-=============  =============================  ==================  ==========  ========  ===============================
-Model          Checks                         Size                States      Run time  Leaves out
-=============  =============================  ==================  ==========  ========  ===============================
-wta_flow_ops   input of every operation       one row, two        4,039,602   71 s      cycle timing, other rows,
-               equals the reference before    operations in                             two sweeps outstanding, link
-               it, every write-back the       flight, one link                          buffer depth 2, eight ports,
-               reference after it, the bank   entry, one sweep                          the desc_ready handshake,
-               the reference at rest,         credit                                    resets and the init pass
-               unexpected messages, and that
-               every state can drain
-               (liveness), no error
-wta_pipeline   fields at D, levels at E2 and  two rows of one     3,429,338   126 s     four or more operations from
-               U, peaks at E2, U and P,       bank, at most                             R to W at once, packets that
-               every write-back and sweep     three operations                          hit in the second row, a
-               record against the             from R to W                               change of epoch, the
-               reference, the bank at rest,                                             arithmetic, other banks,
-               one bank access per cycle, no                                            queues, round-robin order,
-               error                                                                    resets and the init pass
-=============  =============================  ==================  ==========  ========  ===============================
+=============  ===============================  ==================  ==========  ========  ===============================
+Model          Checks                           Size                States      Run time  Leaves out
+=============  ===============================  ==================  ==========  ========  ===============================
+wta_flow_ops   input of every operation         one row, two        8,856,138   191 s     cycle timing, other rows,
+               equals the reference before      operations in                             two sweeps outstanding, link
+               it, every write-back the         flight, one link                          buffer depth 2, eight ports,
+               reference after it, the bank     entry, one sweep                          the desc_ready handshake,
+               the reference at rest,           credit, one scrub                         resets and the init pass,
+               unexpected messages, and that    of each kind in                           scrubs next to sweeps and
+               every state can drain            flight                                    counter reports, passes for
+               (liveness), every scrub's                                                  other epochs
+               write-back without its target
+               epoch and with no other field
+               changed, and no clean epoch
+               held by the reference row, no
+               error
+wta_pipeline   fields at D, levels at E2 and    two rows of one     3,780,263   198 s     four or more operations from
+               U, peaks at E2, U and P,         bank, at most                             R to W at once, a scrub with
+               every write-back and sweep       three operations                          two others, ageing visits,
+               record against the               from R to W, at                           scrubs of the second row,
+               reference, every scrub's         most two with a                           packets that hit in the
+               write-back without its target    scrub                                     second row, the arithmetic,
+               epoch and with no other field                                              other banks, queues,
+               changed, the bank at rest, one                                             round-robin order, resets and
+               bank access per cycle, no                                                  the init pass
+               error
+=============  ===============================  ==================  ==========  ========  ===============================
 
 A fourth operation in R to W was stopped after 15 minutes at over 11 million
 states with 2.6 million still queued, and a neighbour row whose packets hit
@@ -69,6 +94,70 @@ holds no cycle timing, so it checks the protocol of forwards and dropped
 writes in every order, and the cycle model checks that the pipeline's
 registers keep that protocol at every distance.
 
+The scrubs are bounded for the same reason. The bounds and the runs that set
+them are listed below, all at two threads under the load given above.
+
+==============  ======================================================  ======================================
+Model           Scrubs allowed                                          Result
+==============  ======================================================  ======================================
+wta_flow_ops    clearing passes of epochs 1 and 2 with both clean       over 74 million states after 600 s,
+                bits, and ageing visits, at any point of the interval   stopped
+wta_flow_ops    one scrub in flight, of either target or an ageing      23.2 million states explored in 172 s,
+                visit, at any point of the interval, no clearing pass   liveness not done at 400 s
+wta_pipeline    clearing scrubs beside up to two other operations       over 5.6 million states after 300 s,
+                                                                        stopped
+wta_pipeline    clearing scrubs and ageing visits, each beside at       4,870,818 states, 253 s
+                most one other operation
+==============  ======================================================  ======================================
+
+The committed message model therefore grants a scrub only while every record
+of the last interval has left and the next mark has not come, and the mark
+waits while a scrub is in flight or a pass runs. Two scrubs of one kind on one row are thousands of
+cycles apart in the design, so at most one of each kind is in flight. The
+cycle model grants no clearing scrub within 7 cycles of another, since a pass
+takes the indices in order and reaches a bank again only after 8 grants. The
+ageing visit forms its row in the same E1 register as the clearing scrub and
+is taken from there by the same D sources, so the cycle model leaves it to the
+message model.
+
+2.1 Planted faults in the models
+--------------------------------
+
+Each scrub check was seen to fail on a copy of its model with one fault
+planted, and passes on the committed model. The faults, the error that the
+verifier reported first and the states explored until then are listed below.
+
+============  ===========================================  ===============================================  ==========
+Model         Fault                                        Error reported                                   States
+============  ===========================================  ===============================================  ==========
+wta_flow_ops  a scrub forwards the row it read instead of  op used a state other than the newest            12,057
+              its result
+wta_flow_ops  the engine and the reference keep the        scrub left its target epoch                      91,507
+              target epoch (clean-bit invariant removed)
+wta_flow_ops  an ageing visit also writes the levels, in   scrub changed another field                      13,559
+              the engine and the reference
+wta_flow_ops  a pass sets the clean bit although a timed   row holds an epoch that the scrubber reports     88,217
+              packet of its target was granted after the   clean
+              row's scrub
+wta_pipeline  D at distance 1 to 6 takes a scrub's D       D took stale fields                              102,637
+              fields, not those it will write
+wta_pipeline  a scrub offers new levels and peaks, as a    E2 took stale levels                             19,706
+              sweep does
+wta_pipeline  U at distance 1 takes a scrub in P as a      U took stale levels                              24,155
+              sweep with cleared bins
+wta_pipeline  P at distance 1 takes a scrub in W as a      P took stale peaks                               82,525
+              sweep with cleared counts
+wta_pipeline  E1 and the reference keep the target epoch   scrub left its target epoch                      97,019
+wta_pipeline  U and the reference let a scrub write new    scrub changed another field                      51,060
+              levels
+============  ===========================================  ===============================================  ==========
+
+The trace of the clean-bit fault grants a timed packet of epoch 1, starts the
+pass, grants the row's scrub, grants a second timed packet of epoch 1 and ends
+the pass, which leaves the row at epoch 1 with the bit set. The trace of the D
+fault grants a packet, the scrub 6 cycles later and a second packet right
+behind the scrub, which reads epoch 1 where the scrub has written 0.
+
 3 Forwarding rules
 ==================
 
@@ -76,8 +165,9 @@ An operation Y at distance d behind an older operation X on the same index
 (1 to 6 cycles between their grants) takes each group from X, and from the
 bank only when no operation on its index lies within distance 6. The sources
 that the model proved are listed below, where the D fields are the tag, valid
-bit, rates, last arrival and epoch, and each source is named by the stage or
-register that holds X in the cycle of the read.
+bit, rates, last arrival, epoch, seen and aged, and each source is named by the
+stage or register that holds X in the cycle of the read. X may be a scrub, and
+Y then takes the cleared epoch from the D sources.
 
 ============  ======  ========  ===================================================
 Group         Y at    Distance  Source
@@ -125,6 +215,12 @@ The models settle the following points of the pipeline and its units.
 - A flow record buffer is held by a credit before the sweep is granted, a
   port record always has its slot, and the mark waits until every record of
   the previous interval has left host_out.
+- A timed packet notes its epoch to the scrubber at R, one cycle after its
+  grant, hit or miss. The pass ends at the grant of its last scrub, in the
+  cycle in which the packet granted just before that scrub is noted, so a
+  packet granted after the start of the pass and before its last scrub always
+  keeps the clean bit clear. The message model therefore takes both the note
+  and the end of the pass at the grant.
 
 5 Counterexamples and bench cases
 =================================
