@@ -432,14 +432,16 @@ reads the row before the earlier write. Its state is therefore forwarded from
 the operations in flight, and the result equals that of the operations applied
 one at a time in grant order.
 
-- Tag, valid, rates, profile, last arrival and epoch are taken at D from the
-  youngest matching operation in flight. Each operation carries the last
-  arrival and epoch that it will write. That is its own arrival and epoch only
-  when it is a packet with valid time that hits its tag, and otherwise the
-  values that it received. These fields are kept for one register past W, so
-  that an operation at distance 6 still has a source at D. Without it, the
-  operation granted 6 cycles later reads the bank row, whose write was dropped
-  on the index match (counterexample 1 of Ektara-WTA Model Checking).
+- Tag, valid, rates, profile, last arrival, epoch, seen and aged are taken at
+  D from the youngest matching operation in flight. Each operation carries the
+  last arrival and epoch that it will write. That is its own arrival and epoch
+  only when it is a packet with valid time that hits its tag, and otherwise the
+  values that it received. A clearing SCRUB carries its cleared epoch, and an
+  ageing visit its new seen and aged bits. These fields are kept for one
+  register past W, so that an operation at distance 6 still has a source at D.
+  Without it, the operation granted 6 cycles later reads the bank row, whose
+  write was dropped on the index match (counterexample 1 of Ektara-WTA Model
+  Checking).
 - Levels and bins are taken at E2 for distances 2 to 6, from the operations
   in P and W and from the last-results table, and at U from U's own output for
   distance 1. The distance-1 path is exactly a select on the registered match,
@@ -562,7 +564,8 @@ most 2,048 x 160 cycles under full load. An ageing visit takes one grant in
 descriptor that waits in its port or link while the ToD unit takes seven
 epochs would meet rows of the new time base that carry its epoch value. Nothing
 prevents that, and no bench run covers it (Ektara-WTA Interface, section 9.2).
-The Murphi models of section 6.9 do not include SCRUB operations.
+The Murphi models of section 6.9 include SCRUB operations within the bounds
+given in Ektara-WTA Model Checking.
 
 7 Floorplan
 ===========
