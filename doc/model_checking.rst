@@ -55,14 +55,16 @@ ageing visit has target 0.
 
 The results of make model on the committed models are listed below. Both
 verifiers were generated with two threads and compiled with -O2 -mcx16. The
-run times were measured while other jobs kept 12 to 15 of the machine's 15
-cores busy. Under that load the models without scrubs took 74 s and 151 s, for
-the 4,039,602 and 3,429,338 states that they explore.
+run times were measured while other jobs kept 10 to 15 of the machine's 15
+cores busy, and the table gives the slower of two runs (191 s and 231 s for
+wta_flow_ops, 198 s and 195 s for wta_pipeline). Under that load the models
+without scrubs took 74 s and 151 s, for the 4,039,602 and 3,429,338 states
+that they explore.
 
 =============  ===============================  ==================  ==========  ========  ===============================
 Model          Checks                           Size                States      Run time  Leaves out
 =============  ===============================  ==================  ==========  ========  ===============================
-wta_flow_ops   input of every operation         one row, two        8,856,138   191 s     cycle timing, other rows,
+wta_flow_ops   input of every operation         one row, two        8,856,138   231 s     cycle timing, other rows,
                equals the reference before      operations in                             two sweeps outstanding, link
                it, every write-back the         flight, one link                          buffer depth 2, eight ports,
                reference after it, the bank     entry, one sweep                          the desc_ready handshake,
