@@ -111,12 +111,13 @@ reason = "raw reset pins, each taken by a two-stage wta_sync in wta_clock_reset,
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_scrubber.u_toggle_sync.d", "u_tod.u_clean_sync.d"]
-reason = "the ToD unit's epoch toggle into the core domain, and the scrubber's clean epochs into the tod domain, each bit a level of its own"
+from   = ["epoch_clean", "u_tod.epoch_toggle"]
+reason = "the scrubber's clean epochs into the tod domain, each bit a level of its own, and the ToD unit's epoch toggle into the core domain"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_tod.upcoming*"]
+from   = ["u_tod.epoch_upcoming"]
+to     = ["u_scrubber.next"]
 reason = "the next epoch value, loaded by the scrubber only when the synchronized toggle changes, and held for at least one tod_clk period after it"
 
 [[crossing]]
