@@ -55,8 +55,10 @@ a typical view, are estimates.
 
 - Specification, interface, integration notes, hand-off description, review
   table and model-checking record in doc/.
-- Both Murphi models of the update pipeline pass at the release commit
-  (`make model`, outside CI).
+- Both Murphi models of the update pipeline pass (`make model`, outside
+  CI), and since commit a14246a they include the scrubber's SCRUB
+  operations within the bounds listed in Ektara-WTA Model Checking; ten
+  faults planted in copies of the models each gave an error.
 - Full RTL of both levels, frozen at 510d877. Both benches pass every run at
   the release commit, the mutant bars pass at both levels, and coverage of
   lines and branches is above 90% at both levels and runs in CI. One mutant
