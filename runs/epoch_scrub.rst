@@ -157,11 +157,102 @@ Overflow                    0                           0
 Stage time                  1,485 s                     1,204 s
 ==========================  ==========================  ==========================
 
-Run top_scrub ends at global route: detailed route, the ECO,
-the final stage, sign-off and the project's scripts have not run on the
-top with the scrubber.
+Detailed route then took 7,584 s on 12 threads and ended with no marker
+(15,540 after the first pass, 1,672, 1,127, 26 and 0 after the next four).
+The ECO stage's shift round read hold +8.0 ps in the shift mode, short of
+its margin, and placed 6 hold buffers. Routing its 37 changed nets took the
+router 30 minutes for the first pass (620 markers) and was still in the
+second pass when the stage was stopped after 65 minutes, so that the
+session could time the routed top. The release run's shift round took 80
+seconds.
 
-5. Not covered and left open
+Run top_scrub_routed is the final stage, the GDS and sign-off on run
+top_scrub's routed database as it left detailed route, without the ECO
+(the database was given to the final stage in place of 6_3_eco.odb, in a
+build folder of its own). The final stage reads:
+
+==========================  =============================================
+Final stage, no ECO         top_scrub_routed
+==========================  =============================================
+Setup at SS                 -15.4 ps (9 endpoints, TNS -62.1 ps)
+Hold at FF                  -1.6 ps (1 endpoint)
+tod_clk hold at FF          +1.3 ps
+Worst slew                  323.4 ps at FF against 320 ps (SE pins of the
+                            engine's P, U and E1 clock gates)
+Hold buffers                12,481, 8.61% of cell area
+SLVT share                  10.6%
+Cells                       63,019
+Stage time                  512 s (final), 74 s (GDS)
+==========================  =============================================
+
+The worst setup path starts at the scrubber's clearing flag, a flop on the
+trunk clocked at 522 ps, and ends at the enable of link 5's tail clock gate
+(a clock-gating check). The next ones start at link 4's head_valid. The
+hold miss is host_in_tvalid into u_host.beat_valid.
+
+5. Tree-stage trials
+--------------------
+
+The tree stage of run top_scrub was rerun from its placed database four
+times, each run stopped once its balance report was written, with the
+changes listed below. Every trial ran on 4 threads, so its global routes
+need not repeat those of the committed thread count exactly.
+
+===========  ======================================================================
+Trial        Change against commit 9356458
+===========  ======================================================================
+B            stages for the flops of a branch buffer that also drives leaf buffers
+             go in front of those flops, and branch buffers of eight leaves or more
+             are BUFx24 (commit 042528a, kept)
+C            B, and each clock gate placed beside its subtree's root buffer
+D            C, branches whose leaves span over 50 um split in two, and every group
+             within 10 ps of its target at both corners keeps its stages
+E            D, with only flop groups held within the 10 ps
+===========  ======================================================================
+
+In run top_scrub, three stages in front of the single flop of a branch
+buffer of the engine's E2 gate had delayed the nine leaf buffers below it by
+about 70 ps, which made E2's leaves the latest of the tree. The balance
+figures at SS and FF of each pass are listed below.
+
+===========  =====================  =====================  =====================
+Run          Pass 0                 Pass 1                 Pass 2 (final)
+===========  =====================  =====================  =====================
+top_scrub    521.5-590.2 (68.8)     521.1-624.3 (103.2)    527.1-615.7 (88.5)
+             FF 51.2, SRAM +24.3    FF 64.1, SRAM +28.1    FF 70.8, SRAM +10.2
+B            519.5-587.2 (67.7)     515.9-638.1 (122.2)    518.6-601.5 (82.9)
+             FF 53.9, SRAM +21.7    FF 91.1, SRAM +28.1    FF 58.0, SRAM +10.7
+C            499.2-626.0 (126.8)    546.2-593.4 (47.2)     532.0-613.5 (81.5)
+             FF 93.7, SRAM +32.4    FF 37.5, SRAM +14.8    FF 66.4, SRAM +15.4
+D            532.5-641.4 (108.8)    523.6-589.1 (65.5)     524.7-591.4 (66.6)
+             FF 86.4, SRAM +31.8    FF 52.1, SRAM -34.8    FF 49.6, SRAM -46.5
+E            as D                   as D                   537.2-612.9 (75.7)
+                                                           FF 64.0, SRAM -40.9
+===========  =====================  =====================  =====================
+
+Each cell gives the earliest and latest flop of both levels at SS in ps,
+with the spread in parentheses, the spread at FF, and the SRAM pin farthest
+from the offset table. With the fix of trial B, E2 keeps within its own
+spread, and the latest flops are those of the U gate's leaves 16 to 19,
+which lie 50 um from their branch buffer. The U gate's leaves spread over
+48 to 70 ps at SS at global route in these runs, against 27 ps on placement
+estimates in run top_scrub. Moving the gates brought the U gate's mean flop
+arrival on placement estimates from 484.0 to 458.3 ps, but the tree's root
+then took a third stage and the balance did not end lower. No trial ends every pass better than the one before. Holding groups
+within the tolerance cut the second pass's changes from 359 to 148 stages,
+and the SRAM pins still ended 40 ps early.
+
+Two full global routes of run top_scrub's shift-stage database in one
+session, the second after a legalization that moved nothing, read the
+clock arrivals at five leaf groups and two SRAM pins within 1.7 ps of each
+other. The second route's parasitics lack the routes to the pins of at
+least a thousand signal nets (EST-0026), as do the balance passes after the
+first. The swings between passes therefore come from the stages that each
+pass adds and removes, not from the route alone, and the cause was not
+found in these trials. Only trial B's change is in the flow, and run
+top_scrub's layout below predates it.
+
+6. Not covered and left open
 ----------------------------
 
 - A descriptor held in its port or link while the ToD unit takes seven
@@ -171,7 +262,10 @@ top with the scrubber.
   two tod_clk cycles of the clean bits' synchronizer, just as the ToD unit
   takes that value, can leave a row with that value behind. Only such a
   descriptor, stamped six epochs earlier, can do that.
-- The Murphi models do not include SCRUB operations.
+- The Murphi models include SCRUB operations only within the bounds that
+  Ektara-WTA Model Checking lists (one epoch value cleared, scrubs kept
+  apart from sweeps in the message model, at most one other operation
+  beside a scrub in the cycle model).
 - The reset value of the scrubber's turn flag decides only which of a sweep
   and a scrub waiting together goes first, which no output shows, so its
   mutant survives.
