@@ -190,6 +190,61 @@ trunk clocked at 522 ps, and ends at the enable of link 5's tail clock gate
 (a clock-gating check). The next ones start at link 4's head_valid. The
 hold miss is host_in_tvalid into u_host.beat_valid.
 
+The sign-off run of run top_scrub_routed (``signoff run -j 11
+signoff/wta_top.toml`` on commit 3c6e938 with that build folder) found the
+two new crossings unlisted: the configuration had named them by their
+first stages and by the ToD unit's register in the RTL, and the check
+names a crossing by its launching register in the netlist::
+
+   FAIL  crossings    4 of 7 items passed
+         fail unlisted/func: 11 crossings with no [[crossing]] entry: epoch_clean[7] (core_clk) to u_tod.u_clean_sync.first_stage[6] (tod_clk), u_tod.epoch_toggle (tod_clk) to u_scrubber.u_toggle_sync.first_stage (core_clk), u_tod.epoch_upcoming[2] (tod_clk) to u_scrubber.next[2] (core_clk).
+
+With the entries named by the launching registers (commit 909ffbb), the
+crossing check alone on the same netlist reads ``PASS  crossings    7 of 7
+items passed``: the clean bits and the toggle each enter a two-stage
+synchronizer, and u_scrubber.next is loaded only on the synchronized
+toggle.
+
+The other checks of that run, as far as the session reached, are listed
+below. The run was still in its timing, routing and ir checks when the
+session ended, so it gave no verdict. Its timing reports, written by then,
+read setup -15.4 ps at SS (5 paths reported as violated) and hold -5.4 ps
+at FF in the func mode, hold +2.8 ps at FF in the shift mode, and four
+slew violations at FF of up to 323.4 ps against 320 ps. The shift mode at
+SS had not been timed.
+
+======================================  ======================================
+Checks                                  Result
+======================================  ======================================
+lock, size, design, structure, bench,   PASS
+equiv, coverage, gatesim, rtl, mutants
+grid, lvs, placement, macros, drc,      PASS
+power
+crossings                               FAIL (entries since corrected)
+antenna, rebuilt, frozen                not applicable
+routing, ir, corners, parasitics,       not finished
+slack, clocks, electrical, sdc,
+constrained, exceptions, levels,
+goals, faults, record
+======================================  ======================================
+
+The project's scripts on the same layouts (``make signoff-scripts``) read:
+
+==============  ======  =========================================================
+Script          Result  Figures
+==============  ======  =========================================================
+scan_shift      PASS    16 top chains of 2,427 to 2,428 flops, 38,844 scan flops
+fourstate       PASS    35 control signals known 480 ns after reset, RTL and netlist
+flat_timing     FAIL    setup -15.4 ps at SS (9 endpoints); hold at FF -8.3 ps
+                        (core_clk, 1) and -0.7 ps (tod_clk, 2); latest flop 607.1
+                        ps at SS (u_port4) against 600; skew 129.5 ps at SS against
+                        100, 91.1 ps at FF
+shift_select    PASS    the new D pin exceptions (u_tod.u_clean_sync, u_scrubber
+                        toggle synchronizer and next) included
+targets         FAIL    SRAM arrival +31.4 ps at SS (u_bank0/u_peak) against 20,
+                        +20.0 ps at FF; hold buffers 8.61%, SLVT 10.63% pass
+==============  ======  =========================================================
+
 5. Tree-stage trials
 --------------------
 

@@ -9,7 +9,7 @@ the host's output stream once per interval. It is built in ASAP7 for a 1.0 GHz
 core clock, as eight hardened port partitions (`wta_port`) and a top level
 (`wta_top`) with 24 SRAMs in eight banks.
 
-<img src="runs/wta_top_final.png" alt="Routed top level, run top_release" width="480">
+<img src="runs/wta_top_scrub_final.png" alt="Routed top level with the scrubber, run top_scrub_routed" width="480">
 
 Release 1.0 is commit 7347e9c (section Release 1.0). The partition is signed
 off. The top is not: its sign-off run ends in SIGNOFF OPEN, with setup, hold
@@ -18,9 +18,15 @@ fail. Each miss is listed below with its figure and cause, after three
 recorded attempts. The RTL is frozen at commit 510d877 (Ektara-WTA
 Specification, section 12.6), except for the top's scrubber, added at commit
 eedb0d1 so that no gap or drain is computed across a time step or across
-the wrap of a stored arrival (section Since release 1.0). The top has not
-been laid out and signed off with the scrubber yet, so the top's figures
-below are those of release 1.0's RTL.
+the wrap of a stored arrival (section Since release 1.0). With the scrubber,
+the top was routed with no marker (run top_scrub, flow of commit 9356458)
+and judged without its ECO, which was stopped (run top_scrub_routed). Its
+sign-off run had passed 16 checks, drc, lvs, equiv, rtl, gatesim and bench
+among them, and failed crossings on two entries of the configuration that
+are now corrected, when the session ended with its timing, routing and ir
+checks unfinished. The targets table keeps release 1.0's figures for the
+top. Those of the scrubber's top stand under Open and in
+runs/epoch_scrub.rst.
 
 ## Targets and results
 
@@ -118,12 +124,26 @@ a typical view, are estimates.
   guard, which the sweeper's credits make redundant, and the reset value of
   the scrubber's turn flag, which only orders a sweep and a scrub that wait
   together.
-- The top with the scrubber has not been laid out to the end and signed
-  off: run top_scrub (commit 9356458) reached global route with setup
-  -8.7 ps at SS and hold -0.9 ps at FF, and detailed route, ECO, sign-off
-  and the scripts have not run on it. Its two new clock-domain crossings
-  and the new shift-mode hold exception are judged only once a final
-  netlist exists.
+- The top with the scrubber is not signed off. Run top_scrub_routed, its
+  routed database (no router marker) taken through the final stage without
+  the ECO, reads setup -15.4 ps at SS on 9 endpoints (the scrubber's
+  clearing flag into the enable of link 5's tail clock gate, and link 4's
+  head_valid) and hold -1.6 ps at FF on 1 in the final stage, and setup
+  -15.4 ps and hold -5.4 ps at FF in sign-off's timing reports, with slew
+  of 323.4 ps at FF on the SE pins of three engine clock gates. Its sign-off
+  run passed 16 checks and failed crossings, whose entries are corrected
+  (commit 909ffbb, after which the check alone passes 7 of 7), and its
+  timing, routing and ir checks had not finished when the session ended.
+  Flat timing reads setup -15.4 ps at SS, hold -8.3 ps (core_clk) and -0.7
+  ps (tod_clk) at FF, a latest flop of 607.1 ps at SS (in u_port4) against
+  600 and skew of 129.5 ps at SS against 100 (91.1 ps at FF passes). The
+  targets script reads an SRAM arrival +31.4 ps from plan at SS against
+  20. Scan shift, four-state and shift select, which proves the scrubber's
+  new shift-mode hold exception, pass. The ECO's shift round (6 hold
+  buffers) spent 65 minutes routing 37 changed nets and was stopped.
+- The tree stage's balance does not converge: its passes swing by 20 to
+  50 ps, and the engine's U gate sets the latest flops (runs/epoch_scrub.rst,
+  section 5). Commit 042528a ends the E2 gate's part of it.
 - A descriptor held in its port or link while the ToD unit takes seven
   epochs meets rows of the new time base that carry its epoch value. No
   bench run covers it (Ektara-WTA Interface, section 9.2).
@@ -162,7 +182,8 @@ given.
 | Hand-off read-back one corner a session with the SPEF applied | view timing against sign-off | partition: 12 of 12 figures equal sign-off's; top not yet read | runs/port_views.rst |
 | Stitch order, undated SPEF and GDS, sorted Liberty groups | repeatable builds | three clean partition builds equal at every stage | runs/repeatable_builds.rst |
 | make signoff fails unless each level ends in SIGNOFF PASS, top log in build/signoff/wta_top.log | the release run's SIGNOFF OPEN passing make | not yet run whole | |
-| Scrubber (RTL of the top, commits eedb0d1 and fca19af) | flows silent through time steps, stored arrivals past their wrap | benches, coverage and mutants in CI; partition signed off again (run port_scrub) | runs/epoch_scrub.rst |
+| Scrubber (RTL of the top, commits eedb0d1 and fca19af) | flows silent through time steps, stored arrivals past their wrap | benches, coverage and mutants in CI; partition signed off again (run port_scrub); top routed, and judged without ECO in run top_scrub_routed (under Open) | runs/epoch_scrub.rst |
+| Tree stage: a branch buffer's own flops get their delay stages in front of them, not of the buffer; gates' branch buffers of eight leaves or more are BUFx24 (commit 042528a) | latest flop over 600 ps (the E2 gate's leaves, 615.7 ps in run top_scrub) | tree stage to its balance (trial B): E2 within its own spread, latest flop 601.5 ps at SS at global route; not yet routed | runs/epoch_scrub.rst |
 | Time bus nets into the repeater chains held until the tree stage; the balance passes, and a global-route repair that the incremental route stops, end in full global routes; no shift-mode hold check at the D pins of the epoch crossings' first flops | the top build's stops (RSZ-3006, GRT-0183, GRT-0229) and 22 shift hold buffers on one crossing | top to global route (run top_scrub): setup -8.7 ps at SS on 25 endpoints, hold -0.9 ps at FF on 7, no overflow | runs/epoch_scrub.rst |
 
 Known risks of these changes, from their runs: the global-route reading
@@ -176,7 +197,9 @@ the partition in each forced trial. A top ECO round took 72 minutes in run
 top_eco_rounds. In run top_scrub, with the scrubber, the balance did not
 converge as in run top_clock_corners: 88.5 / 70.8 ps of spread and a latest
 flop of 615.7 ps at global route, set by the engine's gated subtrees of
-stages E2, U and P (runs/epoch_scrub.rst).
+stages E2, U and P (runs/epoch_scrub.rst). Routed, that tree read 607.1 ps
+and 129.5 ps of skew at SS in flat timing (run top_scrub_routed). The
+ECO's router took 30 minutes a pass on the routed top for 37 changed nets.
 
 ## Use
 
