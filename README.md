@@ -95,6 +95,12 @@ a typical view, are estimates.
   arrival_wrap fail on the frozen RTL and pass on commit fca19af, as do the
   other runs, the mutant bars and coverage (99.7% of lines, 98.8% of
   branches at the top) in CI (runs/epoch_scrub.rst).
+- The top with the scrubber, routed with no router marker and judged
+  without its ECO (run top_scrub_routed): drc, lvs, equiv, rtl, gatesim,
+  bench, power, grid, placement and macros pass among 16 sign-off checks,
+  the two new clock-domain crossings pass the crossing check with the
+  entries of commit 909ffbb, and the scan shift, four-state and shift
+  select scripts pass.
 - The partition, rebuilt with the current flow (run port_scrub, flow inputs
   of commit 1d4e6f3, its RTL unchanged), signs off again: setup +111.7 ps
   at SS, hold +16.0 ps at FF.
