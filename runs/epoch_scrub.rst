@@ -206,12 +206,14 @@ synchronizer, and u_scrubber.next is loaded only on the synchronized
 toggle.
 
 The other checks of that run, as far as the session reached, are listed
-below. The run was still in its timing, routing and ir checks when the
-session ended, so it gave no verdict. Its timing reports, written by then,
-read setup -15.4 ps at SS (5 paths reported as violated) and hold -5.4 ps
-at FF in the func mode, hold +2.8 ps at FF in the shift mode, and four
-slew violations at FF of up to 323.4 ps against 320 ps. The shift mode at
-SS had not been timed.
+below. The run was still in its routing, ir, clocks and constraint checks
+when the session ended, so it gave no verdict. Slack reads setup -15.4 ps
+at SS (9 of 22,683 endpoints, from u_scrubber.clearing to the ENA pin of
+link 5's tail clock gate) and hold -5.4 ps at FF (host_in_tvalid to
+u_host.beat_valid) in the func mode, and electrical three pins over the
+slew limit at FF in both modes, up to 323.4 ps against 320 ps (the SE pins
+of the engine's P, U and E1 clock gates). Both were open against the
+pending rows of release 1.0 in that checkout.
 
 ======================================  ======================================
 Checks                                  Result
@@ -219,13 +221,13 @@ Checks                                  Result
 lock, size, design, structure, bench,   PASS
 equiv, coverage, gatesim, rtl, mutants
 grid, lvs, placement, macros, drc,      PASS
-power
+power, corners, parasitics
+slack, electrical                       open (figures above)
 crossings                               FAIL (entries since corrected)
 antenna, rebuilt, frozen                not applicable
-routing, ir, corners, parasitics,       not finished
-slack, clocks, electrical, sdc,
-constrained, exceptions, levels,
-goals, faults, record
+routing, ir, clocks, sdc, constrained,  not finished
+exceptions, levels, goals, faults,
+record
 ======================================  ======================================
 
 The project's scripts on the same layouts (``make signoff-scripts``) read:

@@ -21,10 +21,10 @@ eedb0d1 so that no gap or drain is computed across a time step or across
 the wrap of a stored arrival (section Since release 1.0). With the scrubber,
 the top was routed with no marker (run top_scrub, flow of commit 9356458)
 and judged without its ECO, which was stopped (run top_scrub_routed). Its
-sign-off run had passed 16 checks, drc, lvs, equiv, rtl, gatesim and bench
-among them, and failed crossings on two entries of the configuration that
-are now corrected, when the session ended with its timing, routing and ir
-checks unfinished. The targets table keeps release 1.0's figures for the
+sign-off run had passed 18 checks, drc, lvs, equiv, rtl, gatesim and bench
+among them, found slack and electrical open, and failed crossings on two
+entries of the configuration that are now corrected, when the session
+ended with its routing, ir, clocks and constraint checks unfinished. The targets table keeps release 1.0's figures for the
 top. Those of the scrubber's top stand under Open and in
 runs/epoch_scrub.rst.
 
@@ -97,7 +97,7 @@ a typical view, are estimates.
   branches at the top) in CI (runs/epoch_scrub.rst).
 - The top with the scrubber, routed with no router marker and judged
   without its ECO (run top_scrub_routed): drc, lvs, equiv, rtl, gatesim,
-  bench, power, grid, placement and macros pass among 16 sign-off checks,
+  bench, power, grid, placement and macros pass among 18 sign-off checks,
   the two new clock-domain crossings pass the crossing check with the
   entries of commit 909ffbb, and the scan shift, four-state and shift
   select scripts pass.
@@ -137,9 +137,10 @@ a typical view, are estimates.
   head_valid) and hold -1.6 ps at FF on 1 in the final stage, and setup
   -15.4 ps and hold -5.4 ps at FF in sign-off's timing reports, with slew
   of 323.4 ps at FF on the SE pins of three engine clock gates. Its sign-off
-  run passed 16 checks and failed crossings, whose entries are corrected
-  (commit 909ffbb, after which the check alone passes 7 of 7), and its
-  timing, routing and ir checks had not finished when the session ended.
+  run passed 18 checks, found slack and electrical open with those figures,
+  and failed crossings, whose entries are corrected (commit 909ffbb, after
+  which the check alone passes 7 of 7). Its routing, ir, clocks and
+  constraint checks had not finished when the session ended.
   Flat timing reads setup -15.4 ps at SS, hold -8.3 ps (core_clk) and -0.7
   ps (tod_clk) at FF, a latest flop of 607.1 ps at SS (in u_port4) against
   600 and skew of 129.5 ps at SS against 100 (91.1 ps at FF passes). The
