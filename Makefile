@@ -26,6 +26,10 @@ SHIFT_SDC_wta_top  ?= constraints/wta_top_shift.sdc
 # Planned SRAM clock arrivals of the top
 OFFSET_TABLE := constraints/wta_top_offsets.csv
 
+# Routed minus estimated clock arrivals at the top's sinks, which the tree
+# stage's balance adds to what it measures (make tree-correlation)
+TREE_CORRELATION := flow/wta_top_tree_correlation.csv
+
 # The top links the routed partition's views. CI places the partition only,
 # and judges it with an abstract of the placed partition.
 PARTITION_DIR    := $(BUILD)/wta_port
@@ -41,7 +45,7 @@ PLACED_VIEWS     := $(PLACED_DIR)/wta_port.lef $(foreach corner,ss tt ff,$(PLACE
 # partition rebuilt to the same result leaves the top as it is
 PARTITION_STAMP  := $(BUILD)/wta_top/stamps/partition.sha
 
-export FLOW_HOME THREADS KIT_LIB_DIR PARTITION_LEF PARTITION_LIB PARTITION_CHAINS PARTITION_CLOCKS OFFSET_TABLE
+export FLOW_HOME THREADS KIT_LIB_DIR PARTITION_LEF PARTITION_LIB PARTITION_CHAINS PARTITION_CLOCKS OFFSET_TABLE TREE_CORRELATION
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
@@ -81,7 +85,7 @@ INPUTS_global    = flow/global_place.tcl flow/common.tcl $(SDC_$(1))
 INPUTS_stitch    = flow/stitch.tcl flow/common.tcl
 INPUTS_place     = flow/place.tcl flow/common.tcl $(SDC_$(1)) $(if $(filter wta_top,$(1)),flow/fanout_clusters.tcl)
 INPUTS_gates     = flow/cts_gates.tcl flow/common.tcl $(SDC_$(1))
-INPUTS_cts       = flow/cts.tcl flow/common.tcl $(SDC_$(1)) $(if $(filter wta_top,$(1)),flow/cts_top.tcl $(OFFSET_TABLE))
+INPUTS_cts       = flow/cts.tcl flow/common.tcl $(SDC_$(1)) $(if $(filter wta_top,$(1)),flow/cts_top.tcl $(OFFSET_TABLE) $(TREE_CORRELATION))
 INPUTS_shift     = flow/shift_hold.tcl flow/common.tcl $(SHIFT_SDC_$(1))
 INPUTS_grt       = flow/global_route.tcl flow/common.tcl $(SDC_$(1))
 INPUTS_route     = flow/route.tcl flow/common.tcl
@@ -140,6 +144,7 @@ help:
 	@echo "             LEVEL-stitch LEVEL-place LEVEL-cts LEVEL-shift LEVEL-grt LEVEL-route"
 	@echo "             LEVEL-final LEVEL-gds LEVEL-image"
 	@echo "Partition:   wta_port-views (hand-off) wta_port-abstract (placed, for CI)"
+	@echo "Tree:        tree-correlation (routed against estimated clock arrivals of a routed top)"
 	@echo "Checks:      check-floorplan check-floorplan-LEVEL test-check-floorplan"
 	@echo "CI:          ci (ci-signoff ci-flow ci-early test-check-floorplan)"
 	@echo "Sign-off:    signoff (both levels to GDS, the command, the scripts)"
@@ -268,6 +273,34 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb $$(call stamp,$$*,gds)
 
 # The top's GDS holds the partition's layout
 $(BUILD)/wta_top/6_final.gds: $(PARTITION_DIR)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Tree correlation
+# ----------------------------------------------------------------------------
+
+# The top's clock arrivals as routed and extracted against those that the
+# tree stage estimates, at SS and FF, one session a corner and source. It
+# reads a routed top's build: its global-route database for the estimate,
+# its final database and parasitics as routed. The table is committed;
+# CORRELATION_RUN names the run that it comes from.
+CORRELATION_DIR      ?= $(BUILD)/wta_top
+CORRELATION_RUN      ?= unnamed
+CORRELATION_SESSIONS := $(foreach source,estimated routed,$(foreach corner,SS FF,$(source).$(corner)))
+
+.PHONY: tree-correlation
+tree-correlation: $(KIT_LIB_STAMP)
+	@mkdir -p $(CORRELATION_DIR)/correlation
+	@pids=""; for session in $(CORRELATION_SESSIONS); do \
+	  source=$${session%.*}; corner=$${session#*.}; \
+	  db=$(CORRELATION_DIR)/6_2_grt.odb; [ $$source = routed ] && db=$(CORRELATION_DIR)/6_final.odb; \
+	  LEVEL=wta_top BUILD_DIR=$(CORRELATION_DIR) SDC_FILE=$(SDC_wta_top) \
+	  CORRELATION_SOURCE=$$source CORRELATION_CORNER=$$corner CORRELATION_DB=$$db \
+	  CORRELATION_SPEF=$(CORRELATION_DIR)/6_final.spef CORRELATION_OUT=$(CORRELATION_DIR)/correlation/$$session.txt \
+	  $(OPENROAD) -no_init -no_splash -threads 4 -exit flow/tree_correlation.tcl \
+	    > $(CORRELATION_DIR)/correlation/$$session.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then echo "tree-correlation: a session failed, see $(CORRELATION_DIR)/correlation"; exit 1; fi
+	tclsh flow/tree_correlation_join.tcl $(TREE_CORRELATION) $(CORRELATION_RUN) $(CORRELATION_DIR)/correlation
 
 # ----------------------------------------------------------------------------
 # Pictures
