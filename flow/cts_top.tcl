@@ -952,13 +952,77 @@ dict for {class entry} $classes {
   dict set classes $class stages [stage_chain [dict get $entry base] [dict get $entry prefix]]
 }
 
-# Earliest, centre and latest arrival of a group's flops at each corner
+# Global-route parasitics read the top's clock arrivals apart from the
+# routed and extracted ones, by sink: in run top_scrub_routed the top's
+# flops came 12 to 75 ps earlier than this stage measured them at SS (the
+# trunk's M4 and M5 wires carry about half the capacitance per um that the
+# platform's layer values give them), and the partitions' pins 7 to 29 ps
+# later (their M6 wires run between the power straps). The correlation
+# table holds each sink's difference, routed minus estimated, at SS and FF
+# (make tree-correlation), and the balance adds it to every arrival that it
+# measures, so that it balances the arrivals that routing will give. A sink
+# that the table lacks is taken as estimated, and counted.
+proc read_correlation {file} {
+  set table [dict create]
+  set channel [open $file r]
+  set header 0
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line ,]
+    if {!$header} {
+      if {$fields ne {pin routed_minus_estimated_ss_ps routed_minus_estimated_ff_ps}} {
+        error "correlation table header is \"$line\""
+      }
+      set header 1
+      continue
+    }
+    if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 1]]
+        || ![string is double -strict [lindex $fields 2]]} {
+      error "correlation table: unparsed line \"$line\""
+    }
+    dict set table [lindex $fields 0] [dict create SS [lindex $fields 1] FF [lindex $fields 2]]
+  }
+  close $channel
+  if {[dict size $table] == 0} {
+    error "correlation table $file holds no sink"
+  }
+  return $table
+}
+set correlation [read_correlation $::env(TREE_CORRELATION)]
+set uncorrelated [dict create]
+
+# A partition's flops, timed flat, came later than its view's insertion
+# (its clock_insertion metrics) by the slew at its clock pin, at their
+# mean 8.8 to 10.4 ps at SS and 4.3 to 4.9 ps at FF in run
+# top_scrub_routed; at u_port4, whose pin had a trim stage of its own, 4.7
+# and 1.1 ps
+set partition_flat_ps [dict create SS 9.5 FF 4.5]
+
+proc correlated_arrival {iterm corner} {
+  set pin [get_pins [pin_name $iterm]]
+  set value [corner_arrival $pin $corner]
+  if {$value eq ""} {
+    return ""
+  }
+  set name [get_full_name $pin]
+  if {[dict exists $::correlation $name]} {
+    return [expr {$value + [dict get $::correlation $name $corner]}]
+  }
+  dict set ::uncorrelated $name 1
+  return $value
+}
+
+# Earliest, centre and latest arrival of a group's flops at each corner,
+# as routing is expected to give them
 proc measure_group {group} {
   set figures [dict create]
   foreach corner $::corners {
     set values {}
     foreach iterm [dict get $group pins] {
-      set value [corner_arrival [get_pins [pin_name $iterm]] $corner]
+      set value [correlated_arrival $iterm $corner]
       if {$value ne ""} {
         lappend values $value
       }
@@ -970,8 +1034,9 @@ proc measure_group {group} {
     set high [tcl::mathfunc::max {*}$values]
     if {[dict get $group kind] eq "partitions"} {
       lassign [dict get $::insertion $corner] first last
-      set low  [expr {$low + $first}]
-      set high [expr {$high + $last}]
+      set flat [dict get $::partition_flat_ps $corner]
+      set low  [expr {$low + $first + $flat}]
+      set high [expr {$high + $last + $flat}]
     }
     dict set figures $corner [list $low [expr {($low + $high) / 2.0}] $high]
   }
@@ -1000,7 +1065,13 @@ proc remove_stage {inst} {
 
 # Chain stages and fine stages that bring a group's centre nearest both
 # targets, the worse corner counted. A change is worth a stage only where
-# it gains 2 ps. A negative count takes stages from the group's class.
+# it gains stage_penalty ps. A negative count takes stages from the group's
+# class. With 2 ps a stage, the first pass of run top_scrub changed 550
+# stages, and the global route after it moved the other groups so far that
+# the spread of both levels' flops grew from 68.8 to 103.2 ps at SS. A
+# group now moves in the first pass only where it ends about 10 ps nearer,
+# and in later passes about 16 ps.
+set stage_penalty 5.0
 proc best_move {figures target chain least} {
   set fine [fine_count $chain]
   set full [expr {[llength $chain] - $fine}]
@@ -1015,7 +1086,7 @@ proc best_move {figures target chain least} {
           + ($fines - $fine) * [dict get $::fine_step $corner]}]
         set cost [expr {max($cost, abs($moved - [dict get $target $corner]))}]
       }
-      set cost [expr {$cost + 2.0 * (abs($count - $full) + abs($fines - $fine))}]
+      set cost [expr {$cost + $::stage_penalty * (abs($count - $full) + abs($fines - $fine))}]
       if {$best_cost eq "" || $cost < $best_cost} {
         set best [list $count $fines]
         set best_cost $cost
@@ -1074,6 +1145,7 @@ for {set pass 0} {$pass <= $balance_passes} {incr pass} {
   if {$pass == $balance_passes} {
     break
   }
+  set stage_penalty [expr {$pass == 0 ? 5.0 : 8.0}]
 
   # Moves of each group, then the shared stages of a class that its
   # earliest group wants removed
@@ -1111,6 +1183,11 @@ for {set pass 0} {$pass <= $balance_passes} {incr pass} {
       dict set common $class $more
     }
   }
+  # The stages go in on placement parasitics: with global-route parasitics
+  # current, each insertion routes its nets incrementally, and that stopped
+  # with GRT-0183 (heap underflow in the 3D maze route) on a delay stage of
+  # link 7's control gate in the first pass of a trial
+  estimate_parasitics -placement
   # Stages are added first and removed after: the resizer stops on a
   # buffer inserted after a cell was taken out in the same routing update
   # (EST-0104). Each pass ends in a full global route, since the
@@ -1244,6 +1321,8 @@ dict for {class ranges} $gate_range {
 }
 puts $channel "Groups over their own spread: [expr {[llength $wide] == 0 ? "none" : [join $wide {, }]}]"
 puts "Groups over their own spread: [llength $wide]"
+puts $channel "Arrivals are estimated plus the correlation table's routed minus estimated difference ([file tail $::env(TREE_CORRELATION)]); [dict size $uncorrelated] sinks not in the table were taken as estimated"
+puts "Balance: [dict size $uncorrelated] sinks not in the correlation table, taken as estimated"
 foreach corner $corners {
   lassign [balance_summary $measured $corner] low high spread worst
   puts $channel [format "%s: flops of both levels %.1f to %.1f ps, spread %.1f ps; SRAM pins %+.1f ps against the table" \

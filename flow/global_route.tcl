@@ -52,9 +52,12 @@ report_timing_by_clock $report_dir/grt_raw_hold.txt min
 # Moved and new cells are rerouted incrementally.
 proc repair_steps {} {
   global block hold_cells cts_hold_margin level hold_buffer_percent hold_buffer_prefix
-  repair_design
-  if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-    repair_timing -setup -skip_gate_cloning -setup_margin 0
+  global grt_setup_margin grt_slew_margin grt_hold_floor
+  repair_design -slew_margin $grt_slew_margin($level) -cap_margin $grt_slew_margin($level)
+  set margin $grt_setup_margin($level)
+  if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $margin]
+      || [sta::worst_slack_cmd min] < [sta::time_ui_sta $grt_hold_floor($level)]} {
+    repair_timing -setup -skip_gate_cloning -setup_margin $margin
     set existing [dict create]
     foreach inst [$block getInsts] {
       dict set existing [$inst getName] 1

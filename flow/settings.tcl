@@ -215,6 +215,24 @@ set cts_hold_margin(wta_port) 20
 set cts_hold_margin(wta_top)  20
 set hold_buffer_percent  20
 
+# Repair at global route. The top's routed setup came 6.7 ps below its
+# global-route figure in run top_scrub (-8.7 ps, then -15.4 ps routed), and
+# three clock-gate test enables, within the slew limit on global-route
+# parasitics, came to 323.4 ps at FF routed. The top's repair there keeps a
+# setup margin and a slew and capacitance margin (percent of the limit);
+# the partition's, which signs off, repairs as before.
+set grt_setup_margin(wta_port) 0
+set grt_setup_margin(wta_top)  10
+# Hold is repaired at global route to half the tree stage's margin. The
+# partition's repair runs only where hold is below zero; the top's, where
+# it is below that margin, since its routed hold came 5.4 ps below zero at
+# FF in run top_scrub_routed, from +0.9 ps at global route (input port
+# host_in_tvalid into u_host)
+set grt_hold_floor(wta_port)   0
+set grt_hold_floor(wta_top)    10
+set grt_slew_margin(wta_port)  0
+set grt_slew_margin(wta_top)   10
+
 # Hold repair may use the kit's smallest hold buffer, which the bar on
 # *xp* cells keeps out of mapping and every other repair. HB1xp67 gives
 # 24 ps for 0.058 um2, BUFx2 26 ps for 0.073 um2. Offered all four, the
