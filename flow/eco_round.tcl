@@ -340,7 +340,9 @@ puts "eco $mode round $round: [dict size $changed] changed nets ($crossed under 
 set changed_file [open $report_dir/${tag}_changed_nets.txt w]
 puts $changed_file [join [lsort [dict keys $changed]] \n]
 close $changed_file
-for {set attempt 1} {1} {incr attempt} {
+# A round whose repair changed no net has nothing to route. On the routed
+# top the router's first pass takes about 35 minutes whatever it routes.
+for {set attempt 1} {[dict size $changed] > 0} {incr attempt} {
   set route_log $report_dir/${tag}_route_$attempt.log
   utl::teeFileBegin $route_log
   set failed [catch {
