@@ -21,12 +21,16 @@ eedb0d1 so that no gap or drain is computed across a time step or across
 the wrap of a stored arrival (section Since release 1.0). With the scrubber,
 the top was routed with no marker (run top_scrub, flow of commit 9356458)
 and judged without its ECO, which was stopped (run top_scrub_routed). Its
-sign-off run had passed 18 checks, drc, lvs, equiv, rtl, gatesim and bench
-among them, found slack and electrical open, and failed crossings on two
-entries of the configuration that are now corrected, when the session
-ended with its routing, ir, clocks and constraint checks unfinished. The targets table keeps release 1.0's figures for the
-top. Those of the scrubber's top stand under Open and in
-runs/epoch_scrub.rst.
+sign-off, in a full run and a second run of the checks that the first left
+unfinished, passes 25 checks, drc, lvs, equiv, rtl, gatesim, bench,
+crossings, routing and ir among them; slack and electrical are open on the
+pending list, clocks fails on one flop's clock slew, record fails on the
+exception counts that the scrubber's constraints changed, and goals could
+not be judged in the second run (section Open). The top was then built again with a tree stage that balances the
+arrivals that routing gives (run top_correlated, flow of commit e234898;
+runs/tree_correlation.rst). The targets table keeps release 1.0's figures
+for the top. Those of the later tops stand under Open and in their run
+records.
 
 ## Targets and results
 
@@ -97,10 +101,10 @@ a typical view, are estimates.
   branches at the top) in CI (runs/epoch_scrub.rst).
 - The top with the scrubber, routed with no router marker and judged
   without its ECO (run top_scrub_routed): drc, lvs, equiv, rtl, gatesim,
-  bench, power, grid, placement and macros pass among 18 sign-off checks,
-  the two new clock-domain crossings pass the crossing check with the
-  entries of commit 909ffbb, and the scan shift, four-state and shift
-  select scripts pass.
+  bench, power, grid, placement, macros, routing, ir, sdc, constrained and
+  exceptions pass among 25 sign-off checks, the two new clock-domain
+  crossings pass the crossing check with the entries of commit 909ffbb, and
+  the scan shift, four-state and shift select scripts pass.
 - The partition, rebuilt with the current flow (run port_scrub, flow inputs
   of commit 1d4e6f3, its RTL unchanged), signs off again: setup +111.7 ps
   at SS, hold +16.0 ps at FF.
@@ -136,11 +140,20 @@ a typical view, are estimates.
   clearing flag into the enable of link 5's tail clock gate, and link 4's
   head_valid) and hold -1.6 ps at FF on 1 in the final stage, and setup
   -15.4 ps and hold -5.4 ps at FF in sign-off's timing reports, with slew
-  of 323.4 ps at FF on the SE pins of three engine clock gates. Its sign-off
-  run passed 18 checks, found slack and electrical open with those figures,
-  and failed crossings, whose entries are corrected (commit 909ffbb, after
-  which the check alone passes 7 of 7). Its routing, ir, clocks and
-  constraint checks had not finished when the session ended.
+  of 323.4 ps at FF on the SE pins of three engine clock gates. Its full
+  sign-off run passed 18 checks, found slack and electrical open with those
+  figures, and failed crossings, whose entries are corrected (commit
+  909ffbb). A second run of the checks it left unfinished, on the same
+  layout with commit ab7f5fa's configuration, passed crossings (7 of 7),
+  ir, routing, sdc, constrained, exceptions and levels, and failed clocks:
+  one flop of the engine's E2 gate, u_engine.row_e2[221], has 143.1 ps of
+  clock slew at TT against 60, on the branch buffer with three delay stages
+  in front of it that commit 042528a moves in front of its own flops. Its
+  record check fails on 33 exceptions and 1,855 excepted endpoints against
+  the 26 and 1,822 of runs/signoff.csv (release 1.0, within 2%): the
+  scrubber's constraints added them, and only a release run with --record
+  writes that file. Its goals check could not be judged there, since the
+  bench and area figures come from checks that the second run left out.
   Flat timing reads setup -15.4 ps at SS, hold -8.3 ps (core_clk) and -0.7
   ps (tod_clk) at FF, a latest flop of 607.1 ps at SS (in u_port4) against
   600 and skew of 129.5 ps at SS against 100 (91.1 ps at FF passes). The
@@ -148,9 +161,22 @@ a typical view, are estimates.
   20. Scan shift, four-state and shift select, which proves the scrubber's
   new shift-mode hold exception, pass. The ECO's shift round (6 hold
   buffers) spent 65 minutes routing 37 changed nets and was stopped.
-- The tree stage's balance does not converge: its passes swing by 20 to
-  50 ps, and the engine's U gate sets the latest flops (runs/epoch_scrub.rst,
-  section 5). Commit 042528a ends the E2 gate's part of it.
+- The tree stage balanced the top's clocks on global-route parasitics,
+  which read the top's flops 6 to 75 ps later than routing gives them and
+  the partitions' pins 7 to 29 ps earlier (run top_scrub_routed), so a
+  tree balanced there came out with 129.5 ps of flat skew. Since commit
+  e234898 the balance adds each sink's routed-minus-estimated difference
+  from a table written from a routed run (`make tree-correlation`,
+  flow/wta_top_tree_correlation.csv from run top_scrub_routed) and moves a
+  group only where it gains about 10 ps. In run top_correlated it ends at a
+  spread of 60.8 ps at SS and 58.6 ps at FF, SRAM pins within 19.8 ps of the
+  table and a latest flop of 594.8 ps, in those expected arrivals
+  (runs/tree_correlation.rst). ROUTED_RESULT
+  The table holds only while a build's trunk and branch wires repeat those
+  of the run it came from: the partitions' pins moved by up to 12 ps between
+  balance passes with no change to their branch. The partitions' branch has
+  no stage to take out, so their flops (567.9 to 582.2 ps at SS at their
+  centres) set the latest flop within 5 ps of the 600 ps limit.
 - A descriptor held in its port or link while the ToD unit takes seven
   epochs meets rows of the new time base that carry its epoch value. No
   bench run covers it (Ektara-WTA Interface, section 9.2).
@@ -191,6 +217,7 @@ given.
 | make signoff fails unless each level ends in SIGNOFF PASS, top log in build/signoff/wta_top.log | the release run's SIGNOFF OPEN passing make | not yet run whole | |
 | Scrubber (RTL of the top, commits eedb0d1 and fca19af) | flows silent through time steps, stored arrivals past their wrap | benches, coverage and mutants in CI; partition signed off again (run port_scrub); top routed, and judged without ECO in run top_scrub_routed (under Open) | runs/epoch_scrub.rst |
 | Tree stage: a branch buffer's own flops get their delay stages in front of them, not of the buffer; gates' branch buffers of eight leaves or more are BUFx24 (commit 042528a) | latest flop over 600 ps (the E2 gate's leaves, 615.7 ps in run top_scrub) | tree stage to its balance (trial B): E2 within its own spread, latest flop 601.5 ps at SS at global route; not yet routed | runs/epoch_scrub.rst |
+| Tree stage balances the arrivals that routing gives: routed-minus-estimated table by sink (`make tree-correlation`), partition flat offset, moves only where they gain about 10 ps, stages inserted on placement parasitics; global-route repair of the top with 10 ps setup margin, 10% slew margin and hold repaired below 10 ps (commit e234898) | flat skew (129.5 ps), SRAM arrivals (+31.4 ps), latest flop (607.1 ps), routed setup, hold and slew of run top_scrub_routed | TABLE_RESULT | runs/tree_correlation.rst |
 | Time bus nets into the repeater chains held until the tree stage; the balance passes, and a global-route repair that the incremental route stops, end in full global routes; no shift-mode hold check at the D pins of the epoch crossings' first flops | the top build's stops (RSZ-3006, GRT-0183, GRT-0229) and 22 shift hold buffers on one crossing | top to global route (run top_scrub): setup -8.7 ps at SS on 25 endpoints, hold -0.9 ps at FF on 7, no overflow | runs/epoch_scrub.rst |
 
 Known risks of these changes, from their runs: the global-route reading
@@ -220,6 +247,7 @@ for `make model`, rumur.
 | `make ci` | the test command: benches, mutants and coverage of both levels, the partition from synthesis through placement, early sign-off of both levels, and the floorplan and macro checks with their bad-input tests |
 | `make wta_port wta_top` | each level from synthesis to GDS, with pictures (the partition first, with its views) |
 | `make model` | both Murphi models |
+| `make tree-correlation CORRELATION_DIR=... CORRELATION_RUN=...` | the top's clock arrivals as routed against the tree stage's estimate, from a routed top's build, written to flow/wta_top_tree_correlation.csv, which the tree stage reads |
 | `make bench-backdoor` | the top bench's white-box runs (arrival_wrap), which reach inside the design; part of `make ci` |
 | `signoff run signoff/wta_port.toml` | the full sign-off of a level, once its final database exists |
 | `make signoff-scripts` | the project's own sign-off scripts (scan shift, four-state simulation, flat timing, shift select, targets) on the latest database of both levels (Ektara-WTA Sign-off Scripts, section 2) |
