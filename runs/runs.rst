@@ -38,11 +38,15 @@ top_eco_rounds              8ae3fce  wta_top   ECO round 1     -68.3       not k
 port_scrub                  1d4e6f3  wta_port  sign-off PASS   +111.7      0            +16.0   0         0      53.082 x 106.380
 top_scrub                   9356458  wta_top   global route    -8.7        -47.4        -0.9    0                610.254 x 298.890
 top_scrub_routed            9356458  wta_top   final           -15.4       -62.1        -1.6    0         0      610.254 x 298.890
+top_correlated              e234898  wta_top   final           -13.1       -59.1        -2.7    0         0      610.254 x 298.890
 ==========================  =======  ========  ==============  ==========  ===========  ======  ========  =====  =================
 
 Run top_scrub_routed is run top_scrub's detailed route taken through the
 final stage without the ECO, which was stopped; its DRC figure is the
-router's, and its sign-off run ended unfinished (epoch_scrub.rst).
+router's (epoch_scrub.rst). Run top_correlated is the top built again from
+run top_scrub's placement with the tree stage that reads the correlation
+table, taken through the final stage without the ECO; its DRC figure is
+the router's, and sign-off was not run on it (tree_correlation.rst).
 
 The DRC figure of run port_candidate is its sign-off routing check's
 markers; its router left none, and the markers came from the ECO stage's
@@ -86,10 +90,12 @@ keep the routed design, its cause, and its trials on both levels) and
 epoch_scrub.rst (the scrubber's tests, the partition signed off again as
 run port_scrub, the top with the scrubber as run top_scrub, routed and
 judged without its ECO as run top_scrub_routed, and the tree-stage trials
-after it).
+after it) and tree_correlation.rst (the tree stage's estimate against the
+routed clock arrivals, the correlation table, and run top_correlated).
 
 The pictures wta_port_place.png and wta_top_place.png are the placed layouts
 of run placed_f8f7d06, wta_port_final.png the routed partition of run
 port_release, wta_top_final.png the routed top of run top_release and
-wta_top_scrub_final.png that of run top_scrub_routed, all drawn by
+wta_top_scrub_final.png that of run top_scrub_routed and
+wta_top_correlated_final.png that of run top_correlated, all drawn by
 flow/image.py.

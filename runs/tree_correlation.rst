@@ -121,3 +121,43 @@ the shift stage added 1,022, and the global-route stage (2,031 s, no
 overflow) ended at setup -4.5 ps at SS on one endpoint and hold +1.2 ps at
 FF, on global-route parasitics, which the table shows to read the top's
 clocks late.
+
+The detailed route took 10,504 s on 12 threads and left no marker. The
+final stage, without the ECO (as run top_scrub_routed), reads setup -13.1
+ps at SS on 8 endpoints (TNS -59.1 ps) and hold -2.7 ps at FF on 1, with
+62,712 cells, hold buffers 8.07% of the cell area and 11.3% SLVT cells.
+Its electrical report lists 27 slew misses at up to 371.7 ps against 320:
+hold buffers driving long wires into link 6's tail flops, and the test
+enables of five of the engine's clock gates at up to 340.6 ps.
+
+The project's scripts on the final databases of both levels (flow of
+commit e234898 for the top):
+
+=====================================  ==================  ==================
+Item                                   top_scrub_routed    top_correlated
+=====================================  ==================  ==================
+Flat skew at SS / FF (limit 100)       129.5 / 91.1 ps     90.0 / 75.4 ps
+Latest flop at SS (limit 600)          607.1 ps (u_port4)  612.2 ps (u_port2)
+Flat setup at SS, core_clk             -15.4 ps            -53.1 ps, 11 ep.
+Flat hold at FF, core_clk              -8.3 ps             -7.8 ps, 1 ep.
+SRAM arrival against plan, SS / FF     +31.4 / +20.0 ps    +22.1 / +17.1 ps
+Hold buffers, SLVT (targets script)    8.61%, 10.63%       8.07%, 11.32%
+=====================================  ==================  ==================
+
+Flat skew passes at both corners for the first time. The balance expected
+the latest SRAM pin at +19.8 ps and routing gave +22.1 ps (u_bank4's peak
+SRAM, 3.3 ps off); the partitions came about 17 ps later than expected
+(u_port2's latest flop 612.2 ps against 594.8 ps), so the table's
+partition rows did not hold for this build's partition wires. The clock
+slew at TT, read in a session of the routed top with its extraction (not
+sign-off's clocks check), is 61.0 ps at most (u_engine.profile_r[1], two
+pins over 60); the E2 flop of run top_scrub_routed is at its branch
+buffer's own stage now. Sign-off was not run on this layout in the
+session.
+
+The global-route stage's margins (10 ps of setup, 10% of slew, hold below
+10 ps) did not carry to the routed result: setup read -4.5 ps there and
+-13.1 ps routed, hold +1.2 ps and -2.7 ps, and the slew misses, which
+global-route parasitics did not show, grew from 3 to 27. Those repairs
+still time the estimated clocks, which the table shows to be 6 to 75 ps
+off at the top's flops; only the balance reads the table.

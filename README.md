@@ -9,7 +9,7 @@ the host's output stream once per interval. It is built in ASAP7 for a 1.0 GHz
 core clock, as eight hardened port partitions (`wta_port`) and a top level
 (`wta_top`) with 24 SRAMs in eight banks.
 
-<img src="runs/wta_top_scrub_final.png" alt="Routed top level with the scrubber, run top_scrub_routed" width="480">
+<img src="runs/wta_top_correlated_final.png" alt="Routed top level, run top_correlated" width="480">
 
 Release 1.0 is commit 7347e9c (section Release 1.0). The partition is signed
 off. The top is not: its sign-off run ends in SIGNOFF OPEN, with setup, hold
@@ -171,12 +171,21 @@ a typical view, are estimates.
   group only where it gains about 10 ps. In run top_correlated it ends at a
   spread of 60.8 ps at SS and 58.6 ps at FF, SRAM pins within 19.8 ps of the
   table and a latest flop of 594.8 ps, in those expected arrivals
-  (runs/tree_correlation.rst). ROUTED_RESULT
+  (runs/tree_correlation.rst). Routed and taken through the final stage
+  without its ECO (no router marker), its flat skew passes for the first
+  time, 90.0 ps at SS and 75.4 ps at FF, and the SRAM arrivals come to
+  +22.1 ps at SS (FF +17.1 ps) against 20; the latest flop, in u_port2,
+  reads 612.2 ps against 600, 17 ps later than the balance expected.
+  Its final stage reads setup -13.1 ps at SS on 8 endpoints, hold -2.7 ps
+  at FF and 27 slews over 320 ps at up to 371.7 ps (hold buffers into link
+  6's tail flops, five engine clock-gate test enables); flat timing reads
+  setup -53.1 ps at SS on 11 endpoints and hold -7.8 ps at FF. Sign-off
+  has not been run on it.
   The table holds only while a build's trunk and branch wires repeat those
   of the run it came from: the partitions' pins moved by up to 12 ps between
   balance passes with no change to their branch. The partitions' branch has
-  no stage to take out, so their flops (567.9 to 582.2 ps at SS at their
-  centres) set the latest flop within 5 ps of the 600 ps limit.
+  no stage to take out, so their flops set the latest flop: 594.8 ps
+  expected at the tree stage, 612.2 ps routed.
 - A descriptor held in its port or link while the ToD unit takes seven
   epochs meets rows of the new time base that carry its epoch value. No
   bench run covers it (Ektara-WTA Interface, section 9.2).
@@ -217,7 +226,7 @@ given.
 | make signoff fails unless each level ends in SIGNOFF PASS, top log in build/signoff/wta_top.log | the release run's SIGNOFF OPEN passing make | not yet run whole | |
 | Scrubber (RTL of the top, commits eedb0d1 and fca19af) | flows silent through time steps, stored arrivals past their wrap | benches, coverage and mutants in CI; partition signed off again (run port_scrub); top routed, and judged without ECO in run top_scrub_routed (under Open) | runs/epoch_scrub.rst |
 | Tree stage: a branch buffer's own flops get their delay stages in front of them, not of the buffer; gates' branch buffers of eight leaves or more are BUFx24 (commit 042528a) | latest flop over 600 ps (the E2 gate's leaves, 615.7 ps in run top_scrub) | tree stage to its balance (trial B): E2 within its own spread, latest flop 601.5 ps at SS at global route; not yet routed | runs/epoch_scrub.rst |
-| Tree stage balances the arrivals that routing gives: routed-minus-estimated table by sink (`make tree-correlation`), partition flat offset, moves only where they gain about 10 ps, stages inserted on placement parasitics; global-route repair of the top with 10 ps setup margin, 10% slew margin and hold repaired below 10 ps (commit e234898) | flat skew (129.5 ps), SRAM arrivals (+31.4 ps), latest flop (607.1 ps), routed setup, hold and slew of run top_scrub_routed | TABLE_RESULT | runs/tree_correlation.rst |
+| Tree stage balances the arrivals that routing gives: routed-minus-estimated table by sink (`make tree-correlation`), partition flat offset, moves only where they gain about 10 ps, stages inserted on placement parasitics; global-route repair of the top with 10 ps setup margin, 10% slew margin and hold repaired below 10 ps (commit e234898) | flat skew (129.5 ps), SRAM arrivals (+31.4 ps), latest flop (607.1 ps), routed setup, hold and slew of run top_scrub_routed | top to the final stage without ECO (run top_correlated): flat skew 90.0 / 75.4 ps, SRAM +22.1 / +17.1 ps, latest flop 612.2 ps, setup -13.1 ps (flat -53.1 ps), hold -2.7 ps (flat -7.8 ps), 27 slews to 371.7 ps; not signed off | runs/tree_correlation.rst |
 | Time bus nets into the repeater chains held until the tree stage; the balance passes, and a global-route repair that the incremental route stops, end in full global routes; no shift-mode hold check at the D pins of the epoch crossings' first flops | the top build's stops (RSZ-3006, GRT-0183, GRT-0229) and 22 shift hold buffers on one crossing | top to global route (run top_scrub): setup -8.7 ps at SS on 25 endpoints, hold -0.9 ps at FF on 7, no overflow | runs/epoch_scrub.rst |
 
 Known risks of these changes, from their runs: the global-route reading
