@@ -208,13 +208,14 @@ residue for the time captured at the step. The unit then catches up with the
 time that has passed since, up to 15 ns a cycle by the rule above. A step
 during the re-derivation starts it again and owes another epoch.
 
-The owed epoch is the next value (1 to 7, then 1 again), and the unit takes it
-as soon as no flow row holds that value (section 7). A step while an epoch is
-still owed owes no further one, since no valid time lies between the two.
-time_valid rises once the epoch is taken and the unit has caught up. When the
-next value is still held, the engine first sets it to 0 in every row, which
-takes one pass over the 2,048 indices, about 2,100 core cycles with the engine
-idle and at most about 330,000 under full load. The epoch register is set to 1
+The owed epoch is the next value (1 to 7, then 1 again). The unit takes it once
+no timed packet with that value has been granted since the last clearing pass
+over it. When one has, the engine first sets the value to 0 in every row
+(section 7), which takes one pass over the 2,048 indices, about 2,100 core
+cycles with the engine idle and at most about 330,000 under full load. A step
+while an epoch is still owed owes no further one, since no valid time lies
+between the two. time_valid rises once the epoch is taken and the unit has
+caught up. The epoch register is set to 1
 by the core reset and is not cleared by the tod reset.
 
 4 Descriptor link
@@ -702,8 +703,8 @@ Configuration write             An operation granted 8 or more cycles after the 
                                 may use either.                                       interval_cycles, not
                                                                                       covered for the profiles
                                                                                       and bin edges
-Full registration queue         host_in_tready is low while two registrations wait    top hazards, tod
-                                in the registration queue or its hash.
+Full registration queue         host_in_tready falls and rises as section 5.1         top hazards, tod
+                                states.
 core reset, host_in packet      The packet is lost, and the first beat accepted       not covered
                                 after the init pass is taken as a header beat.
 core reset, host_out record     The record is cut off without tlast.                  not covered
@@ -735,7 +736,7 @@ rxN_rst_n     The beats of port N are ignored during the reset and until the por
 tod_rst_n     tod_ns may still be taken, as section 3 states, at the first two tod_clk
               edges that sample tod_rst_n low, and is ignored from the third such edge
               until the release. The first cycle after release is a time step. Each
-              port's time becomes invalid at most 35 ns after tod_rst_n falls and becomes
+              port's time becomes invalid at most 43 ns after tod_rst_n falls and becomes
               valid again, with a new epoch, at the first snapshot with valid time after
               the ToD unit has re-derived the ticks.
 core_rst_n    host_in_tready, host_out_tvalid, every desc_valid and every desc_ready are

@@ -374,7 +374,7 @@ therefore causes no drift. A larger or backward change is a time step. The unit
 then re-derives ticks and residue with a restoring divider (four quotient bits
 a round, 17 rounds), catches up with the time that has passed since, and takes
 a new epoch, while time_valid is low. It takes the next epoch value only once
-wta_scrubber reports that no row holds it (section 6.10). The exact rules are
+wta_scrubber reports that value clean (section 6.10). The exact rules are
 given in Ektara-WTA Interface, section 3.
 
 6.3 Links and arbiter
@@ -531,9 +531,10 @@ A flow row keeps a 3-bit epoch and a 40-bit arrival, and both would come round
 again for a flow that stays silent long enough. wta_scrubber keeps either from
 being trusted past its range.
 
-It keeps one clean bit for each epoch value 1 to 7, set when no row holds that
-value. A timed packet granted with epoch v clears bit v, and the ToD unit takes
-value v only while bit v is set. The ToD unit sends the value that will come
+It keeps one clean bit for each epoch value 1 to 7. A timed packet granted with
+epoch v clears bit v, and only the end of a clearing pass over v sets it again,
+so bit v is set once no timed packet with epoch v has been granted since the
+last such pass. The ToD unit takes value v only while bit v is set. The ToD unit sends the value that will come
 after its epoch with a toggle and, whenever that value is not clean, the
 scrubber runs a pass of
 SCRUB operations over indices 0 to 2047 that set that epoch to 0 in every row
