@@ -70,6 +70,10 @@ set_input_delay  {*}$outside -min 0   [get_ports desc_ready]
 set_output_delay {*}$outside -max 500 [get_ports {desc_valid desc_data[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {desc_valid desc_data[*]}]
 
+# Epochs held, to the OR in front of the scrubber
+set_output_delay {*}$outside -max 500 [get_ports {epoch_held[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {epoch_held[*]}]
+
 # Interval mark
 set_input_delay  {*}$outside -max 600 [get_ports interval_mark]
 set_input_delay  {*}$outside -min 0   [get_ports interval_mark]
@@ -160,6 +164,10 @@ set_false_path -hold -from [get_clocks rx_clk] -to [get_pins {u_async_fifo.u_wri
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_pins {u_async_fifo.u_write_reset_sync.first_stage*/D}]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_pins {u_async_fifo.u_write_reset_sync.first_stage*/D}]
 
+# Held epochs of the rx side, each bit a level of its own
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_pins {u_held_sync.first_stage*/D}]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_pins {u_held_sync.first_stage*/D}]
+
 # FIFO entries, read only after the synchronized write pointer has passed
 # them, so they must settle within one core_clk period
 set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_async_fifo.slot*}] -to [get_clocks core_clk]
@@ -168,6 +176,10 @@ set_false_path -hold -from [get_cells {u_async_fifo.slot*}] -to [get_clocks core
 # ----------------------------------------------------------------------------
 # core_clk to rx_clk
 # ----------------------------------------------------------------------------
+
+# FIFO read pointer (Gray) back into the write side
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_async_fifo.u_read_pointer_sync.first_stage*/D}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_async_fifo.u_read_pointer_sync.first_stage*/D}]
 
 # Synchronized core reset into the FIFO write side's synchronizer
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_async_fifo.u_read_reset_sync.first_stage*/D}]

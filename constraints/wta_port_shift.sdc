@@ -73,6 +73,10 @@ set_input_delay  {*}$outside -max 300  [get_ports desc_ready]
 set_input_delay  {*}$outside -min 0    [get_ports desc_ready]
 set_output_delay {*}$outside -max 500  [get_ports {desc_valid desc_data[*]}]
 set_output_delay {*}$outside -min 0    [get_ports {desc_valid desc_data[*]}]
+
+# Epochs held
+set_output_delay {*}$outside -max 500  [get_ports {epoch_held[*]}]
+set_output_delay {*}$outside -min 0    [get_ports {epoch_held[*]}]
 set_input_delay  {*}$outside -max 600  [get_ports interval_mark]
 set_input_delay  {*}$outside -min 0    [get_ports interval_mark]
 set_input_delay  {*}$outside -max 1250 [get_ports {rx_tdata[*] rx_tkeep[*] rx_tvalid rx_tlast rx_tuser}]
@@ -99,10 +103,12 @@ set_false_path -hold -from [get_ports {core_rst_n rx_rst_n tod_rst_n}] -to [get_
 # tree, so those D hold checks read misses on inputs that are not selected
 # (-523 ps in the flat timing of runs port_eco and top_rebuilt once every
 # gated flop was clocked). They are false here: the FIFO's output register
-# (named for the frame fields it feeds), its write pointer synchronizer and
-# its write reset synchronizer. The shift_select check proves on the
-# netlist that each of these flops takes SI whenever scan_en is high.
+# (named for the frame fields it feeds), its write pointer synchronizer, its
+# write reset synchronizer and the held-epoch synchronizer. The shift_select
+# check proves on the netlist that each of these flops takes SI whenever
+# scan_en is high.
 set_false_path -hold -to [get_pins {u_async_fifo.u_write_reset_sync.first_stage*/D}]
 set_false_path -hold -to [get_pins {u_async_fifo.u_write_pointer_sync.first_stage*/D}]
+set_false_path -hold -to [get_pins {u_held_sync.first_stage*/D}]
 set_false_path -hold -to [get_pins {frame_key*_DFFE_PP_/D frame_arrival*_DFFE_PP_/D frame_offset*_DFFE_PP_/D}]
 set_false_path -hold -to [get_pins {frame_epoch*_DFFE_PP_/D frame_time_valid*_DFFE_PP_/D frame_marker*_DFFE_PP_/D frame_class*_DFFE_PP_/D}]

@@ -78,6 +78,9 @@ interval_mark   in    1       north   core_clk    one-cycle pulse at the end of 
 desc_valid      out   1       north   core_clk    descriptor link, valid
 desc_data       out   100     north   core_clk    descriptor link, data
 desc_ready      in    1       north   core_clk    descriptor link, ready
+epoch_held      out   7       north   core_clk    bit v - 1 is high while the partition holds a
+                                                  timed stamp or descriptor of epoch v (section
+                                                  3)
 scan_en         in    1       north   static      shift enable
 scan_in         in    4       north   scan_clk    chain inputs
 scan_out        out   4       north   scan_clk    chain outputs
@@ -208,15 +211,19 @@ residue for the time captured at the step. The unit then catches up with the
 time that has passed since, up to 15 ns a cycle by the rule above. A step
 during the re-derivation starts it again and owes another epoch.
 
-The owed epoch is the next value (1 to 7, then 1 again). The unit takes it once
-no timed packet with that value has been granted since the last clearing pass
-over it. When one has, the engine first sets the value to 0 in every row
-(section 7), which takes one pass over the 2,048 indices, about 2,100 core
-cycles with the engine idle and at most about 330,000 under full load. A step
-while an epoch is still owed owes no further one, since no valid time lies
-between the two. time_valid rises once the epoch is taken and the unit has
-caught up. The epoch register is set to 1
-by the core reset and is not cleared by the tod reset.
+The owed epoch is the next value (1 to 7, then 1 again). The unit takes it
+once no timed packet with that value has been granted since the last clearing
+pass over it and no timed descriptor that carries the value is on its way to
+the engine, and at least four tod_clk cycles after the previous take. When
+such a packet has been granted, the engine first sets the value to 0 in every
+row (section 7), which takes one pass over the 2,048 indices, about 2,100 core
+cycles with the engine idle and at most about 330,000 under full load. A
+descriptor is on its way from the time copy that can stamp it, through a frame
+still being received and the partition's queue, to the engine's read of its
+row, so a long frame or a full queue delays the take. A step while an epoch is
+still owed owes no further one, since no valid time lies between the two.
+time_valid rises once the epoch is taken and the unit has caught up. The epoch
+register is set to 1 by the core reset and is not cleared by the tod reset.
 
 4 Descriptor link
 =================

@@ -326,6 +326,31 @@ desc_valid is low. desc_ready comes from a register of the top's link buffer
 and drives this load enable directly. A descriptor is thus transferred once, at
 the edge where desc_valid and desc_ready are both high.
 
+5.6 Held epochs
+---------------
+
+The partition reports on epoch_held every epoch value that a timed stamp or
+descriptor inside it still carries, so that the ToD unit does not take the
+value again while a packet stamped with it can reach the engine (section
+6.10). Bit v - 1 is high while any of the following carries epoch v with
+time_valid 1:
+
+- the time copy's running time, which the next start of packet would stamp,
+- the stamp of the frame being received, from its first beat until its result
+  is written to the FIFO,
+- a FIFO slot, from its write until the read pointer that has passed it is
+  back through a wta_sync on the rx side,
+- the FIFO's output register, the two registers beside the hash, a queue
+  entry and the link output register.
+
+The rx terms are registered and pass a two-stage wta_sync into core_clk, where
+they are ORed with the core terms into the output register. Each stage takes
+over a descriptor at the edge at which the one before lets it go, so a value
+stays reported without a gap from the time copy's load to the cycle after the
+descriptor leaves on the link. A value appears on epoch_held at most about 7
+ns after the time copy loads it, and an rx term clears at most about 12 ns
+after its descriptor is read from the FIFO.
+
 6 Top level
 ===========
 

@@ -81,7 +81,7 @@ if {$level eq "wta_port"} {
   puts "set_input_delay 1280 -clock rx_clk \[get_ports {rx_t*}\]"
   puts "set_input_delay 4000 -clock tod_clk \[get_ports {time_*}\]"
   puts "set_input_delay 500 -clock core_clk \[get_ports {interval_mark desc_ready}\]"
-  puts "set_output_delay 500 -clock core_clk \[get_ports {desc_valid desc_data*}\]"
+  puts "set_output_delay 500 -clock core_clk \[get_ports {desc_valid desc_data* epoch_held*}\]"
 } else {
   for {set port 0} {$port < 8} {incr port} {
     puts "set_input_delay 1150 -clock rx${port}_clk \[get_ports {rx${port}_t*}\]"

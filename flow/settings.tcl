@@ -128,6 +128,7 @@ set pin_edges(wta_port) {
   core_*         north
   interval_mark  north
   desc_*         north
+  epoch_held*    north
   scan_*         north
 }
 set pin_edges(wta_top) {

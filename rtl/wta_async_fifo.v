@@ -15,7 +15,10 @@ module wta_async_fifo #(
   input  [WIDTH-1:0] write_data,
 
   output             read_valid,
-  output [WIDTH-1:0] read_data
+  output [WIDTH-1:0] read_data,
+
+  output [3:0]         slot_busy,
+  output [4*WIDTH-1:0] slot_data
 );
 
   // --------------------------------------------------------------------------
@@ -123,6 +126,7 @@ module wta_async_fifo #(
   // --------------------------------------------------------------------------
 
   wire [2:0]       write_gray_read;
+  reg  [2:0]       read_gray_q;
   wire             read_control_clk;
   wire             read_data_clk;
   reg  [2:0]       read_count;
@@ -140,7 +144,12 @@ module wta_async_fifo #(
     .q   (write_gray_read)
   );
 
-  assign read_gray = read_count ^ {1'b0, read_count[2:1]};
+  wire [2:0] read_count_next;
+  wire [2:0] read_gray_next;
+
+  assign read_gray       = read_count ^ {1'b0, read_count[2:1]};
+  assign read_count_next = read_count + 3'd1;
+  assign read_gray_next  = read_count_next ^ {1'b0, read_count_next[2:1]};
   assign not_empty = (read_gray != write_gray_read);
 
   always @(*) begin
@@ -170,12 +179,15 @@ module wta_async_fifo #(
 
   always @(posedge read_control_clk) begin
     if (read_side_rst) begin
-      read_count <= 3'd0;
-      out_valid  <= 1'b0;
+      read_count  <= 3'd0;
+      read_gray_q <= 3'd0;
+      out_valid   <= 1'b0;
     end else if (not_empty | out_valid) begin
       out_valid <= not_empty;
-      if (not_empty)
-        read_count <= read_count + 3'd1;
+      if (not_empty) begin
+        read_count  <= read_count + 3'd1;
+        read_gray_q <= read_gray_next;
+      end
     end
   end
 
@@ -186,5 +198,40 @@ module wta_async_fifo #(
 
   assign read_valid = out_valid;
   assign read_data  = out_data;
+
+  // --------------------------------------------------------------------------
+  // Occupancy seen from the write side
+  // --------------------------------------------------------------------------
+
+  // A slot counts as busy from its write until the read pointer that passed
+  // it is back through a synchronizer, so it overlaps the read side's copy.
+  wire [2:0] read_gray_write;
+  wire [2:0] read_count_write;
+  wire [2:0] used;
+
+  wta_sync #(
+    .WIDTH (3)
+  ) u_read_pointer_sync (
+    .clk (write_clk),
+    .d   (read_gray_q),
+    .q   (read_gray_write)
+  );
+
+  assign read_count_write = {read_gray_write[2],
+                             read_gray_write[2] ^ read_gray_write[1],
+                             read_gray_write[2] ^ read_gray_write[1] ^ read_gray_write[0]};
+  assign used             = write_count - read_count_write;
+
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : g_busy
+      localparam [1:0] INDEX = slot;
+      wire       [1:0] age;
+
+      assign age             = INDEX - read_count_write[1:0];
+      assign slot_busy[slot] = ({1'b0, age} < used);
+    end
+  endgenerate
+
+  assign slot_data = {slot3, slot2, slot1, slot0};
 
 endmodule

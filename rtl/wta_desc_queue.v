@@ -25,7 +25,9 @@ module wta_desc_queue #(
 
   output        desc_valid,
   output [99:0] desc_data,
-  input         desc_ready
+  input         desc_ready,
+
+  output [7:1]  epoch_held
 );
 
   localparam [1:0] CLASS_GOOD    = 2'd0;
@@ -61,6 +63,7 @@ module wta_desc_queue #(
   wire                 side1_clk;
   wire                 side2_clk;
   reg                  side1_valid;
+  reg                  side2_valid;
   reg  [SIDE_BITS-1:0] side1;
   reg  [SIDE_BITS-1:0] side2;
   wire [ENTRY_BITS-1:0] entry_in;
@@ -69,7 +72,7 @@ module wta_desc_queue #(
 
   wta_clock_gate u_gate_side_control (
     .clk         (clk),
-    .enable      (good | side1_valid),
+    .enable      (good | side1_valid | side2_valid),
     .reset       (rst),
     .test_enable (scan_en),
     .gclk        (side_control_clk)
@@ -92,10 +95,13 @@ module wta_desc_queue #(
   );
 
   always @(posedge side_control_clk) begin
-    if (rst)
+    if (rst) begin
       side1_valid <= 1'b0;
-    else
+      side2_valid <= 1'b0;
+    end else begin
       side1_valid <= good;
+      side2_valid <= side1_valid;
+    end
   end
 
   always @(posedge side1_clk) begin
@@ -126,8 +132,10 @@ module wta_desc_queue #(
   wire                    send_report;
   wire                    out_load;
   reg                     report_pending;
+  reg  [QUEUE_DEPTH-1:0]  entry_busy;
   wire [QUEUE_DEPTH-1:0]  entry_clk;
   wire [QUEUE_DEPTH-1:0]  entry_write;
+  wire [QUEUE_DEPTH-1:0]  entry_read;
   wire [QUEUE_DEPTH*ENTRY_BITS-1:0] entries;
   wire [ENTRY_BITS-1:0]   head;
 
@@ -156,7 +164,9 @@ module wta_desc_queue #(
       write_pointer <= {POINTER_BITS{1'b0}};
       read_pointer  <= {POINTER_BITS{1'b0}};
       count         <= {COUNT_BITS{1'b0}};
+      entry_busy    <= {QUEUE_DEPTH{1'b0}};
     end else if (push | pop) begin
+      entry_busy <= (entry_busy | entry_write) & ~entry_read;
       if (push)
         write_pointer <= (write_pointer == LAST_SLOT[POINTER_BITS-1:0]) ? {POINTER_BITS{1'b0}} : write_pointer + 1'b1;
       if (pop)
@@ -172,6 +182,7 @@ module wta_desc_queue #(
   generate
     for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1) begin : g_entry
       assign entry_write[slot] = push & (write_pointer == slot);
+      assign entry_read[slot]  = pop & (read_pointer == slot);
 
       wta_clock_gate u_gate_entry (
         .clk         (clk),
@@ -333,5 +344,25 @@ module wta_desc_queue #(
 
   assign desc_valid = out_valid;
   assign desc_data  = out_data;
+
+  // --------------------------------------------------------------------------
+  // Epochs of the timed descriptors held
+  // --------------------------------------------------------------------------
+
+  reg [7:1] held;
+  integer   value;
+  integer   k;
+
+  always @* begin
+    for (value = 1; value < 8; value = value + 1) begin
+      held[value] = (side1_valid & side1[0] & (side1[3:1] == value[2:0]))
+                  | (side2_valid & side2[0] & (side2[3:1] == value[2:0]))
+                  | (out_valid & ~out_data[99] & out_data[0] & (out_data[3:1] == value[2:0]));
+      for (k = 0; k < QUEUE_DEPTH; k = k + 1)
+        held[value] = held[value] | (entry_busy[k] & entries[k*ENTRY_BITS] & (entries[k*ENTRY_BITS+1 +: 3] == value[2:0]));
+    end
+  end
+
+  assign epoch_held = held;
 
 endmodule

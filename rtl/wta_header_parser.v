@@ -27,6 +27,7 @@ module wta_header_parser (
   output [31:0]  frame_offset,
   output [2:0]   frame_epoch,
   output         frame_time_valid,
+  output         frame_open,
   output         frame_marker,
   output [1:0]   frame_class
 );
@@ -423,6 +424,26 @@ module wta_header_parser (
     end
   end
 
+  // A stamp is open from the first beat until the frame's result is written
+  // to the FIFO, so the ports can report the epochs they still carry
+  wire open_clk;
+  reg  stamp_open;
+
+  wta_clock_gate u_gate_open (
+    .clk         (clk),
+    .enable      (at_sop | frame_done),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gclk        (open_clk)
+  );
+
+  always @(posedge open_clk) begin
+    if (rst)
+      stamp_open <= 1'b0;
+    else if (at_sop | frame_done)
+      stamp_open <= at_sop;
+  end
+
   assign is_error   = mac_error | malformed | (ipv4 & (short_ihl | !protocol_known | (udp & !rtp_complete)));
   assign is_non_rtp = !ipv4 | !udp | fragmented | !rtp_version;
 
@@ -434,5 +455,6 @@ module wta_header_parser (
   assign frame_epoch      = arrival_epoch;
   assign frame_time_valid = arrival_valid;
   assign frame_marker     = marker;
+  assign frame_open       = stamp_open;
 
 endmodule

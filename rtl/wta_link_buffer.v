@@ -14,7 +14,8 @@ module wta_link_buffer (
   output [99:0] head_data,
   input         pkt_pop,
   output        report_valid,
-  input         report_pop
+  input         report_pop,
+  output [7:1]  epoch_held
 );
 
   reg  [99:0] head;
@@ -102,6 +103,15 @@ module wta_link_buffer (
   always @(posedge gclk_tail) begin
     tail <= desc_data;
   end
+
+  // Epochs of the timed packets held
+  genvar value;
+  generate
+    for (value = 1; value < 8; value = value + 1) begin : g_held
+      assign epoch_held[value] = (head_valid & ~head[99] & head[0] & (head[3:1] == value))
+                               | (tail_valid & ~tail[99] & tail[0] & (tail[3:1] == value));
+    end
+  endgenerate
 
   assign desc_ready   = ready;
   assign pkt_valid    = head_valid & ~head[99];

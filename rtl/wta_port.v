@@ -30,6 +30,7 @@ module wta_port #(
   output        desc_valid,
   output [99:0] desc_data,
   input         desc_ready,
+  output [6:0]  epoch_held,
 
   input         scan_en,
   // verilator lint_off UNUSEDSIGNAL
@@ -129,6 +130,7 @@ module wta_port #(
   wire [31:0]  parsed_offset;
   wire [2:0]   parsed_epoch;
   wire         parsed_time_valid;
+  wire         parsed_open;
   wire         parsed_marker;
   wire [1:0]   parsed_class;
 
@@ -154,6 +156,7 @@ module wta_port #(
     .frame_offset     (parsed_offset),
     .frame_epoch      (parsed_epoch),
     .frame_time_valid (parsed_time_valid),
+    .frame_open       (parsed_open),
     .frame_marker     (parsed_marker),
     .frame_class      (parsed_class)
   );
@@ -166,9 +169,13 @@ module wta_port #(
   // marker 1, class 2
   localparam FRAME_BITS = 219;
 
-  wire [FRAME_BITS-1:0] write_word;
-  wire [FRAME_BITS-1:0] read_word;
-  wire                  frame_valid;
+  wire [FRAME_BITS-1:0]   write_word;
+  wire [FRAME_BITS-1:0]   read_word;
+  wire                    frame_valid;
+  wire [3:0]              slot_busy;
+  // verilator lint_off UNUSEDSIGNAL
+  wire [4*FRAME_BITS-1:0] slot_data;
+  // verilator lint_on UNUSEDSIGNAL
 
   assign write_word = {parsed_key, parsed_arrival, parsed_offset, parsed_epoch,
                        parsed_time_valid, parsed_marker, parsed_class};
@@ -184,8 +191,39 @@ module wta_port #(
     .write_valid (frame_done),
     .write_data  (write_word),
     .read_valid  (frame_valid),
-    .read_data   (read_word)
+    .read_data   (read_word),
+    .slot_busy   (slot_busy),
+    .slot_data   (slot_data)
   );
+
+  // --------------------------------------------------------------------------
+  // Epochs held, rx side
+  // --------------------------------------------------------------------------
+
+  // An epoch value is held from the time copy that can stamp it, through the
+  // open frame, to the FIFO slots. The ToD unit must not take it again while
+  // any descriptor stamped with it can still reach the engine.
+  reg [7:1] rx_held;
+  reg [7:1] rx_held_next;
+  integer   value;
+  integer   k;
+
+  always @* begin
+    for (value = 1; value < 8; value = value + 1) begin
+      rx_held_next[value] = (now_valid & (now_epoch == value[2:0]))
+                          | (parsed_open & parsed_time_valid & (parsed_epoch == value[2:0]));
+      for (k = 0; k < 4; k = k + 1)
+        rx_held_next[value] = rx_held_next[value]
+                            | (slot_busy[k] & slot_data[k*FRAME_BITS+3] & (slot_data[k*FRAME_BITS+4 +: 3] == value[2:0]));
+    end
+  end
+
+  always @(posedge rx_clk) begin
+    if (rx_rst)
+      rx_held <= 7'd0;
+    else
+      rx_held <= rx_held_next;
+  end
 
   // --------------------------------------------------------------------------
   // Core side
@@ -201,6 +239,7 @@ module wta_port #(
   wire         hash_valid;
   wire [10:0]  hash_index;
   wire [11:0]  hash_tag;
+  wire [7:1]   queue_held;
 
   assign frame_key        = read_word[218:79];
   assign frame_arrival    = read_word[78:39];
@@ -241,7 +280,40 @@ module wta_port #(
     .hash_tag         (hash_tag),
     .desc_valid       (desc_valid),
     .desc_data        (desc_data),
-    .desc_ready       (desc_ready)
+    .desc_ready       (desc_ready),
+    .epoch_held       (queue_held)
   );
+
+  // --------------------------------------------------------------------------
+  // Epochs held, core side
+  // --------------------------------------------------------------------------
+
+  wire [7:1] rx_held_core;
+  wire [7:1] read_held;
+  reg  [7:1] held;
+
+  wta_sync #(
+    .WIDTH (7)
+  ) u_held_sync (
+    .clk (core_clk),
+    .d   (rx_held),
+    .q   (rx_held_core)
+  );
+
+  genvar held_value;
+  generate
+    for (held_value = 1; held_value < 8; held_value = held_value + 1) begin : g_read_held
+      assign read_held[held_value] = frame_valid & frame_time_valid & (frame_epoch == held_value);
+    end
+  endgenerate
+
+  always @(posedge core_clk) begin
+    if (core_rst)
+      held <= 7'd0;
+    else
+      held <= rx_held_core | read_held | queue_held;
+  end
+
+  assign epoch_held = held;
 
 endmodule

@@ -9,6 +9,7 @@ module wta_scrubber (
   input         epoch_toggle,
   input  [2:0]  tod_upcoming,
   output [7:1]  epoch_clean,
+  input  [7:1]  epoch_held,
 
   input         note_valid,
   input  [2:0]  note_epoch,
@@ -112,7 +113,19 @@ module wta_scrubber (
     end
   end
 
-  assign epoch_clean = clean;
+  // The ToD unit sees a value as clean only while no timed descriptor on its
+  // way to the engine carries it. Stage R's packet is counted here, so the
+  // value stays held until its clean bit is cleared.
+  reg [7:1] clean_free;
+
+  always @(posedge clk) begin
+    if (rst)
+      clean_free <= 7'h7f;
+    else
+      clean_free <= clean & ~epoch_held & ~noted[7:1];
+  end
+
+  assign epoch_clean = clean_free;
 
   // --------------------------------------------------------------------------
   // Ageing

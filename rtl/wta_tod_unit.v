@@ -86,11 +86,12 @@ module wta_tod_unit (
   // Epoch
   // --------------------------------------------------------------------------
 
-  // Each step owes one new epoch, taken as soon as the flow rows hold no
-  // stamp of the epoch that comes next. Steps while one is owed add none,
-  // since no valid time lies between them. time_valid stays low while an
-  // epoch is owed. Only the core reset returns the epoch to 1; a tod reset
-  // forces a restart, which owes an epoch like any other step.
+  // Each step owes one new epoch. The value that comes next is taken once its
+  // clean bit says that no row and no descriptor on its way to the engine
+  // carries it. Steps while one is owed add none, since no valid time lies
+  // between them. time_valid stays low while an epoch is owed. Only the core
+  // reset returns the epoch to 1, and a tod reset forces a restart, which owes
+  // an epoch like any other step.
   wire [7:1] clean_synced;
   wire [2:0] next_epoch;
   wire       owed;
@@ -98,6 +99,9 @@ module wta_tod_unit (
   wire       owed_after;
   wire       gclk_owed;
   wire       gclk_epoch;
+  reg  [1:0] since_take;
+  wire       spaced;
+  wire       gclk_spacing;
 
   wta_sync #(.WIDTH(7)) u_clean_sync (
     .clk (clk),
@@ -107,8 +111,32 @@ module wta_tod_unit (
 
   assign next_epoch = (epoch == 3'd7) ? 3'd1 : epoch + 3'd1;
   assign owed       = step | pending;
-  assign epoch_take = owed & clean_synced[next_epoch] & ~rst;
+  assign epoch_take = owed & clean_synced[next_epoch] & spaced & ~rst;
   assign owed_after = owed & ~epoch_take;
+
+  // Takes are at least four cycles apart, so a value comes round no sooner
+  // than 24 cycles after the bus last carried it with valid time. That is
+  // longer than a port needs to report the value as held, which closes the
+  // window between the time copies and the clean bits.
+  assign spaced = (since_take == 2'd3);
+
+  wta_clock_gate u_gate_spacing (
+    .clk         (clk),
+    .enable      (epoch_take | ~spaced),
+    .reset       (epoch_rst),
+    .test_enable (scan_en),
+    .gclk        (gclk_spacing)
+  );
+
+  always @(posedge gclk_spacing) begin
+    if (epoch_rst) begin
+      since_take <= 2'd3;
+    end else if (epoch_take) begin
+      since_take <= 2'd0;
+    end else begin
+      since_take <= since_take + 2'd1;
+    end
+  end
 
   wta_clock_gate u_gate_owed (
     .clk         (clk),

@@ -157,6 +157,7 @@ module wta_top (
   wire [7:0]   desc_valid;
   wire [799:0] desc_data;
   wire [7:0]   desc_ready;
+  wire [55:0]  port_held;
   wire [3:0]   port0_scan_out;
   wire [3:0]   port1_scan_out;
   wire [3:0]   port2_scan_out;
@@ -187,6 +188,7 @@ module wta_top (
     .desc_valid    (desc_valid[0]),
     .desc_data     (desc_data[99:0]),
     .desc_ready    (desc_ready[0]),
+    .epoch_held    (port_held[6:0]),
     .scan_en       (scan_en),
     .scan_in       ({port0_scan_out[2], scan_in[1], port0_scan_out[0], scan_in[0]}),
     .scan_out      (port0_scan_out)
@@ -213,6 +215,7 @@ module wta_top (
     .desc_valid    (desc_valid[1]),
     .desc_data     (desc_data[199:100]),
     .desc_ready    (desc_ready[1]),
+    .epoch_held    (port_held[13:7]),
     .scan_en       (scan_en),
     .scan_in       ({port1_scan_out[2], scan_in[3], port1_scan_out[0], scan_in[2]}),
     .scan_out      (port1_scan_out)
@@ -239,6 +242,7 @@ module wta_top (
     .desc_valid    (desc_valid[2]),
     .desc_data     (desc_data[299:200]),
     .desc_ready    (desc_ready[2]),
+    .epoch_held    (port_held[20:14]),
     .scan_en       (scan_en),
     .scan_in       ({port2_scan_out[2], scan_in[5], port2_scan_out[0], scan_in[4]}),
     .scan_out      (port2_scan_out)
@@ -265,6 +269,7 @@ module wta_top (
     .desc_valid    (desc_valid[3]),
     .desc_data     (desc_data[399:300]),
     .desc_ready    (desc_ready[3]),
+    .epoch_held    (port_held[27:21]),
     .scan_en       (scan_en),
     .scan_in       ({port3_scan_out[2], scan_in[7], port3_scan_out[0], scan_in[6]}),
     .scan_out      (port3_scan_out)
@@ -291,6 +296,7 @@ module wta_top (
     .desc_valid    (desc_valid[4]),
     .desc_data     (desc_data[499:400]),
     .desc_ready    (desc_ready[4]),
+    .epoch_held    (port_held[34:28]),
     .scan_en       (scan_en),
     .scan_in       ({port4_scan_out[2], scan_in[9], port4_scan_out[0], scan_in[8]}),
     .scan_out      (port4_scan_out)
@@ -317,6 +323,7 @@ module wta_top (
     .desc_valid    (desc_valid[5]),
     .desc_data     (desc_data[599:500]),
     .desc_ready    (desc_ready[5]),
+    .epoch_held    (port_held[41:35]),
     .scan_en       (scan_en),
     .scan_in       ({port5_scan_out[2], scan_in[11], port5_scan_out[0], scan_in[10]}),
     .scan_out      (port5_scan_out)
@@ -343,6 +350,7 @@ module wta_top (
     .desc_valid    (desc_valid[6]),
     .desc_data     (desc_data[699:600]),
     .desc_ready    (desc_ready[6]),
+    .epoch_held    (port_held[48:42]),
     .scan_en       (scan_en),
     .scan_in       ({port6_scan_out[2], scan_in[13], port6_scan_out[0], scan_in[12]}),
     .scan_out      (port6_scan_out)
@@ -369,6 +377,7 @@ module wta_top (
     .desc_valid    (desc_valid[7]),
     .desc_data     (desc_data[799:700]),
     .desc_ready    (desc_ready[7]),
+    .epoch_held    (port_held[55:49]),
     .scan_en       (scan_en),
     .scan_in       ({port7_scan_out[2], scan_in[15], port7_scan_out[0], scan_in[14]}),
     .scan_out      (port7_scan_out)
@@ -387,6 +396,7 @@ module wta_top (
   wire [7:0]   report_valid;
   wire [7:0]   report_pop;
   wire [639:0] report_data;
+  wire [55:0]  link_held;
 
   wta_link_buffer u_link0 (
     .clk          (core_clock),
@@ -400,7 +410,8 @@ module wta_top (
     .head_data    (head_data[99:0]),
     .pkt_pop      (pkt_pop[0]),
     .report_valid (report_valid[0]),
-    .report_pop   (report_pop[0])
+    .report_pop   (report_pop[0]),
+    .epoch_held   (link_held[6:0])
   );
 
   wta_link_buffer u_link1 (
@@ -415,7 +426,8 @@ module wta_top (
     .head_data    (head_data[199:100]),
     .pkt_pop      (pkt_pop[1]),
     .report_valid (report_valid[1]),
-    .report_pop   (report_pop[1])
+    .report_pop   (report_pop[1]),
+    .epoch_held   (link_held[13:7])
   );
 
   wta_link_buffer u_link2 (
@@ -430,7 +442,8 @@ module wta_top (
     .head_data    (head_data[299:200]),
     .pkt_pop      (pkt_pop[2]),
     .report_valid (report_valid[2]),
-    .report_pop   (report_pop[2])
+    .report_pop   (report_pop[2]),
+    .epoch_held   (link_held[20:14])
   );
 
   wta_link_buffer u_link3 (
@@ -445,7 +458,8 @@ module wta_top (
     .head_data    (head_data[399:300]),
     .pkt_pop      (pkt_pop[3]),
     .report_valid (report_valid[3]),
-    .report_pop   (report_pop[3])
+    .report_pop   (report_pop[3]),
+    .epoch_held   (link_held[27:21])
   );
 
   wta_link_buffer u_link4 (
@@ -460,7 +474,8 @@ module wta_top (
     .head_data    (head_data[499:400]),
     .pkt_pop      (pkt_pop[4]),
     .report_valid (report_valid[4]),
-    .report_pop   (report_pop[4])
+    .report_pop   (report_pop[4]),
+    .epoch_held   (link_held[34:28])
   );
 
   wta_link_buffer u_link5 (
@@ -475,7 +490,8 @@ module wta_top (
     .head_data    (head_data[599:500]),
     .pkt_pop      (pkt_pop[5]),
     .report_valid (report_valid[5]),
-    .report_pop   (report_pop[5])
+    .report_pop   (report_pop[5]),
+    .epoch_held   (link_held[41:35])
   );
 
   wta_link_buffer u_link6 (
@@ -490,7 +506,8 @@ module wta_top (
     .head_data    (head_data[699:600]),
     .pkt_pop      (pkt_pop[6]),
     .report_valid (report_valid[6]),
-    .report_pop   (report_pop[6])
+    .report_pop   (report_pop[6]),
+    .epoch_held   (link_held[48:42])
   );
 
   wta_link_buffer u_link7 (
@@ -505,7 +522,8 @@ module wta_top (
     .head_data    (head_data[799:700]),
     .pkt_pop      (pkt_pop[7]),
     .report_valid (report_valid[7]),
-    .report_pop   (report_pop[7])
+    .report_pop   (report_pop[7]),
+    .epoch_held   (link_held[55:49])
   );
 
   // counter report bits 79:0 of each link head
@@ -781,12 +799,23 @@ module wta_top (
   // Scrubber, sweeper and report
   // --------------------------------------------------------------------------
 
+  // Epochs that a timed descriptor on its way to the engine still carries
+  reg [7:1] epoch_held;
+  integer   held_port;
+
+  always @* begin
+    epoch_held = 7'd0;
+    for (held_port = 0; held_port < 8; held_port = held_port + 1)
+      epoch_held = epoch_held | port_held[7*held_port +: 7] | link_held[7*held_port +: 7];
+  end
+
   wta_scrubber u_scrubber (
     .clk            (core_clock),
     .rst            (core_rst),
     .epoch_toggle   (epoch_toggle),
     .tod_upcoming   (epoch_upcoming),
     .epoch_clean    (epoch_clean),
+    .epoch_held     (epoch_held),
     .note_valid     (note_valid),
     .note_epoch     (note_epoch),
     .sweep_valid    (sweep_valid),

@@ -54,6 +54,12 @@ name      = "desc_*"
 modes     = ["func", "shift"]
 output_ns = [0.0, 0.50]
 
+# Epochs held
+[[timing.port]]
+name      = "epoch_held*"
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.50]
+
 # Scan chains
 [[timing.port]]
 name     = "scan_in*"
@@ -94,6 +100,11 @@ reason = "the synchronized core, rx and tod resets, each taken again by a wta_sy
 scheme = "synchroniser"
 from   = ["u_async_fifo.u_write_pointer_sync.d", "u_time_copy.u_toggle_sync.d"]
 reason = "the FIFO write pointer in Gray code, and the time copy's snapshot toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_async_fifo.u_read_pointer_sync.d", "u_held_sync.d"]
+reason = "the FIFO read pointer in Gray code back into rx, and the rx side's held epochs into core, each bit a level of its own"
 
 [[crossing]]
 scheme = "qualified"
@@ -155,7 +166,7 @@ reason = "hold arms of registers behind their own clock gates, whose enable is t
 
 [[coverage.exclude]]
 module = "wta_header_parser"
-text   = ["end else if (frame_end | frame_done) begin"]
+text   = ["end else if (frame_end | frame_done) begin", "else if (at_sop | frame_done)"]
 reason = "hold arms of registers behind their own clock gates, whose enable is the branch's condition or the reset: the gate passes no edge otherwise, so the arm runs only while scan_en holds the gate open"
 
 [[coverage.exclude]]
