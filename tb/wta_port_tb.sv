@@ -83,6 +83,7 @@ module wta_port_tb;
   logic         desc_valid;
   logic [99:0]  desc_data;
   logic         desc_ready;
+  wire  [6:0]   epoch_held;
   logic         scan_en;
   logic [3:0]   scan_in;
   wire  [3:0]   scan_out;
@@ -108,6 +109,7 @@ module wta_port_tb;
     .desc_valid    (desc_valid),
     .desc_data     (desc_data),
     .desc_ready    (desc_ready),
+    .epoch_held    (epoch_held),
     .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
@@ -417,6 +419,7 @@ module wta_port_tb;
   real tx_sop   [0:TX_MAX-1];
   real tx_last  [0:TX_MAX-1];
   int  tx_fate  [0:TX_MAX-1];
+  int  tx_match [0:TX_MAX-1];
 
   event frame_ended;
 
@@ -851,6 +854,8 @@ module wta_port_tb;
     n = 0;
     skipped_good = 0;
     packets_seen = 0;
+    for (int i = 0; i < tx_count; i++)
+      tx_match[i] = -1;
     for (int r = 0; r < rx_count; r++) begin
       d = rx_data[r];
       if (d[99])
@@ -884,6 +889,7 @@ module wta_port_tb;
       if (ready_always && fate == MANDATORY && rx_time[r] - tx_last[n] > worst_latency)
         worst_latency = rx_time[r] - tx_last[n];
       check_stamp(n, d);
+      tx_match[n] = r;
       n++;
     end
     while (n < tx_count) begin
@@ -897,6 +903,290 @@ module wta_port_tb;
       end
       n++;
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Held epochs
+  // --------------------------------------------------------------------------
+
+  // A stamp's epoch shows on epoch_held within 6.56 ns of the edge that
+  // samples the first beat, after the rx register, two synchronizer stages,
+  // the output register and the monitor's sample.
+  localparam real HELD_RISE    = 7.0;
+
+  // A bus value shows on epoch_held, or the next snapshot has cleared it,
+  // within 54.24 ns of its launch. That is 32 ns between snapshots, the tod
+  // cycle before the snapshot edge, 7.68 ns to load, the rx register and four
+  // core edges.
+  localparam real HELD_BUS     = 56.0;
+
+  // A descriptor's epoch clears within 15 ns of its transfer. A frame without
+  // a descriptor is written 5.12 ns after its last beat and read within 4 core
+  // cycles, and its rx terms clear about 12 ns after the read.
+  localparam real HELD_CLEAR   = 15.0;
+  localparam real HELD_DRAIN   = 24.0;
+
+  // The time copy stays invalid for up to 62 ns after an rx or tod reset pin
+  // rises, and epoch_held restarts 4 core cycles after a core reset pin rises.
+  localparam real HELD_SETTLE  = 72.0;
+  localparam real HELD_RESTART = 5.0;
+
+  real      held_time    [$];
+  bit [6:0] held_bits    [$];
+  bit       held_watched [$];
+  int       held_copy_checks;
+  int       held_descriptors;
+  int       held_rises [1:7];
+  int       held_falls [1:7];
+
+  // Epoch that the bus carried with valid time over the whole window, or 0
+  function automatic bit [2:0] bus_steady(real t);
+    int       first;
+    int       last;
+    bit [2:0] epoch;
+    first = hist_at(t - HELD_BUS);
+    last  = hist_at(t);
+    if (first < 0 || last < 0)
+      return 3'd0;
+    epoch = hist_epoch[last % HIST_MAX];
+    for (int k = first; k <= last; k++)
+      if (!hist_real[k % HIST_MAX] || !hist_valid[k % HIST_MAX] || hist_epoch[k % HIST_MAX] != epoch)
+        return 3'd0;
+    return epoch;
+  endfunction
+
+  // Epochs that a stamp taken at a start of packet may carry
+  function automatic bit [7:1] stamp_epochs(real sop);
+    int       first;
+    int       last;
+    bit [7:1] epochs;
+    epochs = '0;
+    first  = hist_at(sop - SNAPSHOT_AGE - TOD_PERIOD);
+    last   = hist_at(sop);
+    if (last < 0)
+      return epochs;
+    if (first < 0)
+      first = 0;
+    for (int k = first; k <= last; k++)
+      if (!hist_real[k % HIST_MAX])
+        epochs = '1;
+      else if (hist_valid[k % HIST_MAX] && hist_epoch[k % HIST_MAX] != 0)
+        epochs[hist_epoch[k % HIST_MAX]] = 1'b1;
+    return epochs;
+  endfunction
+
+  function automatic bit core_restarting(real t);
+    return in_reset_window(CORE, t, 0.0, HELD_RESTART);
+  endfunction
+
+  // Change log and time copy check
+  always @(posedge core_clk) begin
+    bit [2:0] steady;
+    if (held_time.size() == 0 || epoch_held !== held_bits[$] || monitor_on != held_watched[$]) begin
+      held_time.push_back($realtime);
+      held_bits.push_back(epoch_held);
+      held_watched.push_back(monitor_on);
+    end
+    if (monitor_on && !core_restarting($realtime) && !recent_rx_reset($realtime, HELD_SETTLE) &&
+        !recent_tod_reset($realtime, HELD_SETTLE)) begin
+      steady = bus_steady($realtime);
+      if (steady != 0) begin
+        held_copy_checks++;
+        if (!epoch_held[steady - 3'd1])
+          fail($sformatf("epoch_held %b lacks epoch %0d, which the bus has carried for %0.0f ns",
+                         epoch_held, steady, HELD_BUS));
+      end
+    end
+  end
+
+  // First sample in (from, to] with the bit low outside a core restart, or -1
+  function automatic real held_gap(int index, real from, real to);
+    int  low;
+    int  high;
+    int  middle;
+    real t;
+    real next;
+    low  = 0;
+    high = held_time.size() - 1;
+    while (low < high) begin
+      middle = (low + high + 1) / 2;
+      if (held_time[middle] <= from)
+        low = middle;
+      else
+        high = middle - 1;
+    end
+    for (int i = low; i < held_time.size() && held_time[i] <= to; i++) begin
+      if (!held_watched[i] || held_bits[i][index])
+        continue;
+      next = (i + 1 < held_time.size()) ? held_time[i + 1] : $realtime + core_period;
+      t    = held_time[i];
+      if (t <= from)
+        t += ($floor((from - t) / core_period + 1.0e-6) + 1.0) * core_period;
+      while (t < next - 0.001 && t <= to + 0.001) begin
+        if (!core_restarting(t))
+          return t;
+        t += core_period;
+      end
+    end
+    return -1.0;
+  endfunction
+
+  task automatic check_held();
+    real      later [0:TX_MAX-1];
+    real      limit;
+    real      gap;
+    real      start_time;
+    real      end_time;
+    real      last_sample;
+    bit [7:1] epochs;
+    int       r;
+    int       j;
+    int       kb;
+    int       kf;
+    bit       take_bus;
+    bit       missing;
+    string    summary;
+    logic [99:0] d;
+    real      bus_start    [$];
+    real      bus_end      [$];
+    real      frame_start  [$];
+    real      frame_end    [$];
+    real      merged_start [$];
+    real      merged_end   [$];
+
+    held_descriptors = 0;
+    if (held_time.size() == 0) begin
+      fail("epoch_held was never sampled");
+      return;
+    end
+    if (hist_count > HIST_MAX)
+      fail("time bus history full");
+
+    // Timed descriptors, first beat to transfer
+    for (int n = 0; n < tx_count; n++) begin
+      r = tx_match[n];
+      if (r < 0)
+        continue;
+      d = rx_data[r];
+      if (!d[0] || d[3:1] == 3'd0)
+        continue;
+      held_descriptors++;
+      gap = held_gap(int'(d[3:1]) - 1, tx_sop[n] + HELD_RISE, rx_time[r] + core_period);
+      if (gap >= 0.0)
+        fail($sformatf("frame %0d: epoch_held lacks epoch %0d at %0.2f ns, between its first beat at %0.2f and its transfer at %0.2f",
+                       n, d[3:1], gap, tx_sop[n], rx_time[r]));
+    end
+
+    // Latest end of unmatched good frames
+    limit = 1.0e18;
+    for (int n = tx_count - 1; n >= 0; n--) begin
+      later[n] = limit;
+      for (int i = 0; i < reset_count[CORE]; i++)
+        if (reset_assert[CORE][i] >= tx_last[n] && reset_assert[CORE][i] + HELD_CLEAR < later[n])
+          later[n] = reset_assert[CORE][i] + HELD_CLEAR;
+      if (tx_match[n] >= 0)
+        limit = rx_time[tx_match[n]] + HELD_CLEAR;
+    end
+
+    // No epoch beyond the bus and the port
+    for (int v = 1; v < 8; v++) begin
+      bus_start.delete();
+      bus_end.delete();
+      frame_start.delete();
+      frame_end.delete();
+      merged_start.delete();
+      merged_end.delete();
+
+      for (int k = 0; k < hist_count && k < HIST_MAX; k++)
+        if (!hist_real[k] || (hist_valid[k] && hist_epoch[k] == v)) begin
+          if (bus_end.size() > 0 && hist_time[k] <= bus_end[$])
+            bus_end[$] = hist_time[k] + HELD_BUS;
+          else begin
+            bus_start.push_back(hist_time[k]);
+            bus_end.push_back(hist_time[k] + HELD_BUS);
+          end
+        end
+
+      for (int n = 0; n < tx_count; n++) begin
+        r = tx_match[n];
+        if (r >= 0) begin
+          if (!rx_data[r][0] || rx_data[r][3:1] != v)
+            continue;
+          end_time = rx_time[r] + HELD_CLEAR;
+        end else begin
+          epochs = stamp_epochs(tx_sop[n]);
+          if (!epochs[v])
+            continue;
+          end_time = tx_last[n] + HELD_DRAIN;
+          if (frame_class(tx_frame[n]) == GOOD && tx_fate[n] != ABSENT && later[n] > end_time)
+            end_time = later[n];
+        end
+        if (frame_end.size() > 0 && tx_sop[n] <= frame_end[$]) begin
+          if (end_time > frame_end[$])
+            frame_end[$] = end_time;
+        end else begin
+          frame_start.push_back(tx_sop[n]);
+          frame_end.push_back(end_time);
+        end
+      end
+
+      kb = 0;
+      kf = 0;
+      while (kb < bus_start.size() || kf < frame_start.size()) begin
+        take_bus = kf >= frame_start.size() || (kb < bus_start.size() && bus_start[kb] <= frame_start[kf]);
+        start_time = take_bus ? bus_start[kb] : frame_start[kf];
+        end_time   = take_bus ? bus_end[kb] : frame_end[kf];
+        if (take_bus)
+          kb++;
+        else
+          kf++;
+        if (merged_end.size() > 0 && start_time <= merged_end[$]) begin
+          if (end_time > merged_end[$])
+            merged_end[$] = end_time;
+        end else begin
+          merged_start.push_back(start_time);
+          merged_end.push_back(end_time);
+        end
+      end
+
+      j = 0;
+      for (int i = 0; i < held_time.size(); i++) begin
+        if (i > 0 && held_watched[i] && held_watched[i - 1]) begin
+          if (!held_bits[i - 1][v - 1] && held_bits[i][v - 1])
+            held_rises[v]++;
+          if (held_bits[i - 1][v - 1] && !held_bits[i][v - 1])
+            held_falls[v]++;
+        end
+        if (!held_watched[i] || !held_bits[i][v - 1])
+          continue;
+        last_sample = (i + 1 < held_time.size()) ? held_time[i + 1] - core_period : $realtime;
+        while (j < merged_end.size() && merged_end[j] < held_time[i])
+          j++;
+        if (j >= merged_start.size() || merged_start[j] > held_time[i] + 0.001)
+          fail($sformatf("epoch_held holds epoch %0d at %0.2f ns, which neither the bus nor a frame in the port carries",
+                         v, held_time[i]));
+        else if (merged_end[j] < last_sample - 0.001)
+          fail($sformatf("epoch_held holds epoch %0d until %0.2f ns, but neither the bus nor a frame in the port carries it after %0.2f ns",
+                         v, last_sample, merged_end[j]));
+      end
+    end
+
+    // Rises and falls of every bit
+    missing = 1'b0;
+    summary = "";
+    for (int v = 1; v < 8; v++) begin
+      summary = {summary, $sformatf(" %0d/%0d", held_rises[v], held_falls[v])};
+      if (held_rises[v] == 0 || held_falls[v] == 0)
+        missing = 1'b1;
+    end
+    if (missing && (test_name == "tod_reset" || test_name == "time_copy"))
+      fail($sformatf("epoch_held: some bit never rose or never fell (rises/falls per epoch%s)", summary));
+    if (stamps_valid > 0 && held_descriptors == 0)
+      fail("no timed descriptor was checked against epoch_held");
+    if (held_copy_checks == 0)
+      fail("no cycle checked epoch_held against the time copy");
+    $display("RESULT held: %0d descriptors, %0d time copy cycles, rises/falls per epoch%s",
+             held_descriptors, held_copy_checks, summary);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1239,6 +1529,7 @@ module wta_port_tb;
       tx_fate[n] = fate_of(n);
     check_packets();
     check_reports();
+    check_held();
     if (drops_allowed && report_total[3] != longint'(skipped_good))
       fail($sformatf("reports count %0d drops, %0d descriptors are missing", report_total[3], skipped_good));
     if (tx_count >= TX_MAX || rx_count >= RX_MAX || mark_count >= MARK_MAX)
@@ -1553,6 +1844,12 @@ module wta_port_tb;
     stamp_error_low  = 1.0e9;
     stamp_error_high = -1.0e9;
     worst_latency   = 0.0;
+    held_copy_checks = 0;
+    held_descriptors = 0;
+    for (int v = 1; v < 8; v++) begin
+      held_rises[v] = 0;
+      held_falls[v] = 0;
+    end
     mark_garbage    = 1'b0;
     bus_junk        = 1'b0;
     tod_variant     = 0;
