@@ -348,6 +348,7 @@ module wta_top_tb;
   int     wr_holding  [FLOWS_MAX];
   longint wr_sop_ps   [FLOWS_MAX];
   longint wr_arrival  [FLOWS_MAX];
+  int     wr_frame_bytes [FLOWS_MAX];
 
   packet_t stream_log [FLOWS_MAX][PORTS][$];
   packet_t seq_log    [FLOWS_MAX][$];
@@ -418,6 +419,9 @@ module wta_top_tb;
     length = (kind == FRAME_LONG) ? 100 : 64;
     if (length < rtp + 16)
       length = rtp + 16;
+    // a long frame repeats the byte buffer in its payload
+    if (flow >= 0 && fl_mode[flow] == MODE_WRAP && wr_frame_bytes[flow] > length)
+      length = wr_frame_bytes[flow];
 
     // IPv4
     bytes[l3]     = 8'(8'h40 | ihl);
@@ -680,7 +684,7 @@ module wta_top_tb;
       int left;
       left = length - position;
       for (int k = 0; k < 8; k++) begin
-        tdata[8 * k +: 8] = (k < left) ? bytes[position + k] : 8'h00;
+        tdata[8 * k +: 8] = (k < left) ? bytes[(position + k) % 256] : 8'h00;
         tkeep[k] = (k < left);
       end
       tvalid = 1;
@@ -2947,6 +2951,8 @@ module wta_top_tb;
     // drain across the resets shows in its peaks and over counts too.
     for (int kind = 0; kind < 3; kind++)
       wrap_part(flows[kind], kind, 2, (kind == 2) ? 1 : 0);
+
+    held_parts();
   endtask
 
   task automatic run_epoch_wrap();
@@ -2954,6 +2960,125 @@ module wta_top_tb;
     flow_count = 0;
     edges_at_reset();
     power_up();
+  endtask
+
+  // ---- descriptors held across seven time steps -----------------------------
+  // A descriptor leaves its port after the frame's last beat. When the ToD unit
+  // takes seven epochs during a long frame, the frame's descriptor reaches its
+  // row after the epoch value that it carries has been taken again. The flow's
+  // next timed packet, in the new time base, is still a first packet
+  // (Ektara-WTA Interface, section 8.2, rule 3).
+  //
+  // A descriptor granted within about two tod_clk cycles before a take is not
+  // covered. Its grant cycle cannot be seen at the ports and moves with the
+  // pipeline's latency, so no step placed from the ports is known to meet it.
+  localparam longint HELD_SETTLE_PS = 4500000;
+  localparam longint HELD_AFTER_PS  = 20000000;
+
+  // seven steps forward by 200 to 300 us, 5 tod_clk cycles apart, the first at
+  // the next falling edge but one
+  task automatic quick_steps(output longint last_ps);
+    for (int n = 0; n < 7; n++) begin
+      if (n > 0)
+        repeat (4) @(negedge tod_clk);
+      else
+        @(negedge tod_clk);
+      #0.001;
+      tod_step(longint'(tod_ns) + longint'($urandom_range(200000, 300000)));
+      last_ps = now_ps();
+    end
+  endtask
+
+  // Every epoch but the one in use is clean after the parts before, so seven
+  // quick steps take six of them at once. The seventh waits for the pass over
+  // the epoch in use, up to about 4,200 core cycles beside a sweep. No row then
+  // holds any epoch, and each take of the part itself is immediate.
+  task automatic settle_epochs();
+    longint last_ps;
+    quick_steps(last_ps);
+    wrap_until(last_ps + HELD_SETTLE_PS);
+  endtask
+
+  task automatic held_send(input int f, input int p, input int bytes, output longint sop);
+    wr_frame_bytes[f] = bytes;
+    wr_sop_ps[f] = -1;
+    port_jobs[p].push_back('{flow: f, kind: FRAME_GOOD, idle_after: 2, bin: 4, marker: 0});
+    wait (wr_sop_ps[f] >= 0);
+    sop = wr_sop_ps[f];
+  endtask
+
+  // Kind 0 steps the time seven times during a 1,500-byte frame on port 0, and
+  // kind 1 resets it seven times during a 9,000-byte frame on port 1.
+  task automatic held_part(input int f, input int kind, input int peak, input int over);
+    string  name;
+    int     port, invalid, beats;
+    longint first_ps, last_ps, second_ps, first_ns, second_ns, attempt_ps, start_ps;
+    name = (kind == 0) ? "epoch_wrap, seven steps during a frame" : "epoch_wrap, seven tod resets during a frame";
+    port = kind;
+
+    settle_epochs();
+    wrap_arm(f);
+    held_send(f, port, (kind == 0) ? 1500 : 9000, first_ps);
+    first_ns = wr_arrival[f];
+    beats = (wr_frame_bytes[f] + 7) / 8;
+
+    // from 40 ns after the first beat, all before the last beat
+    wrap_until(first_ps + 32000);
+    if (kind == 0) begin
+      quick_steps(last_ps);
+    end else begin
+      start_ps = first_ps + 40000;
+      for (int n = 0; n < 7; n++) begin
+        wrap_until(start_ps);
+        tod_reset_start();
+        #64;
+        tod_reset_end();
+        last_ps = now_ps();
+        start_ps += longint'($urandom_range(264, 324)) * 1000;
+      end
+    end
+    if (last_ps >= first_ps + longint'(beats - 1) * 2 * rx_half_ps[port])
+      fail($sformatf("%s: bench: the last change of time came after the frame's last beat", name));
+
+    // A packet without valid time leaves the row as it was (rule 2), so one
+    // sent before time_valid rises is sent again after the flow's next record.
+    invalid = 0;
+    attempt_ps = last_ps + HELD_AFTER_PS - rx_half_ps[port];
+    forever begin
+      wrap_until(attempt_ps);
+      held_send(f, port, 0, second_ps);
+      second_ns = wr_arrival[f];
+      wrap_wait_record(f, second_ps + lat_packet_ps);
+      if (wr_no_time[f] == invalid || wr_offset[f][4] >= 2 || invalid >= WRAP_RETRIES)
+        break;
+      invalid++;
+      $display("%s: the packet %0d ns after the last change of time had no valid time, sent again", name,
+               (second_ps - last_ps) / 1000);
+      attempt_ps = now_ps();
+    end
+    $display("%s: arrivals %0d and %0d ns, %0d ns apart, the last change %0d ns after the first beat of %0d, the second packet %0d ns after it",
+             name, first_ns, second_ns, (second_ns - first_ns) & 64'hFF_FFFF_FFFF, (last_ps - first_ps) / 1000,
+             beats, (second_ps - last_ps) / 1000);
+    wrap_check(f, name, -1, peak, over, invalid);
+    wr_armed[f] = 0;
+  endtask
+
+  // Both flows use profile 1, whose limits are 1. The second drains at rates
+  // that would empty its levels between its two packets.
+  task automatic held_parts();
+    int steps_flow, resets_flow;
+    watchdog_ns = now_ps() / 1000 + 120000;
+    steps_flow  = add_flow(MODE_WRAP, 8'h01, -1, 4, 1);
+    resets_flow = add_flow(MODE_WRAP, 8'h02, -1, 4, 1);
+    fl_cb_rate[resets_flow]  = 4096;
+    fl_vrx_rate[resets_flow] = 2048;
+    register_flow(steps_flow, 1);
+    register_flow(resets_flow, 1);
+    wait_host_idle();
+    #(real'(lat_register_ps) / 1000.0);
+
+    held_part(steps_flow, 0, 2, 1);
+    held_part(resets_flow, 1, 2, 1);
   endtask
 
   // ---- a stored arrival older than 2^40 ns ------------------------------------
