@@ -675,11 +675,13 @@ Time step, flow on two ports    A packet whose epoch differs from its row's is a
                                 first packet, so packets of one flow that straddle a
                                 step on two ports restart the gap at each change of
                                 epoch. The order is free.
-Time steps, silent flow         A row last written in an earlier time base has its    top tod (epoch_wrap)
-                                epoch set to 0 before the ToD unit takes that value
-                                again, so the flow's next packet is a first packet,
-                                however many time steps or tod resets lie between
-                                (section 3).
+Time steps, silent flow         A row last written in an earlier time base has its    top tod (epoch_wrap,
+                                epoch set to 0 before the ToD unit takes that value   epoch_held)
+                                again, and the value is not taken while a descriptor
+                                stamped with it is on its way to the engine. The
+                                flow's next packet is a first packet, however many
+                                time steps or tod resets lie between and however long
+                                the first frame or its wait (section 3).
 Silent flow, old arrival        An ageing visit marks the row aged within about 2^26  white-box arrival_wrap
                                 core cycles of its last timed packet, and its next
                                 packet takes the gap as 2^24 ns or more (section
@@ -687,11 +689,6 @@ Silent flow, old arrival        An ageing visit marks the row aged within about 
 SCRUB and other operations      A SCRUB is applied in grant order like any other      top tod
                                 operation. It shares the sweeper's requester, and
                                 the two take turns while both wait.
-Time steps, descriptor held     A descriptor stamped in epoch v and granted after     not covered
-                                its rows were cleared is a first packet. One held in
-                                its port or link while the ToD unit takes seven
-                                epochs meets rows of the new time base that carry v,
-                                and its gap is then taken across the two.
 Sweep, host_out stall           At most two flow records are outstanding, then the    top host_stall
                                 sweeper waits. Packets go on and count in the
                                 closing interval until their flow's sweep. No record

@@ -348,7 +348,7 @@ they are ORed with the core terms into the output register. Each stage takes
 over a descriptor at the edge at which the one before lets it go, so a value
 stays reported without a gap from the time copy's load to the cycle after the
 descriptor leaves on the link. A value appears on epoch_held at most about 7
-ns after the time copy loads it, and an rx term clears at most about 12 ns
+ns after the time copy loads it, and an rx term clears at most about 15 ns
 after its descriptor is read from the FIFO.
 
 6 Top level
@@ -399,8 +399,9 @@ therefore causes no drift. A larger or backward change is a time step. The unit
 then re-derives ticks and residue with a restoring divider (four quotient bits
 a round, 17 rounds), catches up with the time that has passed since, and takes
 a new epoch, while time_valid is low. It takes the next epoch value only once
-wta_scrubber reports that value clean (section 6.10). The exact rules are
-given in Ektara-WTA Interface, section 3.
+wta_scrubber reports that value clean (section 6.10), and at least four cycles
+after the previous take. The exact rules are given in Ektara-WTA Interface,
+section 3.
 
 6.3 Links and arbiter
 ---------------------
@@ -559,18 +560,34 @@ being trusted past its range.
 It keeps one clean bit for each epoch value 1 to 7. A timed packet granted with
 epoch v clears bit v, and only the end of a clearing pass over v sets it again,
 so bit v is set once no timed packet with epoch v has been granted since the
-last such pass. The ToD unit takes value v only while bit v is set. The ToD unit sends the value that will come
-after its epoch with a toggle and, whenever that value is not clean, the
-scrubber runs a pass of
-SCRUB operations over indices 0 to 2047 that set that epoch to 0 in every row
-holding it. At the end of the pass the bit is set again, unless a timed packet
-with that epoch was granted during the pass, in which case the pass is run
-again. Only the next value is cleared, so the previous epoch's descriptors still
-in flight after a step keep their gap.
+last such pass. The ToD unit sends the value that will come after its epoch
+with a toggle and, whenever that value is not clean, the scrubber runs a pass
+of SCRUB operations over indices 0 to 2047 that set that epoch to 0 in every
+row holding it. At the end of the pass the bit is set again, unless a timed
+packet with that epoch was granted during the pass, in which case the pass is
+run again. Only the next value is cleared, so the previous epoch's descriptors
+still in flight after a step keep their gap.
+
+A value must also not be taken again while a timed descriptor stamped with it
+can still reach the engine, or that packet would write the old time base into a
+row that the new one then trusts. The top ORs the partitions' epoch_held
+(section 5.6), the link buffers' two entries and the packet in stage R, and
+the scrubber sends the ToD unit bit v only while it is clean and held by none
+of these. The OR is registered with the clean bits, so one register per value
+crosses into tod_clk, and stage R's packet stays held until the clean bit that
+its grant clears. The ToD unit spaces its takes at least four tod_clk cycles
+apart, so a value comes round no sooner than 24 cycles (192 ns) after the time
+bus last carried it with valid time. A port's time copy loads a snapshot of
+the bus at most 4 tod_clk and 3 rx_clk cycles after the edge that it samples,
+and its held bit reaches the ToD unit about 35 ns later, about 75 ns in all,
+so every stamp that the old value can still give is held before the value
+comes round. A frame still being
+received holds its value until its last beat, so a long frame can delay the
+take, and time_valid stays low until then.
 
 The crossings are a toggle with the next value as held data into core_clk,
-and the seven clean bits as levels into tod_clk, each through a two-stage
-wta_sync. The next value comes from a register of its own, so that the time
+and the seven clean bits, already ORed with the held values, as levels into
+tod_clk, each through a two-stage wta_sync. The next value comes from a register of its own, so that the time
 bus keeps its repeater chain as its only load. It is held for at least one
 tod_clk period after its toggle changes, and is loaded within four core_clk
 cycles of the toggle.
@@ -586,11 +603,8 @@ at which the stored arrival wraps.
 The scrubber shares the sweeper's requester, and the two take turns while both
 wait, so a clearing pass takes about 2,100 cycles with the engine idle and at
 most 2,048 x 160 cycles under full load. An ageing visit takes one grant in
-16,384 cycles, which leaves the engine rate of section 6.8 as it is. A
-descriptor that waits in its port or link while the ToD unit takes seven
-epochs would meet rows of the new time base that carry its epoch value. Nothing
-prevents that, and no bench run covers it (Ektara-WTA Interface, section 9.2).
-The Murphi models of section 6.9 include SCRUB operations within the bounds
+16,384 cycles, which leaves the engine rate of section 6.8 as it is. The
+Murphi models of section 6.9 include SCRUB operations within the bounds
 given in Ektara-WTA Model Checking.
 
 7 Floorplan
@@ -895,6 +909,7 @@ Time bus                tod_clk     2.00 ns               5.76 ns
 interval_mark           core_clk    0.60 ns               0.37 ns
 desc_ready              core_clk    0.30 ns               0.67 ns
 desc_valid, desc_data   core_clk               0.50 ns    0.47 ns
+epoch_held              core_clk               0.50 ns    0.47 ns
 scan_in                 scan_clk    4.00 ns               5.70 ns
 scan_out                scan_clk               4.00 ns    5.70 ns
 ======================  ==========  =========  =========  ============
@@ -923,6 +938,9 @@ uncertainty. The budgets are derived as follows.
 - desc_valid and desc_data. The registers at both ends sit at facing edges, so
   the period is split evenly. The top's half covers the wire and the link
   buffer's entry select ahead of its setup.
+- epoch_held. It is launched by a register at the north edge and goes to an
+  OR of the 16 held vectors in the engine band, registered in the scrubber.
+  The top's half covers the wire and the OR.
 - scan_in and scan_out. Shift runs at 10 ns. 4.0 ns is allowed on either side
   for the top's wire, which joins two chains of one partition at its north edge
   or leads on to the top's flops, and for a lockup latch. The minimum input
@@ -1072,6 +1090,8 @@ Crossing                                     From        To          Bound
 ===========================================  ==========  ==========  ========
 FIFO write pointer (Gray)                    rx_clk      core_clk    1.0 ns
 FIFO entries, read after the write pointer   rx_clk      core_clk    1.0 ns
+FIFO read pointer (Gray) to the write side   core_clk    rx_clk      1.0 ns
+Held epochs of the rx side                   rx_clk      core_clk    1.0 ns
 rx reset into the FIFO read side             rx_clk      core_clk    1.0 ns
 core reset into the FIFO write side          core_clk    rx_clk      1.0 ns
 Time copy toggle                             tod_clk     rx_clk      2.56 ns
@@ -1123,7 +1143,8 @@ to the top. No chain ends on the first stage of a synchronizer.
 In the shift mode scan_en holds every scan flop on SI. The crossing FIFO's
 core-side flops take their D from flops of the rx tree: its output register
 (219 flops, named for the frame fields that it feeds), its write pointer
-synchronizer and its write reset synchronizer. At the top the rx trees reach
+synchronizer and its write reset synchronizer, and so does the held-epoch
+synchronizer of section 5.6. At the top the rx trees reach
 the partitions about 500 ps before the core tree, so their D hold checks would
 read misses on inputs that are not selected (-523 ps flat at SS on 1,805
 endpoints with the layouts of runs port_eco and top_rebuilt). These checks
@@ -1166,7 +1187,12 @@ expected results.
 Each level has a self-checking testbench, written from this specification, with
 at most twelve runs and about 15 s in all. The partition bench drives the MAC
 stream, the time bus, interval_mark and desc_ready, and checks each descriptor
-and counter report against the model. Its runs are listed below.
+and counter report against the model. In every run it also checks epoch_held
+(section 5.6): each timed descriptor's value from 7 ns after its first beat to
+the cycle after its transfer, the time copy's value, and no value that neither
+the bus nor a frame in the port carries. The FIFO slot, FIFO output and hash
+side terms overlap the terms before and after them by several cycles, so the
+bench cannot see the loss of one of them at the pin. Its runs are listed below.
 
 ==============  ======================================================================
 Run             Purpose
@@ -1214,8 +1240,10 @@ rx_reset        rx resets alone in mid-traffic on each port
 tod             time steps forward and back, advances of 7 and 9 ns, and tod resets,
                 against the model's offsets and epochs, with the epoch taken
                 through 7 and back to 1; then flows silent through seven large
-                steps, seven small steps and seven tod resets, whose next packet
-                must be a first packet (also alone as +test=epoch_wrap)
+                steps, seven small steps and seven tod resets, and flows whose
+                frame is still being received during seven steps 5 tod_clk cycles
+                apart (1,500 bytes) or seven tod resets (9,000 bytes), whose next
+                packet must be a first packet (also alone as +test=epoch_wrap)
 core_reset      core resets in mid-traffic, with a flow of tag 0 that would hit a
                 stale zero row if valid were ignored
 resets          every reset at the minimum length from a random start state, alone and
