@@ -2749,6 +2749,17 @@ module wta_top_tb;
   localparam int     OFFSET_RESET [7]  = '{-1000, -100, -10, 0, 10, 100, 1000};
   localparam int     GAP_RESET    [7]  = '{1000, 2000, 5000, 10000, 20000, 50000, 100000};
 
+  // A clearing pass takes about 2,100 core cycles on an idle engine and twice
+  // that beside a sweep, with which it takes turns. Once traffic has stopped,
+  // the epoch owed after the last step waits for one such pass at most. The
+  // bound adds half as much again and the time that the ports' time takes to
+  // settle, and a packet sent later must carry valid time.
+  localparam int     PASS_CYCLES       = 4200;
+
+  function automatic longint take_bound_ps();
+    return longint'(real'(PASS_CYCLES) * 1.5 * core_period_ns * 1000.0) + tod_settle_ps;
+  endfunction
+
   // the bench's copy of the bin edges after a core reset
   function automatic void edges_at_reset();
     for (int k = 0; k < 7; k++) begin
@@ -2882,6 +2893,7 @@ module wta_top_tb;
 
     // A packet without valid time leaves the row as it was (rule 2), so one
     // sent before time_valid rises is sent again after the flow's next record.
+    // Past the take bound, a packet without valid time is an error.
     invalid = 0;
     attempt_ps = last_step_ps + 1500000 - rx_half_ps[0];
     forever begin
@@ -2889,7 +2901,15 @@ module wta_top_tb;
       wrap_send(f, second_ps);
       second_ns = wr_arrival[f];
       wrap_wait_record(f, second_ps + lat_packet_ps);
-      if (wr_no_time[f] == invalid || wr_offset[f][4] >= 2 || invalid >= WRAP_RETRIES)
+      if (wr_no_time[f] == invalid || wr_offset[f][4] >= 2)
+        break;
+      if (second_ps >= last_step_ps + take_bound_ps()) begin
+        fail($sformatf("%s: the packet %0d ns after the last step had no valid time, past the take bound of %0d ns",
+                       name, (second_ps - last_step_ps) / 1000, take_bound_ps() / 1000));
+        invalid++;
+        break;
+      end
+      if (invalid >= WRAP_RETRIES)
         break;
       invalid++;
       $display("%s: the packet %0d ns after the last step had no valid time, sent again", name,
@@ -2975,10 +2995,17 @@ module wta_top_tb;
   localparam longint HELD_SETTLE_PS = 4500000;
   localparam longint HELD_AFTER_PS  = 20000000;
 
-  // seven steps forward by 200 to 300 us, 5 tod_clk cycles apart, the first at
-  // the next falling edge but one
-  task automatic quick_steps(output longint last_ps);
-    for (int n = 0; n < 7; n++) begin
+  // the parts use different epochs, so that two bits of the held path are exercised
+  localparam int     HELD_EPOCH [2] = '{5, 3};
+
+  int epoch_now  = 1;
+  int burst_flow = -1;
+  int port_pushed [PORTS];
+
+  // steps forward by 200 to 300 us, 5 tod_clk cycles apart, the first at the
+  // next falling edge but one
+  task automatic quick_steps(input int count, output longint last_ps);
+    for (int n = 0; n < count; n++) begin
       if (n > 0)
         repeat (4) @(negedge tod_clk);
       else
@@ -2989,20 +3016,43 @@ module wta_top_tb;
     end
   endtask
 
-  // Every epoch but the one in use is clean after the parts before, so seven
-  // quick steps take six of them at once. The seventh waits for the pass over
-  // the epoch in use, up to about 4,200 core cycles beside a sweep. No row then
-  // holds any epoch, and each take of the part itself is immediate.
-  task automatic settle_epochs();
+  // Every epoch but the one in use is clean after the core reset or the part
+  // before, so seven quick steps take six of them at once. The seventh waits for
+  // the pass over the epoch in use, up to about 4,200 core cycles beside a sweep.
+  // No row then holds any epoch, and the steps on to the part's own epoch and
+  // each take of the part itself are immediate.
+  task automatic settle_epochs(input int value);
     longint last_ps;
-    quick_steps(last_ps);
+    quick_steps(7, last_ps);
     wrap_until(last_ps + HELD_SETTLE_PS);
+    if (value != epoch_now) begin
+      quick_steps((value - epoch_now + 7) % 7, last_ps);
+      wrap_until(last_ps + tod_settle_ps);
+      epoch_now = value;
+    end
+  endtask
+
+  // Timed packets of an unregistered flow through every port. The first burst
+  // brings each port's count of descriptors since the core reset to 8 and the
+  // second to 16, so each half of a 16-entry queue is written last once. An
+  // entry that stays held after it is read then holds the epoch in use, and the
+  // seventh step of the settle that follows can never take it.
+  task automatic held_burst(input int half);
+    for (int p = 0; p < PORTS; p++) begin
+      int count;
+      count = (8 * half - port_pushed[p] % 16 + 16) % 16;
+      repeat (count)
+        port_jobs[p].push_back('{flow: burst_flow, kind: FRAME_GOOD, idle_after: 2, bin: 4, marker: 0});
+      port_pushed[p] += count;
+    end
+    wait_ports_idle();
   endtask
 
   task automatic held_send(input int f, input int p, input int bytes, output longint sop);
     wr_frame_bytes[f] = bytes;
     wr_sop_ps[f] = -1;
     port_jobs[p].push_back('{flow: f, kind: FRAME_GOOD, idle_after: 2, bin: 4, marker: 0});
+    port_pushed[p]++;
     wait (wr_sop_ps[f] >= 0);
     sop = wr_sop_ps[f];
   endtask
@@ -3011,12 +3061,13 @@ module wta_top_tb;
   // kind 1 resets it seven times during a 9,000-byte frame on port 1.
   task automatic held_part(input int f, input int kind, input int peak, input int over);
     string  name;
-    int     port, invalid, beats;
-    longint first_ps, last_ps, second_ps, first_ns, second_ns, attempt_ps, start_ps;
+    int     port, beats;
+    longint first_ps, last_ps, second_ps, first_ns, second_ns, start_ps;
     name = (kind == 0) ? "epoch_wrap, seven steps during a frame" : "epoch_wrap, seven tod resets during a frame";
     port = kind;
 
-    settle_epochs();
+    held_burst(kind + 1);
+    settle_epochs(HELD_EPOCH[kind]);
     wrap_arm(f);
     held_send(f, port, (kind == 0) ? 1500 : 9000, first_ps);
     first_ns = wr_arrival[f];
@@ -3025,7 +3076,7 @@ module wta_top_tb;
     // from 40 ns after the first beat, all before the last beat
     wrap_until(first_ps + 32000);
     if (kind == 0) begin
-      quick_steps(last_ps);
+      quick_steps(7, last_ps);
     end else begin
       start_ps = first_ps + 40000;
       for (int n = 0; n < 7; n++) begin
@@ -3040,26 +3091,19 @@ module wta_top_tb;
     if (last_ps >= first_ps + longint'(beats - 1) * 2 * rx_half_ps[port])
       fail($sformatf("%s: bench: the last change of time came after the frame's last beat", name));
 
-    // A packet without valid time leaves the row as it was (rule 2), so one
-    // sent before time_valid rises is sent again after the flow's next record.
-    invalid = 0;
-    attempt_ps = last_ps + HELD_AFTER_PS - rx_half_ps[port];
-    forever begin
-      wrap_until(attempt_ps);
-      held_send(f, port, 0, second_ps);
-      second_ns = wr_arrival[f];
-      wrap_wait_record(f, second_ps + lat_packet_ps);
-      if (wr_no_time[f] == invalid || wr_offset[f][4] >= 2 || invalid >= WRAP_RETRIES)
-        break;
-      invalid++;
-      $display("%s: the packet %0d ns after the last change of time had no valid time, sent again", name,
-               (second_ps - last_ps) / 1000);
-      attempt_ps = now_ps();
-    end
-    $display("%s: arrivals %0d and %0d ns, %0d ns apart, the last change %0d ns after the first beat of %0d, the second packet %0d ns after it",
-             name, first_ns, second_ns, (second_ns - first_ns) & 64'hFF_FFFF_FFFF, (last_ps - first_ps) / 1000,
-             beats, (second_ps - last_ps) / 1000);
-    wrap_check(f, name, -1, peak, over, invalid);
+    // The frame is granted within about 1 us of the last change, so the second
+    // packet comes well past the take bound and must carry valid time.
+    wrap_until(last_ps + HELD_AFTER_PS - rx_half_ps[port]);
+    held_send(f, port, 0, second_ps);
+    second_ns = wr_arrival[f];
+    wrap_wait_record(f, second_ps + lat_packet_ps);
+    if (wr_no_time[f] != 0)
+      fail($sformatf("%s: %0d of the flow's two packets had no valid time, the second %0d ns after the last change of time, past the take bound of %0d ns",
+                     name, wr_no_time[f], (second_ps - last_ps) / 1000, take_bound_ps() / 1000));
+    $display("%s: epoch %0d, arrivals %0d and %0d ns, %0d ns apart, the last change %0d ns after the first beat of %0d, the second packet %0d ns after it",
+             name, epoch_now, first_ns, second_ns, (second_ns - first_ns) & 64'hFF_FFFF_FFFF,
+             (last_ps - first_ps) / 1000, beats, (second_ps - last_ps) / 1000);
+    wrap_check(f, name, -1, peak, over, 0);
     wr_armed[f] = 0;
   endtask
 
@@ -3067,7 +3111,22 @@ module wta_top_tb;
   // that would empty its levels between its two packets.
   task automatic held_parts();
     int steps_flow, resets_flow;
-    watchdog_ns = now_ps() / 1000 + 120000;
+    watchdog_ns = now_ps() / 1000 + 140000;
+
+    // A core reset returns the epoch to 1 and leaves no row holding one, so
+    // the bench knows each epoch from the steps that follow.
+    core_reset_start();
+    #64;
+    core_reset_end();
+    wait_ready();
+    edges_at_reset();
+    epoch_now = 1;
+    for (int p = 0; p < PORTS; p++)
+      port_pushed[p] = 0;
+    config_write(0, 14000);
+    config_write(2, 32'h0001_0001);
+
+    burst_flow  = add_flow(MODE_MISS, 8'hFF, -1, 4, 0);
     steps_flow  = add_flow(MODE_WRAP, 8'h01, -1, 4, 1);
     resets_flow = add_flow(MODE_WRAP, 8'h02, -1, 4, 1);
     fl_cb_rate[resets_flow]  = 4096;
