@@ -3,7 +3,10 @@
 // ----------------------------------------------------------------------------
 
 module wta_async_fifo #(
-  parameter WIDTH = 219
+  parameter WIDTH     = 219,
+  // Word bits read by the held-epoch view: a valid flag and a 3-bit epoch
+  parameter VALID_BIT = 3,
+  parameter EPOCH_LSB = 4
 ) (
   input              write_clk,
   input              write_rst,
@@ -17,8 +20,7 @@ module wta_async_fifo #(
   output             read_valid,
   output [WIDTH-1:0] read_data,
 
-  output [3:0]         slot_busy,
-  output [4*WIDTH-1:0] slot_data
+  output [7:1]       slot_held
 );
 
   // --------------------------------------------------------------------------
@@ -222,6 +224,12 @@ module wta_async_fifo #(
                              read_gray_write[2] ^ read_gray_write[1] ^ read_gray_write[0]};
   assign used             = write_count - read_count_write;
 
+  // Epoch values carried by a busy slot whose word has its valid flag set
+  wire [3:0]       slot_busy;
+  wire [4*WIDTH-1:0] slot_words;
+
+  assign slot_words = {slot3, slot2, slot1, slot0};
+
   generate
     for (slot = 0; slot < 4; slot = slot + 1) begin : g_busy
       localparam [1:0] INDEX = slot;
@@ -232,6 +240,20 @@ module wta_async_fifo #(
     end
   endgenerate
 
-  assign slot_data = {slot3, slot2, slot1, slot0};
+  reg [7:1] held;
+  integer   value;
+  integer   k;
+
+  always @* begin
+    for (value = 1; value < 8; value = value + 1) begin
+      held[value] = 1'b0;
+      for (k = 0; k < 4; k = k + 1)
+        held[value] = held[value]
+                    | (slot_busy[k] & slot_words[k*WIDTH+VALID_BIT]
+                       & (slot_words[k*WIDTH+EPOCH_LSB +: 3] == value[2:0]));
+    end
+  end
+
+  assign slot_held = held;
 
 endmodule

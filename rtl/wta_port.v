@@ -172,16 +172,15 @@ module wta_port #(
   wire [FRAME_BITS-1:0]   write_word;
   wire [FRAME_BITS-1:0]   read_word;
   wire                    frame_valid;
-  wire [3:0]              slot_busy;
-  // verilator lint_off UNUSEDSIGNAL
-  wire [4*FRAME_BITS-1:0] slot_data;
-  // verilator lint_on UNUSEDSIGNAL
+  wire [7:1]              slot_held;
 
   assign write_word = {parsed_key, parsed_arrival, parsed_offset, parsed_epoch,
                        parsed_time_valid, parsed_marker, parsed_class};
 
   wta_async_fifo #(
-    .WIDTH (FRAME_BITS)
+    .WIDTH     (FRAME_BITS),
+    .VALID_BIT (3),
+    .EPOCH_LSB (4)
   ) u_async_fifo (
     .write_clk   (rx_clk),
     .write_rst   (rx_rst),
@@ -192,8 +191,7 @@ module wta_port #(
     .write_data  (write_word),
     .read_valid  (frame_valid),
     .read_data   (read_word),
-    .slot_busy   (slot_busy),
-    .slot_data   (slot_data)
+    .slot_held   (slot_held)
   );
 
   // --------------------------------------------------------------------------
@@ -206,16 +204,12 @@ module wta_port #(
   reg [7:1] rx_held;
   reg [7:1] rx_held_next;
   integer   value;
-  integer   k;
 
   always @* begin
-    for (value = 1; value < 8; value = value + 1) begin
+    for (value = 1; value < 8; value = value + 1)
       rx_held_next[value] = (now_valid & (now_epoch == value[2:0]))
-                          | (parsed_open & parsed_time_valid & (parsed_epoch == value[2:0]));
-      for (k = 0; k < 4; k = k + 1)
-        rx_held_next[value] = rx_held_next[value]
-                            | (slot_busy[k] & slot_data[k*FRAME_BITS+3] & (slot_data[k*FRAME_BITS+4 +: 3] == value[2:0]));
-    end
+                          | (parsed_open & parsed_time_valid & (parsed_epoch == value[2:0]))
+                          | slot_held[value];
   end
 
   always @(posedge rx_clk) begin
