@@ -1240,10 +1240,13 @@ rx_reset        rx resets alone in mid-traffic on each port
 tod             time steps forward and back, advances of 7 and 9 ns, and tod resets,
                 against the model's offsets and epochs, with the epoch taken
                 through 7 and back to 1; then flows silent through seven large
-                steps, seven small steps and seven tod resets, and flows whose
+                steps, seven small steps and seven tod resets; then, after a core
+                reset and timed bursts through every port's queue, flows whose
                 frame is still being received during seven steps 5 tod_clk cycles
-                apart (1,500 bytes) or seven tod resets (9,000 bytes), whose next
-                packet must be a first packet (also alone as +test=epoch_wrap)
+                apart (1,500 bytes, epoch 5) or seven tod resets (9,000 bytes,
+                epoch 3). Each flow's next packet must be a first packet, and one
+                sent more than 7.1 us after the last change of time must carry
+                valid time (also alone as +test=epoch_wrap)
 core_reset      core resets in mid-traffic, with a flow of tag 0 that would hit a
                 stale zero row if valid were ignored
 resets          every reset at the minimum length from a random start state, alone and
@@ -1313,7 +1316,12 @@ from a sign-off report, a review or a failing test, and its commit names that
 reason. The top's RTL has changed once since, at commit eedb0d1, which adds
 wta_scrubber (section 6.10) because a flow silent through seven time steps
 read a gap across time bases, as the tod run's epoch_wrap part shows on the
-frozen RTL. The partition's RTL is as frozen. Coverage of lines and branches is held at 90% or more at both levels in
+frozen RTL. Both levels' RTL changed again at commit 1b5201b, because a
+descriptor stamped before the ToD unit took seven epochs met rows of the new
+time base, as the tod run's parts with a frame during the steps show on the
+RTL before it: each partition reports the epoch values that it still carries
+(section 5.6), the top ORs them into the scrubber's clean bits, and the ToD
+unit spaces its takes (section 6.10). Coverage of lines and branches is held at 90% or more at both levels in
 CI.
 
 13 Size

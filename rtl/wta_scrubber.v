@@ -59,10 +59,12 @@ module wta_scrubber (
   // Clean epochs and the clearing pass
   // --------------------------------------------------------------------------
 
-  // clean[v] says that no row holds epoch v. A timed packet granted with
-  // epoch v clears it. A pass over every index, which sets each row holding
-  // the target epoch to 0, sets it again unless such a packet was granted
-  // during the pass. Only the epoch that the ToD unit takes next is cleared.
+  // clean[v] is set while no timed packet with epoch v has been granted since
+  // the last clearing pass over v, so that no row holds epoch v. A timed
+  // packet granted with epoch v clears it. Only the end of a pass over every
+  // index, which sets each row holding the target epoch to 0, sets it again,
+  // unless such a packet was granted during the pass. Only the epoch that the
+  // ToD unit takes next is cleared.
   reg  [7:1]  clean;
   reg         clearing;
   reg  [2:0]  target;
