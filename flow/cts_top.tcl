@@ -561,8 +561,14 @@ estimate_parasitics -placement
 # pair itself, take 5 stages and 335 ps. A bank keeps its leaf buffer:
 # driven from the node, its three pins came 60 to 90 ps later.
 set branch_buffer      BUFx16f_ASAP7_75t_$primary_tag
-set branch_root_buffer BUFx16f_ASAP7_75t_$primary_tag
 set branch_segment_um  125.0
+# The partitions' branch has no stage to take out, so its arrival sets the
+# latest flop of both levels: pin plus the partition's own insertion, up to
+# 612.2 ps at SS against the 600 ps limit in run top_correlated, with every
+# other group balanced up to it. Its buffers are therefore of the SLVT
+# flavour, whose BUFx16f is about 7.5 ps faster a stage at SS (43.3 against
+# 35.7 ps at 40 ps of input slew and 46 fF in the Liberty tables).
+set partition_branch_buffer BUFx16f_ASAP7_75t_SL
 
 proc clock_buffer {master name location input} {
   lassign $location x y
@@ -639,8 +645,10 @@ if {[dict size $groups] > 0} {
   # its 135 to 175 ps of slew at FF set the hold at their desc_ready pins.
   # A partition's leaf lies just north of its pin, in the top's rows.
   set leaf_rise_um 2.0
+  set lvt_branch_buffer $branch_buffer
   dict for {group members} $groups {
-    set branch [clock_buffer $branch_root_buffer clock_branch_$group $root_location $root]
+    set branch_buffer [expr {$group eq "partitions" ? $partition_branch_buffer : $lvt_branch_buffer}]
+    set branch [clock_buffer $branch_buffer clock_branch_$group $root_location $root]
     set owners [dict create]
     foreach member $members {
       set iterm [lindex $member 0]
@@ -660,6 +668,7 @@ if {[dict size $groups] > 0} {
     set branch_leaf_buffers [expr {$group ne "partitions"}]
     branch_node $branch $root_location $leaves clock_tree_$group
   }
+  set branch_buffer $lvt_branch_buffer
   detailed_placement
   estimate_parasitics -placement
   repair_clock_nets -max_wire_length $branch_wire_um
@@ -1129,7 +1138,13 @@ proc balance_summary {measured corner} {
   return [list $low $high [expr {$high - $low}] $worst]
 }
 
-set balance_passes 2
+# The last pass moves the SRAM pins alone. After the second pass of run
+# top_correlated they read up to +19.8 ps at SS and +18.6 ps at FF against
+# the table (limit 20), each with a trim stage that the first passes had
+# set before the global routes after them moved the pins (bank 4 and 6's,
+# 15 to 20 ps late at both corners), and routing added 2 to 3 ps. A pin's
+# trim stages load no other group, so any move that gains 2 ps is taken.
+set balance_passes 3
 for {set pass 0} {$pass <= $balance_passes} {incr pass} {
   set measured [measure_all]
   foreach corner $corners {
@@ -1145,7 +1160,8 @@ for {set pass 0} {$pass <= $balance_passes} {incr pass} {
   if {$pass == $balance_passes} {
     break
   }
-  set stage_penalty [expr {$pass == 0 ? 5.0 : 8.0}]
+  set sram_pass [expr {$pass == $balance_passes - 1}]
+  set stage_penalty [expr {$sram_pass ? 2.0 : ($pass == 0 ? 5.0 : 8.0)}]
 
   # Moves of each group, then the shared stages of a class that its
   # earliest group wants removed
@@ -1154,6 +1170,9 @@ for {set pass 0} {$pass <= $balance_passes} {incr pass} {
     set group [dict get $balance $name]
     set class [dict get $group class]
     set shared [expr {$class eq "" ? 0 : [llength [dict get $classes $class stages]]}]
+    if {$sram_pass && [dict get $group kind] ne "srams"} {
+      continue
+    }
     dict set moves $name [best_move $figures [dict get $group target] [dict get $group stages] [expr {-$shared}]]
   }
   set removed [dict create]
