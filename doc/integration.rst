@@ -105,19 +105,20 @@ repeaters, one per bit over each partition's north pins.
 ------------------
 
 The partition's pins are listed below by edge and layer, from its LEF of run
-port_release. Every signal pin is a 0.024 by 0.5 um rectangle at the edge, and
-x counts from the partition's west edge.
+port_held. Every signal pin is a 0.024 by 0.5 um rectangle at the edge, and
+x counts from the partition's west edge to the pin's west side.
 
 ===============================================  ======  =====  =====  ===================
 Pins                                             Edge    Layer  Count  x (um)
 ===============================================  ======  =====  =====  ===================
-rx_clk, rx_rst_n, rx_tdata, rx_tkeep, rx_tlast,  south   M5     77     2.304 to 50.736
+rx_clk, rx_rst_n, rx_tdata, rx_tkeep, rx_tlast,  south   M5     77     2.304 to 51.072
 rx_tuser, rx_tvalid
-tod_clk, tod_rst_n, time_epoch, time_ns,         north   M5     126    2.112 to 27.648
+tod_clk, tod_rst_n, time_epoch, time_ns,         north   M5     126    2.112 to 27.072
 time_residue, time_ticks, time_valid
-core_clk, core_rst_n, interval_mark              north   M5     3      27.840 to 28.272
-desc_data, desc_ready, desc_valid                north   M5     102    28.464 to 49.104
-scan_en, scan_in, scan_out                       north   M5     9      49.344 to 50.976
+core_clk, core_rst_n, interval_mark              north   M5     3      27.312 to 27.696
+desc_data, desc_ready, desc_valid                north   M5     102    27.888 to 48.096
+epoch_held                                       north   M5     7      48.288 to 49.488
+scan_en, scan_in, scan_out                       north   M5     9      49.680 to 51.312
 VDD, VSS                                                 M6     28     1.080 to 52.002
 ===============================================  ======  =====  =====  ===================
 
@@ -413,6 +414,7 @@ time_ns, time_ticks, time_residue, time_epoch, time_valid   tod_clk     2.0 ns  
 interval_mark                                               core_clk    0.60 ns                      func
 desc_ready                                                  core_clk    0.30 ns                      func
 desc_valid, desc_data                                       core_clk                       0.50 ns   func
+epoch_held                                                  core_clk                       0.50 ns   func
 scan_in, scan_out                                           none        1.0 ns             1.0 ns    func
 scan_in                                                     scan_clk    4.0 ns, minimum              shift
                                                                         -0.16 ns
