@@ -103,8 +103,8 @@ reason = "the FIFO write pointer in Gray code, and the time copy's snapshot togg
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_async_fifo.u_read_pointer_sync.d", "u_held_sync.d"]
-reason = "the FIFO read pointer in Gray code back into rx, and the rx side's held epochs into core, each bit a level of its own"
+from   = ["u_async_fifo.read_gray_q", "u_async_fifo.read_count[2]", "rx_held"]
+reason = "the FIFO read pointer in Gray code back into rx (its top bit is the binary count's, which synthesis keeps as one register), and the rx side's held epochs into core, each bit a level of its own"
 
 [[crossing]]
 scheme = "qualified"
