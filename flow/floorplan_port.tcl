@@ -12,19 +12,18 @@ set tech  [$block getTech]
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core holds the scan-mapped cells at the target utilization, and the
-# die is 1:2 (width to height) around it
+# The die is the outline of the RTL freeze, which was sized for the
+# scan-mapped cells at the target utilization with a 1:2 aspect
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area [$inst getMaster]]}]
 }
-set core_target [expr {$cell_area / $port_utilization}]
 
 set margin $port_core_margin
-set die_width [expr {(6 * $margin + sqrt(4 * $margin ** 2 + 8 * $core_target)) / 4}]
+lassign $port_outline die_width die_height
 
 set core_width  [expr {round(($die_width - 2 * $margin) / $site_width) * $site_width}]
-set rows        [expr {2 * round(($port_aspect * $die_width - 2 * $margin) / $row_height / 2)}]
+set rows        [expr {2 * round(($die_height - 2 * $margin) / $row_height / 2)}]
 set core_height [expr {$rows * $row_height}]
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]

@@ -107,6 +107,10 @@ set port_utilization  0.57
 set port_aspect       2.0
 set port_core_margin  1.08
 
+# The outline of the RTL freeze, which the die-area goal holds. The cells
+# that the held-epoch report added would have widened it to 53.460 um.
+set port_outline      {53.082 106.380}
+
 # Reserved M6 band, as fractions of the partition height
 set band_layer        M6
 set band_bottom       [expr {1.0 / 3.0}]
