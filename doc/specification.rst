@@ -1244,9 +1244,11 @@ tod             time steps forward and back, advances of 7 and 9 ns, and tod res
                 reset and timed bursts through every port's queue, flows whose
                 frame is still being received during seven steps 5 tod_clk cycles
                 apart (1,500 bytes, epoch 5) or seven tod resets (9,000 bytes,
-                epoch 3). Each flow's next packet must be a first packet, and one
-                sent more than 7.1 us after the last change of time must carry
-                valid time (also alone as +test=epoch_wrap)
+                epoch 3); then, after a further core reset, one such 1,500-byte
+                frame whose descriptor waits in link 0's head behind the other
+                seven links. Each flow's next packet must be a first packet, and
+                one sent more than 7.1 us after the last change of time must
+                carry valid time (also alone as +test=epoch_wrap)
 core_reset      core resets in mid-traffic, with a flow of tag 0 that would hit a
                 stale zero row if valid were ignored
 resets          every reset at the minimum length from a random start state, alone and

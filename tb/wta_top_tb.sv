@@ -1865,9 +1865,9 @@ module wta_top_tb;
   endfunction
 
   // A new flow on the ports of a mask, in one bank (or any bank for -1), on an
-  // index that no other flow uses. Its rates are zero.
+  // index from low_index up that no other flow uses. Its rates are zero.
   function automatic int add_flow(input int mode, input logic [7:0] ports, input int bank,
-                                  input int bin, input int profile);
+                                  input int bin, input int profile, input int low_index = 0);
     int           f, index;
     bit           taken;
     logic [22:0]  hash;
@@ -1881,7 +1881,7 @@ module wta_top_tb;
       key = {32'h0A0B_0000 | 32'(n), 32'hEF00_0002, 16'd7000, 16'(5000 + f), 12'd0, 32'(32'h5100_0000 + n)};
       hash = key_hash(key);
       index = int'(hash[10:0]);
-      taken = (bank >= 0 && index % 8 != bank);
+      taken = (bank >= 0 && index % 8 != bank) || index < low_index;
       for (int g = 0; g < flow_count; g++)
         if (fl_mode[g] != 0 && fl_index[g] == index)
           taken = 1;
@@ -3107,6 +3107,86 @@ module wta_top_tb;
     wr_armed[f] = 0;
   endtask
 
+  // ---- a descriptor held in its link head -----------------------------------
+  // A frame of port 0 granted alone leaves the arbiter's pointer on link 1. When
+  // the held frame's descriptor then reaches link 0 in the same cycle as one from
+  // each other port, all in its bank, it is granted last and waits about 13
+  // cycles in the link head, where its port no longer reports its epoch. Seven
+  // steps during the frame take every other epoch, so the ToD unit owes the
+  // frame's own epoch, 5, all that time. The other ports' frames start while
+  // time is invalid and carry none.
+  //
+  // The held frame's grant starts a clearing pass over epoch 5 even if the ToD
+  // unit has already taken the value, so a row written in the old time base is
+  // seen only by a packet granted before the pass reaches it. The flow's index
+  // is therefore in the upper half, and its next packet follows 500 ns after the
+  // last step. That packet has no valid time, since the take waits for the
+  // pass, and the one sent past the take bound must be a first packet.
+  localparam longint LINK_NEXT_PS = 500000;
+
+  task automatic held_link_part();
+    string  name;
+    int     f, bank, beats;
+    int     others [PORTS];
+    longint first_ps, last_ps, end_ps, next_ps, second_ps, first_ns, second_ns;
+    name = "epoch_wrap, a descriptor in its link head";
+    watchdog_ns = now_ps() / 1000 + 60000;
+
+    // one flow of the held flow's bank per port, on distinct indices
+    f = add_flow(MODE_WRAP, 8'h01, -1, 4, 0, 1024);
+    bank = fl_index[f] % 8;
+    for (int p = 0; p < PORTS; p++)
+      others[p] = add_flow(MODE_MISS, 8'(1 << p), bank, 4, 0);
+
+    // A core reset leaves every epoch clean, the marks stopped and the pointer
+    // on link 0.
+    wait_ports_idle();
+    core_reset_start();
+    #64;
+    core_reset_end();
+    wait_ready();
+    edges_at_reset();
+    register_flow(f, 1);
+    wait_host_idle();
+    #(real'(lat_register_ps) / 1000.0);
+
+    // epoch 5, with port 0's frame sent while time is invalid
+    quick_steps(4, last_ps);
+    epoch_now = 5;
+    wrap_until(last_ps + 100000);
+    port_jobs[0].push_back('{flow: others[0], kind: FRAME_GOOD, idle_after: 2, bin: 4, marker: 0});
+    wrap_until(last_ps + tod_settle_ps);
+
+    // the held frame, with seven steps during it and the other ports' frames
+    // ending on its last beat
+    wrap_arm(f);
+    held_send(f, 0, 1500, first_ps);
+    first_ns = wr_arrival[f];
+    beats = (wr_frame_bytes[f] + 7) / 8;
+    end_ps = first_ps + longint'(beats - 1) * 2 * rx_half_ps[0];
+    wrap_until(first_ps + 32000);
+    quick_steps(7, last_ps);
+    if (last_ps >= end_ps)
+      fail($sformatf("%s: bench: the last step came after the frame's last beat", name));
+    wrap_until(end_ps - 15 * rx_half_ps[0] - 300);
+    for (int p = 1; p < PORTS; p++)
+      port_jobs[p].push_back('{flow: others[p], kind: FRAME_GOOD, idle_after: 2, bin: 4, marker: 0});
+
+    // next packet before the pass reaches the row, and one past the take bound
+    wrap_until(last_ps + LINK_NEXT_PS - rx_half_ps[0]);
+    wrap_send(f, next_ps);
+    config_write(0, 14000);
+    wrap_until(last_ps + take_bound_ps());
+    wrap_send(f, second_ps);
+    second_ns = wr_arrival[f];
+    wrap_wait_record(f, second_ps + lat_packet_ps);
+    $display("%s: epoch 5, arrivals %0d and %0d ns, %0d ns apart, the last step %0d ns after the first beat of %0d, packets %0d and %0d ns after it",
+             name, first_ns, second_ns, (second_ns - first_ns) & 64'hFF_FFFF_FFFF,
+             (last_ps - first_ps) / 1000, beats, (next_ps - last_ps) / 1000, (second_ps - last_ps) / 1000);
+    wrap_check(f, name, -1, 2, 0, 1);
+    wr_armed[f] = 0;
+  endtask
+
   // Both flows use profile 1, whose limits are 1. The second drains at rates
   // that would empty its levels between its two packets.
   task automatic held_parts();
@@ -3138,6 +3218,7 @@ module wta_top_tb;
 
     held_part(steps_flow, 0, 2, 1);
     held_part(resets_flow, 1, 2, 1);
+    held_link_part();
   endtask
 
   // ---- a stored arrival older than 2^40 ns ------------------------------------
