@@ -111,14 +111,14 @@ x counts from the partition's west edge to the pin's west side.
 ===============================================  ======  =====  =====  ===================
 Pins                                             Edge    Layer  Count  x (um)
 ===============================================  ======  =====  =====  ===================
-rx_clk, rx_rst_n, rx_tdata, rx_tkeep, rx_tlast,  south   M5     77     2.304 to 51.072
+rx_clk, rx_rst_n, rx_tdata, rx_tkeep, rx_tlast,  south   M5     77     2.304 to 50.736
 rx_tuser, rx_tvalid
-tod_clk, tod_rst_n, time_epoch, time_ns,         north   M5     126    2.112 to 27.072
+tod_clk, tod_rst_n, time_epoch, time_ns,         north   M5     126    2.064 to 26.928
 time_residue, time_ticks, time_valid
-core_clk, core_rst_n, interval_mark              north   M5     3      27.312 to 27.696
-desc_data, desc_ready, desc_valid                north   M5     102    27.888 to 48.096
-epoch_held                                       north   M5     7      48.288 to 49.488
-scan_en, scan_in, scan_out                       north   M5     9      49.680 to 51.312
+core_clk, core_rst_n, interval_mark              north   M5     3      27.120 to 27.504
+desc_data, desc_ready, desc_valid                north   M5     102    27.744 to 47.808
+epoch_held                                       north   M5     7      48.000 to 49.200
+scan_en, scan_in, scan_out                       north   M5     9      49.392 to 50.976
 VDD, VSS                                                 M6     28     1.080 to 52.002
 ===============================================  ======  =====  =====  ===================
 
