@@ -39,6 +39,9 @@ port_scrub                  1d4e6f3  wta_port  sign-off PASS   +111.7      0    
 top_scrub                   9356458  wta_top   global route    -8.7        -47.4        -0.9    0                610.254 x 298.890
 top_scrub_routed            9356458  wta_top   final           -15.4       -62.1        -1.6    0         0      610.254 x 298.890
 top_correlated              e234898  wta_top   final           -13.1       -59.1        -2.7    0         0      610.254 x 298.890
+port_held_first             1b5201b  wta_port  global route    -282.3      -58,116      +15.0   0                53.460 x 106.920
+top_held_trial              bf84abf  wta_top   global route    -0.6        -0.6         +10.1   0                610.254 x 298.890
+port_held                   c2aa7a3  wta_port  sign-off PASS   +82.1       0            +14.3   0         0      53.082 x 106.380
 ==========================  =======  ========  ==============  ==========  ===========  ======  ========  =====  =================
 
 Run top_scrub_routed is run top_scrub's detailed route taken through the
@@ -47,6 +50,12 @@ router's (epoch_scrub.rst). Run top_correlated is the top built again from
 run top_scrub's placement with the tree stage that reads the correlation
 table, taken through the final stage without the ECO; its DRC figure is
 the router's, and sign-off was not run on it (tree_correlation.rst).
+
+Run port_held_first is the first partition build of the held-epoch report,
+whose FIFO-word bound matched no register. Run top_held_trial is the top
+with the SLVT partition branch and the SRAM pass of the tree stage, built on
+that partition's views, which the later floorplan replaced; it was judged at
+global route only (epoch_held.rst).
 
 The DRC figure of run port_candidate is its sign-off routing check's
 markers; its router left none, and the markers came from the ECO stage's
