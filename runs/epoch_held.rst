@@ -131,3 +131,36 @@ Die area                     5,646.9 um2           5,646.9 um2
 Hold buffers (tree stage)                          3,955, 6.86% of area
 core_clk insertion at SS     195.6 to 220.8 ps     196.9 to 228.7 ps
 ===========================  ====================  ====================
+
+5. Top tree stage
+-----------------
+
+In run top_correlated the partitions' branch set the latest flop (612.2 ps
+routed, 594.8 ps expected at the tree stage), since it has no stage to take
+out and every other group was balanced up to it. The branch's buffers are
+now of the SLVT flavour (about 7.5 ps faster a stage at SS), and after the
+two balance passes a third moves the SRAM pins alone, taking any move that
+gains 2 ps (commit bf84abf). Run top_held_trial built the top with them on
+the views of the first partition build, which the freeze outline later
+replaced, and was judged at global route:
+
+=====================================  ==================  ==================
+Tree stage and global route            top_correlated      top_held_trial
+=====================================  ==================  ==================
+Latest flop at SS, last balance pass   594.8 ps (u_port2)  586.4 ps (engine U)
+Spread at SS / FF, last balance pass   60.8 / 58.6 ps      78.0 / 64.9 ps
+SRAM pins against the table, SS / FF   +19.8 / +18.6 ps    +19.6 / -7.8 ps
+Partition pins at SS, centres          567.9 to 582.2 ps   541.5 to 567.5 ps
+Hold buffers after the tree stage      10,372 (7.20%)      11,770 (7.95%)
+Setup at SS, global route              -4.5 ps             -0.6 ps
+Hold at FF, global route               +1.2 ps             +10.1 ps
+Overflow                               0                   0
+=====================================  ==================  ==================
+
+The partitions no longer set the latest flop. The SRAM pass gained nothing:
+it took the worst pin from +15.4 to +9.2 ps in its own estimate, and the
+global route after it moved every group by about 5 ps, which left a pin at
++19.6 ps at SS again. The SLVT branch is relatively faster at FF, so the
+partitions' outputs into the link buffers' tail registers read hold misses
+of up to -39.3 ps at FF after the tree stage's repair, which the global
+route stage's repair closed.
