@@ -157,10 +157,10 @@ Hold at FF, global route               +1.2 ps             +10.1 ps
 Overflow                               0                   0
 =====================================  ==================  ==================
 
-The partitions no longer set the latest flop. The SRAM pass gained nothing:
-it took the worst pin from +15.4 to +9.2 ps in its own estimate, and the
-global route after it moved every group by about 5 ps, which left a pin at
-+19.6 ps at SS again. The SLVT branch is relatively faster at FF, so the
+The partitions no longer set the latest flop. The SRAM pass gained nothing.
+Before it the worst pin read +15.4 ps at SS and +9.2 ps at FF, and after
+its 27 moves and the global route that followed, the flops had moved by
+about 5 ps and a pin read +19.6 ps at SS. The SLVT branch is relatively faster at FF, so the
 partitions' outputs into the link buffers' tail registers read hold misses
 of up to -39.3 ps at FF after the tree stage's repair, which the global
 route stage's repair closed.
