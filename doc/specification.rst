@@ -1318,7 +1318,7 @@ from a sign-off report, a review or a failing test, and its commit names that
 reason. The top's RTL has changed once since, at commit eedb0d1, which adds
 wta_scrubber (section 6.10) because a flow silent through seven time steps
 read a gap across time bases, as the tod run's epoch_wrap part shows on the
-frozen RTL. Both levels' RTL changed again at commit 1b5201b, because a
+frozen RTL. Both levels' RTL changed again at commits 1b5201b and 775d42a, because a
 descriptor stamped before the ToD unit took seven epochs met rows of the new
 time base, as the tod run's parts with a frame during the steps show on the
 RTL before it: each partition reports the epoch values that it still carries
