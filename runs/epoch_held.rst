@@ -164,3 +164,25 @@ about 5 ps and a pin read +19.6 ps at SS. The SLVT branch is relatively faster a
 partitions' outputs into the link buffers' tail registers read hold misses
 of up to -39.3 ps at FF after the tree stage's repair, which the global
 route stage's repair closed.
+
+Run top_held builds the top with both mends on run port_held's views, at
+the flow of commit 3a93a98, to global route:
+
+=====================================  ==================  ==================
+Tree stage and global route            top_correlated      top_held
+=====================================  ==================  ==================
+Latest flop at SS, last balance pass   594.8 ps (u_port2)  583.3 ps (u_port3)
+Spread at SS / FF, last balance pass   60.8 / 58.6 ps      58.8 / 69.8 ps
+SRAM pins against the table, SS / FF   +19.8 / +18.6 ps    +16.5 / +11.0 ps
+Hold buffers after the tree stage      10,372 (7.20%)      11,204 (7.72%)
+Setup at SS, global route              -4.5 ps             +1.5 ps
+Hold at FF, global route               +1.2 ps             +10.0 ps
+Overflow                               0                   0
+=====================================  ==================  ==================
+
+The partitions set the latest flop again, because the partition's own
+insertion at the freeze outline reaches 228.7 ps at SS against 213.2 ps in
+the first build. In run top_correlated the routed partitions came about 17
+ps later than the tree stage expected, so the routed figure may reach the
+600 ps limit. The layout was not routed in this session, so no routed or
+sign-off figure of it exists.

@@ -42,6 +42,7 @@ top_correlated              e234898  wta_top   final           -13.1       -59.1
 port_held_first             1b5201b  wta_port  global route    -282.3      -58,116      +15.0   0                53.460 x 106.920
 top_held_trial              bf84abf  wta_top   global route    -0.6        -0.6         +10.1   0                610.254 x 298.890
 port_held                   c2aa7a3  wta_port  sign-off PASS   +82.1       0            +14.3   0         0      53.082 x 106.380
+top_held                    3a93a98  wta_top   global route    +1.5        0            +10.0   0                610.254 x 298.890
 ==========================  =======  ========  ==============  ==========  ===========  ======  ========  =====  =================
 
 Run top_scrub_routed is run top_scrub's detailed route taken through the

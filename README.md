@@ -16,21 +16,21 @@ off. The top is not: its sign-off run ends in SIGNOFF OPEN, with setup, hold
 and slew misses on the pending list, and the flat timing and targets scripts
 fail. Each miss is listed below with its figure and cause, after three
 recorded attempts. The RTL is frozen at commit 510d877 (Ektara-WTA
-Specification, section 12.6), except for the top's scrubber, added at commit
-eedb0d1 so that no gap or drain is computed across a time step or across
-the wrap of a stored arrival (section Since release 1.0). With the scrubber,
-the top was routed with no marker (run top_scrub, flow of commit 9356458)
-and judged without its ECO, which was stopped (run top_scrub_routed). Its
-sign-off, in a full run and a second run of the checks that the first left
-unfinished, passes 25 checks, drc, lvs, equiv, rtl, gatesim, bench,
-crossings, routing and ir among them; slack and electrical are open on the
-pending list, clocks fails on one flop's clock slew, record fails on the
-exception counts that the scrubber's constraints changed, and goals could
-not be judged in the second run (section Open). The top was then built again with a tree stage that balances the
-arrivals that routing gives (run top_correlated, flow of commit e234898;
-runs/tree_correlation.rst). The targets table keeps release 1.0's figures
-for the top. Those of the later tops stand under Open and in their run
-records.
+Specification, section 12.6), except for two mends that keep a packet's gap
+and drain within one time base: the top's scrubber (commits eedb0d1 and
+fca19af, runs/epoch_scrub.rst), which clears a stored epoch before its value
+is taken again and ages stored arrivals, and the held-epoch report of both
+levels (commits 1b5201b and 775d42a, runs/epoch_held.rst), with which the
+ToD unit takes no value that a descriptor on its way to the engine still
+carries. With both mends the partition signs off again (run port_held,
+flow of commit c2aa7a3). The top with both has been built to global route
+only (run top_held, section Open) and is neither routed nor signed off. The
+routed tops judged before it, runs top_scrub_routed and top_correlated,
+have the scrubber alone. The targets table keeps release 1.0's figures;
+the later figures stand under Closed and Open and in their run records.
+The figures in this file come from the runs named with them, made at the
+commits named; the file describes commit 3ff9414 and its successors up to
+the commit that carries it.
 
 ## Targets and results
 
@@ -69,10 +69,10 @@ a typical view, are estimates.
   CI), and since commit a14246a they include the scrubber's SCRUB
   operations within the bounds listed in Ektara-WTA Model Checking; ten
   faults planted in copies of the models each gave an error.
-- Full RTL of both levels, frozen at 510d877. Both benches pass every run at
-  the release commit, the mutant bars pass at both levels, and coverage of
-  lines and branches is above 90% at both levels and runs in CI. One mutant
-  survives at each level, neither visible at any output (below).
+- Full RTL of both levels, frozen at 510d877 and mended since as listed
+  above. Both benches pass every run, the mutant bars pass at both levels,
+  and coverage of lines and branches is above 90% at both levels, all in
+  CI. Four mutants survive at the top and none at the partition (below).
 - Constraints of both levels in the func and shift modes. In the shift mode
   the top's functional inputs are asynchronous, bounded by one scan_clk
   period without hold checks, and the crossing FIFO's core-side D pins have
@@ -105,9 +105,21 @@ a typical view, are estimates.
   exceptions pass among 25 sign-off checks, the two new clock-domain
   crossings pass the crossing check with the entries of commit 909ffbb, and
   the scan shift, four-state and shift select scripts pass.
-- The partition, rebuilt with the current flow (run port_scrub, flow inputs
-  of commit 1d4e6f3, its RTL unchanged), signs off again: setup +111.7 ps
-  at SS, hold +16.0 ps at FF.
+- Descriptors stamped before the ToD unit takes seven epochs: each
+  partition reports on epoch_held the values that a stamp or descriptor in
+  it still carries, the top ORs them with the link buffers' entries and
+  stage R, and the ToD unit takes no value held and spaces its takes four
+  tod_clk cycles apart (Ektara-WTA Specification, sections 5.6 and 6.10).
+  The tod run's three held-epoch parts (seven steps during a 1,500-byte
+  frame, seven tod resets during a 9,000-byte frame, a descriptor held in
+  link 0's head) and its check that a packet past the take bound carries
+  valid time pass; the first two fail on the RTL before the mend. The port
+  bench checks epoch_held in every run. In CI at commit 3a93a98: benches,
+  coverage, and mutants (top 26 of 30 and 20 of 20, partition 30 of 30 and
+  20 of 20).
+- The partition with the held-epoch report, at the outline of the RTL
+  freeze (run port_held, flow of commit c2aa7a3): SIGNOFF PASS, setup
+  +82.1 ps at SS, hold +14.3 ps at FF, recorded in runs/signoff.csv.
 
 ## Open
 
@@ -129,11 +141,14 @@ a typical view, are estimates.
   arrivals, +21.2 ps at SS and +69.5 ps at FF against 20, since the tree
   stage balances at SS alone. A re-balance on extracted parasitics projects
   81.7 ps and 79.6 ps (runs/top_clock_rebalance.rst), not yet in the flow.
-- Mutant survivors that no output shows: at the partition, the reset value
-  of the time copy's tod-side toggle; at the top, the report unit's send
-  guard, which the sweeper's credits make redundant, and the reset value of
-  the scrubber's turn flag, which only orders a sweep and a scrub that wait
-  together.
+- Mutant survivors at the top that no output shows: the report unit's send
+  guard, which the sweeper's credits make redundant, the reset value of the
+  scrubber's turn flag, which only orders a sweep and a scrub that wait
+  together, and two held-epoch terms of a port's FIFO (slot 0's age, the
+  output register's time-valid bit), which the FIFO's rx-side slot report
+  covers for 10 to 15 ns after each read. The tod part that catches link
+  0's head report rests on exact cycle alignment (runs/epoch_held.rst).
+- The benches' runs take about 50 s in all against the 40 s goal.
 - The top with the scrubber is not signed off. Run top_scrub_routed, its
   routed database (no router marker) taken through the final stage without
   the ECO, reads setup -15.4 ps at SS on 9 endpoints (the scrubber's
@@ -186,9 +201,26 @@ a typical view, are estimates.
   balance passes with no change to their branch. The partitions' branch has
   no stage to take out, so their flops set the latest flop: 594.8 ps
   expected at the tree stage, 612.2 ps routed.
-- A descriptor held in its port or link while the ToD unit takes seven
-  epochs meets rows of the new time base that carry its epoch value. No
-  bench run covers it (Ektara-WTA Interface, section 9.2).
+- The top with the held-epoch report (run top_held) is built to global
+  route only, and the routed tops above have the scrubber alone, so no
+  routed figure of the current top exists. Its layout is still to be
+  routed, its ECO run and its sign-off taken. It must meet every target,
+  and end with no figure worse than release 1.0's latest flop (598.8 ps at
+  SS) and SRAM arrival (+21.2 ps at SS). Run top_held (flow of commit 3a93a98, on run port_held's views)
+  reached global route with setup +1.5 ps at SS, hold +10.0 ps at FF
+  (+17.2 ps on tod_clk), no overflow and no slew, capacitance or fanout
+  violation. Its tree stage ends with the flops of both levels at 524.5 to
+  583.3 ps at SS (58.8 ps apart) and 326.1 to 395.9 ps at FF (69.8 ps),
+  SRAM pins within +16.5 ps (SS) and +11.0 ps (FF) of the table, and hold
+  buffers at 7.72% of the cell area. The latest flop is again a
+  partition's (u_port3, 583.3 ps expected), since the partition's own
+  insertion rose to 228.7 ps at SS at the freeze outline, and run
+  top_correlated routed its partitions about 17 ps later than expected,
+  which would bring the routed figure near the 600 ps limit
+  (runs/epoch_held.rst, placement picture runs/wta_top_held_place.png).
+- The partition's record check now holds run port_held's figures; the
+  top's still holds release 1.0's, so its record item stays pending until
+  a top sign-off run with --record.
 
 The attempts on each miss and their causes are in runs/release.rst.
 
@@ -228,6 +260,8 @@ given.
 | Tree stage: a branch buffer's own flops get their delay stages in front of them, not of the buffer; gates' branch buffers of eight leaves or more are BUFx24 (commit 042528a) | latest flop over 600 ps (the E2 gate's leaves, 615.7 ps in run top_scrub) | tree stage to its balance (trial B): E2 within its own spread, latest flop 601.5 ps at SS at global route; not yet routed | runs/epoch_scrub.rst |
 | Tree stage balances the arrivals that routing gives: routed-minus-estimated table by sink (`make tree-correlation`), partition flat offset, moves only where they gain about 10 ps, stages inserted on placement parasitics; global-route repair of the top with 10 ps setup margin, 10% slew margin and hold repaired below 10 ps (commit e234898) | flat skew (129.5 ps), SRAM arrivals (+31.4 ps), latest flop (607.1 ps), routed setup, hold and slew of run top_scrub_routed | top to the final stage without ECO (run top_correlated): flat skew 90.0 / 75.4 ps, SRAM +22.1 / +17.1 ps, latest flop 612.2 ps, setup -13.1 ps (flat -53.1 ps), hold -2.7 ps (flat -7.8 ps), 27 slews to 371.7 ps; not signed off | runs/tree_correlation.rst |
 | Time bus nets into the repeater chains held until the tree stage; the balance passes, and a global-route repair that the incremental route stops, end in full global routes; no shift-mode hold check at the D pins of the epoch crossings' first flops | the top build's stops (RSZ-3006, GRT-0183, GRT-0229) and 22 shift hold buffers on one crossing | top to global route (run top_scrub): setup -8.7 ps at SS on 25 endpoints, hold -0.9 ps at FF on 7, no overflow | runs/epoch_scrub.rst |
+| Held-epoch report of both levels (commits 1b5201b, 775d42a), crossing entries (c620ad1), partition outline fixed at the RTL freeze's (c2aa7a3) | descriptors stamped before seven epoch takes | benches, coverage and mutants in CI; partition signed off (run port_held); top to global route (run top_held) | runs/epoch_held.rst |
+| Tree stage: SLVT buffers on the partitions' clock branch, and a last balance pass that moves the SRAM pins alone (commit bf84abf) | latest flop set by the partitions (612.2 ps routed in run top_correlated), SRAM arrivals | global route (run top_held_trial): latest flop 586.4 ps at SS, no longer a partition's; SRAM pins +19.6 ps at SS, the last pass gained nothing; setup -0.6 ps, hold +10.1 ps | runs/epoch_held.rst |
 
 Known risks of these changes, from their runs: the global-route reading
 of the baseline's skew (95.8 / 90.8 ps) fell well short of the routed
