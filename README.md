@@ -28,9 +28,8 @@ only (run top_held, section Open) and is neither routed nor signed off. The
 routed tops judged before it, runs top_scrub_routed and top_correlated,
 have the scrubber alone. The targets table keeps release 1.0's figures;
 the later figures stand under Closed and Open and in their run records.
-The figures in this file come from the runs named with them, made at the
-commits named; the file describes commit 3ff9414 and its successors up to
-the commit that carries it.
+Every figure in this file comes from the run named beside it, made at the
+commit that runs/runs.rst gives for that run.
 
 ## Targets and results
 
