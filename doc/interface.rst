@@ -680,8 +680,8 @@ Time steps, silent flow         A row last written in an earlier time base has i
                                 again, and the value is not taken while a descriptor
                                 stamped with it is on its way to the engine. The
                                 flow's next packet is a first packet, however many
-                                time steps or tod resets lie between and however long
-                                the first frame or its wait (section 3).
+                                time steps or tod resets lie between and however
+                                long the first frame or its wait (section 3).
 Silent flow, old arrival        An ageing visit marks the row aged within about 2^26  white-box arrival_wrap
                                 core cycles of its last timed packet, and its next
                                 packet takes the gap as 2^24 ns or more (section
