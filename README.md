@@ -114,8 +114,8 @@ a typical view, are estimates.
   link 0's head) and its check that a packet past the take bound carries
   valid time pass; the first two fail on the RTL before the mend. The port
   bench checks epoch_held in every run. In CI at commit 3a93a98: benches,
-  coverage, and mutants (top 26 of 30 and 20 of 20, partition 30 of 30 and
-  20 of 20).
+  coverage, and mutants (top 26 of 30 general and 20 of 20 control,
+  partition every mutant drawn caught).
 - The partition with the held-epoch report, at the outline of the RTL
   freeze (run port_held, flow of commit c2aa7a3): SIGNOFF PASS, setup
   +82.1 ps at SS, hold +14.3 ps at FF, recorded in runs/signoff.csv.
@@ -205,8 +205,8 @@ a typical view, are estimates.
   routed figure of the current top exists. Its layout is still to be
   routed, its ECO run and its sign-off taken. It must meet every target,
   and end with no figure worse than release 1.0's latest flop (598.8 ps at
-  SS) and SRAM arrival (+21.2 ps at SS). Run top_held (flow of commit 3a93a98, on run port_held's views)
-  reached global route with setup +1.5 ps at SS, hold +10.0 ps at FF
+  SS) and SRAM arrival (+21.2 ps at SS). Run top_held (flow of commit
+  3a93a98, on run port_held's views) reached global route with setup +1.5 ps at SS, hold +10.0 ps at FF
   (+17.2 ps on tod_clk), no overflow and no slew, capacitance or fanout
   violation. Its tree stage ends with the flops of both levels at 524.5 to
   583.3 ps at SS (58.8 ps apart) and 326.1 to 395.9 ps at FF (69.8 ps),
