@@ -217,6 +217,9 @@ a typical view, are estimates.
   top_correlated routed its partitions about 17 ps later than expected,
   which would bring the routed figure near the 600 ps limit
   (runs/epoch_held.rst, placement picture runs/wta_top_held_place.png).
+  The flat timing script, run on that global-route database, reads the
+  partitions' flops about 200 ps earlier than the tree stage does, for a
+  cause not found, so its figures there are not taken as the layout's.
 - The partition's record check now holds run port_held's figures; the
   top's still holds release 1.0's, so its record item stays pending until
   a top sign-off run with --record.
