@@ -184,7 +184,7 @@ The partitions set the latest flop again, because the partition's own
 insertion at the freeze outline reaches 228.7 ps at SS against 213.2 ps in
 the first build. In run top_correlated the routed partitions came about 17
 ps later than the tree stage expected, so the routed figure may reach the
-600 ps limit. The layout was not routed in this session, so no routed or
+600 ps limit. The layout has not been routed yet, so no routed or
 sign-off figure of it exists.
 
 The flat timing script was also run on run top_held's global-route database
@@ -192,6 +192,6 @@ The flat timing script was also run on run top_held's global-route database
 partitions' flops about 200 ps earlier than the tree stage's own figures
 (u_port0's earliest at 345.7 ps at SS), and so a skew of 262.4 ps at SS and
 221.1 ps at FF, setup -178.6 ps and hold -106.9 ps at SS, against the
-stage's own +1.5 ps and +21.7 ps. The cause of the difference was not found
-in this session. Since that script judges routed databases, these figures
+stage's own +1.5 ps and +21.7 ps. The cause of the difference has not been
+found. Since that script judges routed databases, these figures
 are not taken as the layout's, and the routed top must be read again.
