@@ -13,8 +13,12 @@ set repair $::env(ECO_REPAIR)
 set tag    eco_${mode}_$round
 set sdc_file [expr {$mode eq "shift" ? $::env(SHIFT_SDC_FILE) : $::env(SDC_FILE)}]
 
+source [file join [file dirname [info script]] net_names.tcl]
+
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
+# As in the extraction session, so that the round's SPEF reads whole
+puts "eco $mode round $round: [separate_net_names $block] nets renamed apart from instances"
 
 read_corner_views $cts_corners
 set ::clock_tree_built 1

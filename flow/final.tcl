@@ -10,18 +10,8 @@ file mkdir $report_dir
 read_db $build_dir/6_3_eco.odb
 set block [ord::get_db_block]
 
-# Verilog keeps nets and instances in one namespace, and the top's tree
-# stage gives a buffer and the net it drives one name
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    set new ${name}_net
-    while {[$block findNet $new] ne "NULL"} {
-      append new _
-    }
-    $net rename $new
-  }
-}
+source [file join [file dirname [info script]] net_names.tcl]
+puts "final: [separate_net_names $block] nets renamed apart from instances"
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -16,6 +16,11 @@ if {[info commands suppress_message] ne ""} {
 }
 
 read_db $database
+# Nets that share an instance's name lose their internal nodes in a
+# written SPEF (flow/net_names.tcl); the final stage renames them, and an
+# earlier stage's database is renamed here by the same rule
+source $project_root/flow/net_names.tcl
+separate_net_names [ord::get_db_block]
 foreach lib [cell_libs SS] {
   read_liberty $lib
 }
