@@ -147,9 +147,13 @@ foreach {layer adjustment} $route_adjustment($level) {
 }
 global_route -start_incremental
 
+# The setup repair removes no buffer: on the routed top its first move
+# stopped in the incremental global route with GRT-0703 (no segment
+# reaching a pin position), the same with the slew repair's buffers routed
+# in a session of their own before it, and with the nets' old names
 if {$mode eq "func"} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  repair_timing -setup -skip_gate_cloning -setup_margin $eco_setup_margin
+  repair_timing -setup -skip_gate_cloning -skip_buffer_removal -setup_margin $eco_setup_margin
 }
 unset_dont_use $hold_cells
 repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin($mode) \
