@@ -192,6 +192,80 @@ The flat timing script was also run on run top_held's global-route database
 partitions' flops about 200 ps earlier than the tree stage's own figures
 (u_port0's earliest at 345.7 ps at SS), and so a skew of 262.4 ps at SS and
 221.1 ps at FF, setup -178.6 ps and hold -106.9 ps at SS, against the
-stage's own +1.5 ps and +21.7 ps. The cause of the difference has not been
-found. Since that script judges routed databases, these figures
-are not taken as the layout's, and the routed top must be read again.
+stage's own +1.5 ps and +21.7 ps. The cause is in section 6.
+
+6. Nets named as their buffers
+------------------------------
+
+Run top_held_routed is run top_held built again from synthesis on a new
+machine, with the partition built again beside it (run port_held_rerun), at
+commit 381e2f1, whose flow inputs are those of commit 3a93a98. The partition
+repeats run port_held exactly (ECO round: setup 82.1 ps, hold 16.4 ps;
+core_clk insertion 196.9 to 228.7 ps at SS), and its sign-off run ends in
+SIGNOFF PASS with 28 checks, the record check now among them, with setup
++82.1 ps and hold +14.3 ps. The top repeats run top_held to global route:
+the tree stage's balance ends at 524.5 to 583.3 ps at SS, SRAM pins +16.5 /
++11.0 ps, global route setup +1.5 ps and hold +10.0 ps. Its detailed route
+took 4,083 s on 12 threads and left no violation.
+
+The flat timing script on the routed database, and the ECO's first shift
+round, read the partitions' flops about 200 ps early again: u_port0's
+earliest at 345.2 ps at SS, skew 193.0 ps, setup -60.8 ps, hold -54.2 ps
+at FF, and the SRAM pins 172.9 ps ahead of the table. A clock path report
+in the flat session shows the partitions' branch (clock_branch_partitions
+and four BUFx16f after it, about 419 um of wire) timed with 2.3 fF a net.
+Every read_spef of the top's parasitics, estimated or extracted, warns that
+internal nodes of 110 clock nets are not found (Warning 1652, such as
+clock_trunk_1_3_0:45): the trunk and its splits, the partitions' and the
+SRAMs' branches and the delay stages of the engine's gated leaves. The tree
+stage gives each buffer that it builds and the net that the buffer drives
+one name. In the extracted SPEF the name map gives such a net the
+instance's index, and in the estimated SPEF the node is written in full,
+so in both a node such as clock_trunk_1_3_0:45 reads as a pin of the
+instance clock_trunk_1_3_0 and is dropped, and the net is timed with part
+of its wire or none.
+
+The final stage renamed those nets already (a net that shares an
+instance's name gets the suffix _net), so sign-off and the scripts on a
+final database read them whole. The ECO's extraction and rounds, and the
+scripts' views of an earlier database, did not. Commit 1f0a0aa moves the
+rule into flow/net_names.tcl and applies it in the extraction session, the
+ECO round, the final stage and the scripts' views. On the routed database
+with those nets renamed the flat timing and targets scripts read:
+
+======================================  ==================  ==================
+Routed top, before the ECO              names clashing      names apart
+======================================  ==================  ==================
+Latest flop at SS                       538.3 ps            593.0 ps
+Skew at SS / FF                         193.0 / 129.1 ps    73.7 / 66.2 ps
+Setup at SS, core_clk                   -60.8 ps (277)      -19.7 ps (7)
+Hold at FF, core_clk                    -54.2 ps (877)      -2.5 ps (6)
+SRAM pins against the table, SS / FF    -172.9 / -125.0 ps  +13.9 / -10.5 ps
+ECO shift round, extracted hold         -16.6 ps            +19.7 ps
+======================================  ==================  ==================
+
+With the names apart the routed top meets the latest-flop target (593.0
+ps against 600, and against release 1.0's 598.8 ps), the flat skew target
+(100 ps) for the first time at both corners, and the SRAM target (20 ps),
+before its ECO. The global-route reading of section 5 read the same
+clash; its late top flops (608.2 ps) were not examined further.
+
+The ECO's functional round then stopped in its setup repair with
+GRT-0703 (no segment of the global route reaching a pin position), at the
+first move after the slew repair had added 31 buffers, with the names
+apart and, in a scratch session, with the old names restored after the
+SPEF was read, so the renaming is not its cause. It stopped the same
+with the slew repair's buffers given their global routes in an
+incremental session of their own before the setup repair. With
+-skip_buffer_removal (commit f518a9c) the round repaired the 8 setup endpoints and 43 slew violations, with 13
+cells resized and 108 new, and routed its 662 changed nets. Its router
+stopped once with DRT-1231 on u_engine.row_e2[212]/SE, a pin on a net
+that the round had not changed, and the stage routed that net again as
+well, as it is written to. The shift round had met its margins without
+a change (hold +19.7 ps at FF, 91 s).
+
+The router's second pass began with 4,684 violations after its first
+iteration and was still at work when this record was written, so the
+layout has no figure after its ECO, no final database and no sign-off run
+yet. The picture runs/wta_top_held_route.png shows the routed database
+before the ECO (flow/image.py on a DEF written from 6_3_route.odb).

@@ -43,6 +43,8 @@ port_held_first             1b5201b  wta_port  global route    -282.3      -58,1
 top_held_trial              bf84abf  wta_top   global route    -0.6        -0.6         +10.1   0                610.254 x 298.890
 port_held                   c2aa7a3  wta_port  sign-off PASS   +82.1       0            +14.3   0         0      53.082 x 106.380
 top_held                    3a93a98  wta_top   global route    +1.5        0            +10.0   0                610.254 x 298.890
+port_held_rerun             381e2f1  wta_port  sign-off PASS   +82.1       0            +14.3   0         0      53.082 x 106.380
+top_held_routed             381e2f1  wta_top   route           -19.7       -40.2        -2.5    0         0      610.254 x 298.890
 ==========================  =======  ========  ==============  ==========  ===========  ======  ========  =====  =================
 
 Run top_scrub_routed is run top_scrub's detailed route taken through the
@@ -51,6 +53,14 @@ router's (epoch_scrub.rst). Run top_correlated is the top built again from
 run top_scrub's placement with the tree stage that reads the correlation
 table, taken through the final stage without the ECO; its DRC figure is
 the router's, and sign-off was not run on it (tree_correlation.rst).
+
+Runs port_held_rerun and top_held_routed build both levels again from
+synthesis on a new machine at commit 381e2f1, whose flow inputs are those of
+commit 3a93a98; they repeat runs port_held and top_held exactly up to global
+route. The top's row gives the ECO's first extraction of the routed
+database (ECO stage of commit f518a9c, nets named apart from their buffers
+by commit 1f0a0aa) and the router's markers; its ECO and sign-off are in
+epoch_held.rst, section 6.
 
 Run port_held_first is the first partition build of the held-epoch report,
 whose FIFO-word bound matched no register. Run top_held_trial is the top

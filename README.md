@@ -22,12 +22,14 @@ fca19af, runs/epoch_scrub.rst), which clears a stored epoch before its value
 is taken again and ages stored arrivals, and the held-epoch report of both
 levels (commits 1b5201b and 775d42a, runs/epoch_held.rst), with which the
 ToD unit takes no value that a descriptor on its way to the engine still
-carries. With both mends the partition signs off again (run port_held,
-flow of commit c2aa7a3). The top with both has been built to global route
-only (run top_held, section Open) and is neither routed nor signed off. The
-routed tops judged before it, runs top_scrub_routed and top_correlated,
-have the scrubber alone. The targets table keeps release 1.0's figures;
-the later figures stand under Closed and Open and in their run records.
+carries. With both mends the partition signs off again (runs port_held and
+port_held_rerun). The top with both is routed (run top_held_routed, commit
+381e2f1 to detailed route, ECO stage of commit f518a9c) but has no
+sign-off run, so the current RTL has no finished layout: the last top
+taken through its ECO and the whole sign-off is release 1.0's (commit
+7347e9c), which has neither mend. The targets table keeps release 1.0's
+figures; the later figures stand under Closed and Open and in their run
+records.
 Every figure in this file comes from the run named beside it, made at the
 commit that runs/runs.rst gives for that run.
 
@@ -200,26 +202,32 @@ a typical view, are estimates.
   balance passes with no change to their branch. The partitions' branch has
   no stage to take out, so their flops set the latest flop: 594.8 ps
   expected at the tree stage, 612.2 ps routed.
-- The top with the held-epoch report (run top_held) is built to global
-  route only, and the routed tops above have the scrubber alone, so no
-  routed figure of the current top exists. Its layout is still to be
-  routed, its ECO run and its sign-off taken. It must meet every target,
-  and end with no figure worse than release 1.0's latest flop (598.8 ps at
-  SS) and SRAM arrival (+21.2 ps at SS). Run top_held (flow of commit
-  3a93a98, on run port_held's views) reached global route with setup +1.5 ps at SS, hold +10.0 ps at FF
-  (+17.2 ps on tod_clk), no overflow and no slew, capacitance or fanout
-  violation. Its tree stage ends with the flops of both levels at 524.5 to
-  583.3 ps at SS (58.8 ps apart) and 326.1 to 395.9 ps at FF (69.8 ps),
-  SRAM pins within +16.5 ps (SS) and +11.0 ps (FF) of the table, and hold
-  buffers at 7.72% of the cell area. The latest flop is again a
-  partition's (u_port3, 583.3 ps expected), since the partition's own
-  insertion rose to 228.7 ps at SS at the freeze outline, and run
-  top_correlated routed its partitions about 17 ps later than expected,
-  which would bring the routed figure near the 600 ps limit
-  (runs/epoch_held.rst, placement picture runs/wta_top_held_place.png).
-  The flat timing script, run on that global-route database, reads the
-  partitions' flops about 200 ps earlier than the tree stage does, for a
-  cause not found, so its figures there are not taken as the layout's.
+- The top with the held-epoch report is routed but not signed off (run
+  top_held_routed: commit 381e2f1, whose flow inputs are those of commit
+  3a93a98, to detailed route; the ECO stage of commit f518a9c). Its global
+  route repeats run top_held (setup +1.5 ps at SS, hold +10.0 ps at FF, no
+  overflow), and its detailed route took 4,083 s on 12 threads and left no
+  violation. Read on the routed database before the ECO, by the flat
+  timing and targets scripts with the clock nets' names apart from their
+  buffers' (commit 1f0a0aa): latest flop 593.0 ps at SS against 600 (release
+  1.0: 598.8 ps), flat skew 73.7 ps at SS and 66.2 ps at FF against 100,
+  SRAM pins +13.9 ps at SS and -10.5 ps at FF against 20, flat setup -19.7
+  ps at SS on 7 endpoints and hold -2.5 ps at FF on 6. The ECO's shift round
+  meets its margins (hold +19.7 ps) without a change; its functional round
+  found setup -19.7 ps, hold -2.5 ps and 40 slew violations and repaired
+  them (662 changed nets, 108 new cells); its route of those nets had not
+  finished when this file was last written, so no figure after the ECO
+  and no sign-off figure of this layout exists. The top's sign-off with
+  --record and the project's scripts on its final database are still to
+  be made (runs/epoch_held.rst, section 6; picture of the routed database
+  before the ECO, runs/wta_top_held_route.png).
+- Until commit 1f0a0aa the ECO stage timed the top with 110 clock nets read
+  in part or not at all: the tree stage gives each buffer that it builds
+  and the net that the buffer drives one name, and read_spef then drops
+  the net's internal nodes (STA-1652). Only the final stage renamed them, so
+  sign-off read them whole while the ECO's own timing did not. The flat
+  timing script on run top_held's global-route database read the same
+  clash (partitions about 200 ps early).
 - The partition's record check now holds run port_held's figures; the
   top's still holds release 1.0's, so its record item stays pending until
   a top sign-off run with --record.
@@ -264,6 +272,8 @@ given.
 | Time bus nets into the repeater chains held until the tree stage; the balance passes, and a global-route repair that the incremental route stops, end in full global routes; no shift-mode hold check at the D pins of the epoch crossings' first flops | the top build's stops (RSZ-3006, GRT-0183, GRT-0229) and 22 shift hold buffers on one crossing | top to global route (run top_scrub): setup -8.7 ps at SS on 25 endpoints, hold -0.9 ps at FF on 7, no overflow | runs/epoch_scrub.rst |
 | Held-epoch report of both levels (commits 1b5201b, 775d42a), crossing entries (c620ad1), partition outline fixed at the RTL freeze's (c2aa7a3) | descriptors stamped before seven epoch takes | benches, coverage and mutants in CI; partition signed off (run port_held); top to global route (run top_held) | runs/epoch_held.rst |
 | Tree stage: SLVT buffers on the partitions' clock branch, and a last balance pass that moves the SRAM pins alone (commit bf84abf) | latest flop set by the partitions (612.2 ps routed in run top_correlated), SRAM arrivals | global route (run top_held_trial): latest flop 586.4 ps at SS, no longer a partition's; SRAM pins +19.6 ps at SS, the last pass gained nothing; setup -0.6 ps, hold +10.1 ps | runs/epoch_held.rst |
+| Nets that share their buffer's name renamed before every routed extraction, not only in the final stage (commit 1f0a0aa) | ECO timing of the top (110 clock nets read in part or not at all) | routed top before the ECO (run top_held_routed): latest flop 593.0 ps, flat skew 73.7 / 66.2 ps, SRAM pins +13.9 / -10.5 ps, setup -19.7 ps, hold -2.5 ps, against 538.3 ps, 193.0 / 129.1 ps, -172.9 / -125.0 ps, -60.8 ps and -54.2 ps read with the clash | runs/epoch_held.rst |
+| ECO setup repair without buffer removal (commit f518a9c) | the functional round's stop with GRT-0703 | routed top (run top_held_routed): the round repairs its 8 setup endpoints and 43 slew violations and routes the changes; not yet finished | runs/epoch_held.rst |
 
 Known risks of these changes, from their runs: the global-route reading
 of the baseline's skew (95.8 / 90.8 ps) fell well short of the routed
