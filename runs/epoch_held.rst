@@ -228,7 +228,7 @@ of its wire or none.
 The final stage renamed those nets already (a net that shares an
 instance's name gets the suffix _net), so sign-off and the scripts on a
 final database read them whole. The ECO's extraction and rounds, and the
-scripts' views of an earlier database, did not. Commit 1f0a0aa moves the
+scripts' views of an earlier database, did not. Commit 706f100 moves the
 rule into flow/net_names.tcl and applies it in the extraction session, the
 ECO round, the final stage and the scripts' views. On the routed database
 with those nets renamed the flat timing and targets scripts read:

@@ -59,7 +59,7 @@ synthesis on a new machine at commit 381e2f1, whose flow inputs are those of
 commit 3a93a98; they repeat runs port_held and top_held exactly up to global
 route. The top's row gives the ECO's first extraction of the routed
 database (ECO stage of commit f518a9c, nets named apart from their buffers
-by commit 1f0a0aa) and the router's markers; its ECO and sign-off are in
+by commit 706f100) and the router's markers; its ECO and sign-off are in
 epoch_held.rst, section 6.
 
 Run port_held_first is the first partition build of the held-epoch report,

@@ -209,7 +209,7 @@ a typical view, are estimates.
   overflow), and its detailed route took 4,083 s on 12 threads and left no
   violation. Read on the routed database before the ECO, by the flat
   timing and targets scripts with the clock nets' names apart from their
-  buffers' (commit 1f0a0aa): latest flop 593.0 ps at SS against 600 (release
+  buffers' (commit 706f100): latest flop 593.0 ps at SS against 600 (release
   1.0: 598.8 ps), flat skew 73.7 ps at SS and 66.2 ps at FF against 100,
   SRAM pins +13.9 ps at SS and -10.5 ps at FF against 20, flat setup -19.7
   ps at SS on 7 endpoints and hold -2.5 ps at FF on 6. The ECO's shift round
@@ -221,7 +221,7 @@ a typical view, are estimates.
   --record and the project's scripts on its final database are still to
   be made (runs/epoch_held.rst, section 6; picture of the routed database
   before the ECO, runs/wta_top_held_route.png).
-- Until commit 1f0a0aa the ECO stage timed the top with 110 clock nets read
+- Until commit 706f100 the ECO stage timed the top with 110 clock nets read
   in part or not at all: the tree stage gives each buffer that it builds
   and the net that the buffer drives one name, and read_spef then drops
   the net's internal nodes (STA-1652). Only the final stage renamed them, so
@@ -272,7 +272,7 @@ given.
 | Time bus nets into the repeater chains held until the tree stage; the balance passes, and a global-route repair that the incremental route stops, end in full global routes; no shift-mode hold check at the D pins of the epoch crossings' first flops | the top build's stops (RSZ-3006, GRT-0183, GRT-0229) and 22 shift hold buffers on one crossing | top to global route (run top_scrub): setup -8.7 ps at SS on 25 endpoints, hold -0.9 ps at FF on 7, no overflow | runs/epoch_scrub.rst |
 | Held-epoch report of both levels (commits 1b5201b, 775d42a), crossing entries (c620ad1), partition outline fixed at the RTL freeze's (c2aa7a3) | descriptors stamped before seven epoch takes | benches, coverage and mutants in CI; partition signed off (run port_held); top to global route (run top_held) | runs/epoch_held.rst |
 | Tree stage: SLVT buffers on the partitions' clock branch, and a last balance pass that moves the SRAM pins alone (commit bf84abf) | latest flop set by the partitions (612.2 ps routed in run top_correlated), SRAM arrivals | global route (run top_held_trial): latest flop 586.4 ps at SS, no longer a partition's; SRAM pins +19.6 ps at SS, the last pass gained nothing; setup -0.6 ps, hold +10.1 ps | runs/epoch_held.rst |
-| Nets that share their buffer's name renamed before every routed extraction, not only in the final stage (commit 1f0a0aa) | ECO timing of the top (110 clock nets read in part or not at all) | routed top before the ECO (run top_held_routed): latest flop 593.0 ps, flat skew 73.7 / 66.2 ps, SRAM pins +13.9 / -10.5 ps, setup -19.7 ps, hold -2.5 ps, against 538.3 ps, 193.0 / 129.1 ps, -172.9 / -125.0 ps, -60.8 ps and -54.2 ps read with the clash | runs/epoch_held.rst |
+| Nets that share their buffer's name renamed before every routed extraction, not only in the final stage (commit 706f100) | ECO timing of the top (110 clock nets read in part or not at all) | routed top before the ECO (run top_held_routed): latest flop 593.0 ps, flat skew 73.7 / 66.2 ps, SRAM pins +13.9 / -10.5 ps, setup -19.7 ps, hold -2.5 ps, against 538.3 ps, 193.0 / 129.1 ps, -172.9 / -125.0 ps, -60.8 ps and -54.2 ps read with the clash | runs/epoch_held.rst |
 | ECO setup repair without buffer removal (commit f518a9c) | the functional round's stop with GRT-0703 | routed top (run top_held_routed): the round repairs its 8 setup endpoints and 43 slew violations and routes the changes; not yet finished | runs/epoch_held.rst |
 
 Known risks of these changes, from their runs: the global-route reading
