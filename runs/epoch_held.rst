@@ -264,8 +264,9 @@ that the round had not changed, and the stage routed that net again as
 well, as it is written to. The shift round had met its margins without
 a change (hold +19.7 ps at FF, 91 s).
 
-The router's second pass began with 4,684 violations after its first
-iteration and was still at work when this record was written, so the
+The router's second pass stood at 4,684 violations after its first
+iteration and 2,463 after its second, and was still at work when this
+record was written, so the
 layout has no figure after its ECO, no final database and no sign-off run
 yet. The picture runs/wta_top_held_route.png shows the routed database
 before the ECO (flow/image.py on a DEF written from 6_3_route.odb).
